@@ -1,0 +1,196 @@
+Design review of the OSEM engine
+================================
+
+The plan (*Plan of the OSEM engine*) was reviewed against the requirements by
+readings that worked concrete cases through it, and every finding below was
+shown by a failing case. The plan carries each fix. Run names follow the
+testbench as built.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The stream was held only once a queue was full, while about 16 ray ends
+       and 6 voxel ends per lane were already past ``mat_ready``. Single-beat
+       rays alternating between two visited ratio words (bins 0, 16, 1, 17 and
+       so on) overflow the ratio queue and lose about 8 ratios. Single-beat
+       voxels in every lane at U = 2 lose about 3 updates per lane.
+     - high
+     - Queue space is reserved by a credit when the beat is taken and returned
+       when the entry leaves the queue. The sizes come from the credit loop
+       (*Plan of the OSEM engine*, section Credits), 24 ratio entries and 8
+       update entries per lane in place of the first 20 and 4.
+     - testbench runs revisit and short
+   * - R2
+     - Flops behind a closed clock gate miss their synchronous reset. After a
+       register write, ``cfg_rst_n`` held low with no access leaves the gate
+       closed and the register keeps its value. At power-up the gated control
+       flops stay unknown.
+     - high
+     - The enable of every gate is its functional enable OR its domain's
+       synchronized reset.
+     - testbench runs cfg_reset and registers (every register read in the first
+       cycle after the reset), the four-state simulation after reset
+   * - R3
+     - The image banks have no write mask, so merging x' at write time cost a
+       prefetch, a read and a write per voxel. With two-beat voxels bank k needs
+       3 accesses in 2 cycles and the rate falls to about 2.7 entries a cycle.
+       Two updates to one word could also lose one of them.
+     - high
+     - Each bank port holds every word with an update in flight in a line
+       register. A word is read once, every update writes the whole line, and
+       results for one line in one cycle merge into one write.
+     - testbench run workload (two-beat voxels at full rate, every voxel of a
+       word compared with the model)
+   * - R4
+     - A core reset alone in mid-subset left the rest of the subset with a
+       cleared visited map. Every backprojection ratio read as 0, and the
+       remaining voxels were written to 0, which a multiplicative update never
+       recovers.
+     - high
+     - The sideband bit ``mat_subset_first`` marks a subset's first beat. After
+       a core reset beats are dropped up to it with no memory activity, and
+       STATUS.core_abort is set.
+     - testbench runs core_reset_forward and core_reset_backprojection (banks
+       hold the image from before the reset plus only the updates already
+       written)
+   * - R5
+     - The next voxel's prefetch replaced the lane's only copy of x before the
+       finished voxel was queued, so every voxel was updated with its
+       neighbour's x.
+     - high
+     - x is taken from the bank port's line when the voxel is queued.
+     - testbench run workload
+   * - R6
+     - A core reset shorter than a ``cfg_clk`` cycle repeated the last register
+       write, which can start an unload that was not requested. A write just
+       after a long core reset was acknowledged and never reached the core.
+     - medium
+     - A handshake joins the resets, so both halves of every crossing leave
+       reset together. The core reloads the configuration after its reset, and
+       commands are levels held until done.
+     - testbench runs core_reset_forward, core_reset_backprojection and
+       cfg_reset (short and long resets, an access in the first cycle after
+       each)
+   * - R7
+     - The full-rate rule of one voxel per U beats was right only at U = 2, and
+       choosing U by cell count alone could give U = 1, at which single-beat
+       voxels run at about one entry a cycle.
+     - medium
+     - Each lane ends at most one voxel per max(2, 4/U) beats. U is chosen by
+       cell count only among the values at which the sustained workload keeps
+       full rate.
+     - testbench run workload at the chosen U
+   * - R8
+     - The north macro row, a 26 um corner plus 4 x 44.25 um, needed 203 um,
+       more than the outline that the cell estimate gave.
+     - medium
+     - The 177 um row is placed against the east edge. The register file takes
+       what remains at the west end, or moves into the band below about 10 um.
+     - floorplan check script, placed layout
+   * - R9
+     - The kit's image-bank model ORs every write into the old word and starts
+       unknown, so loads and updates simulate wrongly. The kit's ratio model is
+       an empty stub.
+     - medium
+     - The project has its own simulation model of both macros.
+     - every testbench run
+   * - R10
+     - The stream was released before the last load word reached the banks, so
+       the first forward read could meet it.
+     - medium
+     - ``mat_ready`` stays low until the last bank access of a load or unload is
+       done.
+     - testbench run load_then_stream
+   * - R11
+     - ``mat_ray_last`` was described as high over the whole ray, so a
+       multi-beat ray would restart on every beat.
+     - medium
+     - ``mat_ray_last`` is high on the last beat only.
+     - multi-beat rays in every testbench run
+   * - R12
+     - The backprojection voxel header was not checked against bank k, so a
+       wrong header silently updated another voxel.
+     - low
+     - A voxel header that is not in bank k is a format error.
+     - testbench run errors
+   * - R13
+     - The logic budget took 45 ps of clock-to-output and no skew. The scan flop
+       at the slow corner gives 70 to 95 ps.
+     - low
+     - The budget is about 630 ps between distant registers.
+     - placed timing at the slow corner
+   * - R14
+     - With integer voxels and r = count / S, a low-count slice converges to a
+       few integer levels, and a voxel below 0.5 becomes 0 for good.
+     - low
+     - A count scale k (0 to 7, 0 after reset) gives r = count x 2^k / S.
+     - reference model, testbench runs basic and extremes at k = 0 and k > 0
+
+Second reading
+--------------
+
+A second reading of the fixed plan worked the credit, reset and command cases
+through it again and found four more faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Lane k ends one voxel in each of four consecutive words, two beats each.
+       The fourth word starts six cycles after the first, while the first
+       word's line stays in use until its update is written about 20 cycles
+       after its last beat. With three line registers per bank port the fourth
+       word had no free line.
+     - high
+     - Each bank port has 16 lines, and a line is reserved by a credit when the
+       beat that starts its word is taken.
+     - testbench run short
+   * - 2
+     - A core reset during a slice load left the load command pending, so the
+       core restarted the load from its first beat when it left reset. The DMA
+       had already sent part of the slice, the load never completed, and the
+       engine stayed hung with the stream held.
+     - high
+     - A core reset cancels the running command. The register file clears its
+       COMMAND bit and sets STATUS.command_abort, and software restarts the
+       DMA and writes the command again.
+     - testbench run core_reset_load
+   * - 3
+     - After a core reset the core's copy of CONTROL was back at 0, and the
+       first rays were taken before the fresh copy arrived, so their ratios
+       used count scale 0.
+     - medium
+     - ``mat_ready`` stays low until the fresh CONTROL copy has arrived. The
+       count scale is sampled with ``mat_subset_first`` and held for the
+       subset, so a configuration reset in mid-subset does not change it
+       either.
+     - testbench runs core_reset_forward and cfg_reset
+   * - 4
+     - A load or unload could start while ratio writes and voxel updates of
+       beats already taken were still in flight, so a load could be overwritten
+       by late updates and an unload could miss them.
+     - high
+     - Once the core has the command it stops taking beats, lets every ratio
+       write and voxel update complete, and only then transfers.
+     - testbench run load_then_stream, and the unload written right after the
+       last beat in every testbench run
+
+The review also noted that the flow's stock list of cells not to use bars the
+scan flops, the clock gates and the small hold buffers, so the project sets its
+own list.

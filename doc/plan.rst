@@ -1,0 +1,707 @@
+Plan of the OSEM engine
+=======================
+
+The OSEM engine (``osem_engine``) runs the forward projection, ratio and
+backprojection steps of ordered-subset expectation maximization for one 64 x 64
+slice. It is a flat hard macro in ASAP7 with about 50,000 placed cells and eight
+SRAM macros. The core runs on ``clk`` at 1.125 GHz, and the register port on
+``cfg_clk`` at 250 MHz, asynchronous to it. Ports, registers, commands and resets
+as seen from outside are specified in *Interface of the OSEM engine*.
+
+Data flow
+---------
+
+The slice is held in four image banks (``fakeram_256x64``, 256 words of 64 bits)
+and the ratios of the current subset in four ratio copies (``fakeram7_64x256``,
+64 words of 256 bits). Lane k owns bank k and copy k. The geometry unit sends the
+system matrix four entries a beat, and lane k takes slot k of every beat. Each
+subset runs a forward projection phase and then a backprojection phase.
+
+In forward projection each lane reads the voxel named by its slot from its bank
+and multiplies it by the weight. The ray accumulator adds the four products into
+the ray sum S. At the last beat of a ray, S and the ray's count enter the ratio
+unit, and the ratio with its bin passes the ratio queue and is broadcast (26
+bits) to the four ratio stores, which work in lockstep. Each store holds one
+256-bit word of its copy in a line register, merges the ratio into it and writes
+the whole line through to the copy. A 64-bit visited map marks the words written
+in the current subset. A word not yet visited starts from zeros and needs no
+read. A visited word that is not in the line is read back first, which stalls
+the four stores for one cycle.
+
+In backprojection slot k carries a bin and a weight, and lane k's header names a
+voxel of bank k. Lane k reads the ratio from copy k, multiplies it by the weight
+and adds the product into B. It also adds the weight into N, the voxel's
+normalization, which is formed on the fly because per-subset sensitivity images
+would not fit. A bin whose word the visited map does not mark reads as 0. At the
+voxel's last beat the lane queues the voxel with x, B and N, and an updater
+returns x' = x B / N to bank port k.
+
+Bank port k keeps a line register for each word with an update in flight. The
+first voxel of a word reads the word into a line, and later voxels of that word
+take x from the line. Every x' is merged into its line and the whole line is
+written back, so a neighbour in the same word is never overwritten with stale
+data. Two results for one line in one cycle are merged into one write. Bank k
+thus serves one read per word and one write per voxel.
+
+The slice port loads and unloads the image on a command from the register port,
+while the stream is held.
+
+Formats
+-------
+
+The reference model defines the arithmetic, and the RTL matches it bit for bit.
+Products are exact, and every sum wraps modulo 2^40.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Bits
+     - Format
+   * - voxel x, x'
+     - 16
+     - unsigned integer, with k fraction bits by convention
+   * - weight a
+     - 16
+     - unsigned 0.16
+   * - count
+     - 16
+     - unsigned integer
+   * - count scale k
+     - 3
+     - 0 to 7
+   * - forward product x a
+     - 32
+     - 16.16
+   * - ray sum S
+     - 40
+     - 24.16
+   * - ratio r
+     - 16
+     - unsigned 4.12, rounded half-up, saturated at 0xFFFF
+   * - backprojection product r a
+     - 32
+     - 4.28
+   * - backprojection sum B
+     - 40
+     - 12.28
+   * - normalization N
+     - 40
+     - 24.16
+   * - reciprocal y, shift p
+     - 25, 6
+     - y approximates 2^(p+24) / D, truncated
+   * - correction q
+     - 25
+     - unsigned 5.20 (B / N), saturated at 2^25 - 1
+
+The reciprocal of a 40-bit operand D > 0 normalizes D by its leading one, takes
+a 16-bit seed from a 128-entry table indexed by the next seven bits, and makes
+one Newton step, truncated:
+
+::
+
+   p  = floor(log2 D)
+   m  = D << (39 - p)                    40 bits, m[39] = 1
+   i  = m[38:32]
+   s  = floor(2^24 / (257 + 2 i))        seed table, 16 bits
+   mh = m[39:16]                         24 bits
+   t  = mh * s                           40 bits
+   e  = 2^25 - (t >> 15)                 26 bits
+   y  = (s * e) >> 16                    25 bits
+
+The seed table (``osem_seed_table``) is generated from the formula for s, and the
+reference model uses the same formula. The ratio unit and every updater have a
+reciprocal of their own.
+
+The ratio of a ray with sum S and count c is formed as follows:
+
+::
+
+   S = 0 or c = 0:   r = 0
+   (y, p) = recip(S)
+   P  = c * y                            41 bits
+   sh = p - 4 - k                        -11 to 35
+   r  = 0xFFFF                           if sh <= 0
+   r  = min(0xFFFF, (P + 2^(sh-1)) >> sh)  otherwise
+
+This is count x 2^(k+28) / S in raw integers, because S is a 16.16 number and r
+a 4.12 number. A shift of 0 or less always saturates, since P is at least 2^23.
+
+The count scale k lets voxels carry k fraction bits, so that a low-count slice is
+not held to a few integer levels. It is the CONTROL field ``count_scale``,
+sampled when the subset's first beat is taken and held for the whole subset.
+
+The update of a voxel x with sums B and N is:
+
+::
+
+   N = 0:   x' = x
+   (y, p) = recip(N)
+   q  = min(2^25 - 1, (B * y) >> (p + 16))
+   x' = min(0xFFFF, (x * q + 2^19) >> 20)
+
+Bank and bin layout
+-------------------
+
+The placement of voxels in banks and of bins in ratio copies is given in
+*Interface of the OSEM engine*, section Images, bins and formats. The bank skew
+(row + col + row[3:2]) mod 4 spreads rows, columns and both diagonals evenly
+over the banks, so that the geometry unit can fill every slot of a beat. Each
+copy holds all 1,024 bins, so that the four lanes read four ratios in every
+cycle.
+
+The four voxels of a slice beat lie in four different banks, and four
+consecutive beats of a row cover one word in each bank. The slice port collects
+four beats in a transpose buffer and then writes (or reads) all four banks in
+one cycle.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Count
+     - Function
+   * - stream input
+     - ``osem_stream_in``
+     - 1
+     - registers the beat at the west edge and checks its formats
+   * - lane
+     - ``osem_lane``
+     - 4
+     - slot register, bank addressing, voxel or ratio select, accumulators B
+       and N, queue push with x from the bank port's line
+   * - lane multiplier
+     - ``osem_lane_mult``
+     - 4
+     - 16 x 16 column-compression tree and final adder, two stages, shared by
+       both phases
+   * - ray accumulator
+     - ``osem_ray_sum``
+     - 1
+     - compresses the four lane products and adds them into S, restarting at
+       each ray
+   * - reciprocal
+     - ``osem_reciprocal``
+     - 1 + U
+     - normalization, seed table (``osem_seed_table``) and Newton step
+   * - ratio unit
+     - ``osem_ratio_unit``
+     - 1
+     - count x 1/S, rounding and saturation, eight stages
+   * - ratio queue
+     - ``osem_fifo``
+     - 1
+     - ratios and bins between the ratio unit and the stores
+   * - ratio store
+     - ``osem_ratio_store``
+     - 4
+     - line register, visited map, merge and write of copy k, 16-to-1 read
+       select for lane k
+   * - update queue
+     - ``osem_update_queue``
+     - 1
+     - a queue per lane, round-robin issue to the updaters
+   * - updater
+     - ``osem_updater``
+     - U
+     - x B / N, rounding and saturation, at most ten stages
+   * - bank port
+     - ``osem_bank_port``
+     - 4
+     - 16 line registers, arbitration of bank k between lane reads, line
+       writes and the slice port
+   * - slice port
+     - ``osem_slice_port``
+     - 1
+     - transpose buffers, load and unload sequencing
+   * - sequencer
+     - ``osem_sequencer``
+     - 1
+     - phases, drains, credits, ``mat_ready``, commands, counters
+   * - registers
+     - ``osem_regs``
+     - 1
+     - register file on ``cfg_clk`` and every crossing to ``clk``
+   * - SRAM wrappers
+     - ``osem_sram_image``, ``osem_sram_ratio``
+     - 4, 4
+     - one macro each
+   * - clock gate, synchronizer
+     - ``osem_clock_gate``, ``osem_sync``
+     -
+     - wrappers of the ICG cell and of a two-flop synchronizer
+
+The number of updaters U is the top parameter ``UPDATERS`` (1 to 3, planned 2).
+It is set after the first synthesis to bring the placed cell count nearest
+50,000, among the values at which the sustained workload keeps the full rate.
+
+.. list-table:: Synthesized cell budget at U = 2
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+   * - four lanes with multipliers
+     - 9,200
+     - 1,050
+   * - ray accumulator
+     - 1,500
+     - 120
+   * - ratio unit with reciprocal and ratio queue
+     - 5,000
+     - 1,000
+   * - four ratio stores
+     - 3,800
+     - 1,200
+   * - updaters
+     - 14,000
+     - 1,200
+   * - update queues
+     - 1,000
+     - 1,600
+   * - four bank ports with line registers
+     - 2,000
+     - 900
+   * - slice port
+     - 1,500
+     - 500
+   * - stream input, sequencer, registers
+     - 3,500
+     - 800
+   * - total
+     - about 41,500
+     - about 8,400
+
+Placement, the clock tree and timing repair add about 20%, which gives about
+50,000 placed cells. One updater is about 7,000 cells.
+
+Pipelines
+---------
+
+Cycle 0 is the cycle in which a beat is in the stream input register. The beat
+advances at the end of cycle 0 unless the sequencer holds it.
+
+.. list-table:: Forward projection
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - beat in the input register, format checks
+   * - 1
+     - slot in lane k's slot register, bank k samples the word address at the
+       end of the cycle
+   * - 2
+     - bank word and 4-to-1 voxel select registered
+   * - 3, 4
+     - lane multiplier stages
+   * - 5
+     - four products compressed and carried to the spine
+   * - 6
+     - ray accumulator adds into S, or loads at the ray's first beat
+   * - 7
+     - S, count and bin registered at the ratio unit's input
+   * - 8 to 15
+     - ratio unit stages, ratio out in cycle 15
+   * - 16
+     - ratio queue
+   * - 17
+     - broadcast to the four stores, merge into the line
+   * - 18
+     - line written to the four copies
+
+.. list-table:: Backprojection
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - beat in the input register, format and header checks
+   * - 1
+     - slot in lane k's slot register, copy k samples the bin's word address,
+       bank port k allocates a line and reads a new word
+   * - 2
+     - 16-to-1 ratio select and visited check registered
+   * - 3, 4
+     - lane multiplier stages (r a)
+   * - 5
+     - B and N add, or load at the voxel's first beat
+   * - 6
+     - voxel pushed into lane k's update queue with x from the line
+   * - 7, 8
+     - update queue, issue to an updater
+   * - 9 to 18
+     - updater stages
+   * - 19
+     - x' merged into its line
+   * - 20
+     - line written to bank k
+
+Without contention a ratio is in all four copies 18 cycles after its ray's last
+beat is taken: 7 cycles to S, 8 in the ratio unit, and one each for the queue,
+the broadcast and the write. A voxel update is written 20 cycles after the
+voxel's last beat is taken: 6 cycles to the push, 2 in the update queue (at most
+one cycle of round-robin wait), at most 10 in the updater, and one each for the
+merge and the write. A read-back of a visited ratio word, or a bank read in the
+cycle of a line write, delays the write by a cycle.
+
+The ray accumulator and the eight lane accumulators are one-cycle loops whose
+binary value is used every cycle. Each adds a compressed product into a 40-bit
+register, with a restart select that loads instead of adding at the first beat
+of a ray or a voxel. Long paths are moved out of these loops in the RTL, never by
+multicycle paths.
+
+Rate and flow control
+---------------------
+
+Full rate
+~~~~~~~~~
+
+The conditions under which a beat is taken in every cycle are given in
+*Interface of the OSEM engine*, section Full rate. They hold for the following
+reasons:
+
+- In forward projection each bank serves one read per beat. Each copy takes one
+  write per ray, and a ray is at least one beat. A ratio for the word in the line
+  or for a word not yet visited needs no read. Only a return to a visited word
+  costs a read-back, which is why the rule requires each bin word's rays to come
+  as one run.
+- In backprojection each copy serves one read per beat. Bank k serves one read
+  per word and one write per voxel, and a lane that ends at most one voxel per
+  two beats therefore needs at most one bank access per cycle. A bank read wins
+  over a line write, and writes use the other cycles.
+- Four lanes that each end at most one voxel per max(2, 4/U) beats give at most
+  min(2, U) voxels a cycle, and each updater takes one voxel a cycle.
+
+Credits
+~~~~~~~
+
+Nothing behind the input register can stall, so space for an entry is reserved
+when its beat is taken. The sequencer keeps a credit count for the ratio queue,
+for each lane's update queue and for the lines of each bank port. A beat that
+ends a ray, ends a voxel of lane k, or starts a new word in lane k is taken only
+while the matching count has a credit.
+
+A credit is reserved from the input register in cycle 0. When its entry leaves
+in cycle t, the returned credit passes four registers before another beat can
+reserve it: the release pulse, the credit count, the ready flop and the input
+register. The credit loop is L = t + 4 cycles. Because ``mat_ready`` is
+a flop, the sequencer decides one cycle ahead, and at that point one beat may
+sit in the input register and another may be taken, neither of them counted
+yet. Ready therefore requires two free credits, and a resource that takes e
+entries a cycle needs L e + 2 entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Reserved by
+     - Entry leaves (t)
+     - L
+     - e
+     - L e + 2
+     - Size
+   * - ratio queue
+     - a ray's last beat
+     - ratio written, cycle 18
+     - 22
+     - 1
+     - 24
+     - 24
+   * - update queue of lane k
+     - a voxel's last beat
+     - issue to an updater, cycle 8
+     - 12
+     - 1/2
+     - 8
+     - 8
+   * - lines of bank port k
+     - the first beat of a word
+     - last update of the word written, cycle 21
+     - 25
+     - 1/2
+     - 14.5
+     - 16
+
+Single-beat rays give one ray end a cycle. The ratio loop is counted to the copy
+write, two cycles past the queue exit, which leaves two entries for read-backs.
+At full rate a lane ends at most one voxel and starts at most one new word per
+two beats. The worst case for lines is one two-beat voxel in each word, whose
+last beat is in cycle 1 and whose update is written in cycle 21. Sixteen lines
+fit the 4-bit line field of the updater tag.
+
+The first plan sized the queues from the ray and voxel ends in flight (about 16
+and 6 per lane) at 20 ratio entries and 4 update entries per lane. At exactly
+four entries a cycle these need 24 and 8, so the first sizes would have held the
+stream.
+
+Phase drain
+~~~~~~~~~~~
+
+At a change of ``mat_phase``, and at ``mat_subset_first``, the first beat of the
+new phase waits in the input register until the last ratio or update of the
+previous phase is written. ``mat_ready`` falls while it waits. After forward
+projection the wait is at most 18 cycles and after backprojection at most 20,
+and the ready flop adds two cycles to each. A subset therefore costs at most 42
+cycles beyond its beats, which is under the 60 that the interface allows.
+
+Commands and the stream
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A load or unload runs between stream beats. Once the core has the command it
+stops taking beats, lets every ratio write and voxel update already taken
+complete as at a phase change, and then starts the slice port. The slice port
+writes or reads all four banks once per four beats and takes the 1,024 beats of
+a load without a stall. ``mat_ready`` stays low until the last bank write of a
+load or the last bank read of an unload, so the first forward read after a load
+sees the new image. When both commands are pending, the unload runs first.
+
+``mat_ready`` is low only in these cases:
+
+- while the core is in reset, and after it until the core has a fresh copy of
+  CONTROL,
+- from a command's acceptance to its last bank access,
+- during a phase drain,
+- for want of a credit.
+
+Resets
+------
+
+Every flop has a synchronous reset or none, because no ASAP7 scan flop has an
+asynchronous one. Control state and valid bits are reset, and datapath registers
+are not. ``rst_n`` and ``cfg_rst_n`` each pass a two-stage ``osem_sync`` in their
+own domain, and ``test_mode`` selects the raw pins instead, so that scan controls
+the resets.
+
+The two resets are joined by a handshake. Each domain's reset is synchronized
+into the other, and a domain leaves reset only after the other side has cleared
+its half of every crossing and acknowledged. CONTROL reaches the core through a
+request/acknowledge crossing (qualified data behind a synchronized toggle), and
+status and counts return through synchronizers and the same handshake. Commands
+are levels that the register file holds until the core reports them done. Every
+crossing is listed with its scheme in the sign-off configuration.
+
+The effect of each reset alone is specified in *Interface of the OSEM engine*,
+section Resets. Inside the core a core reset clears the sequencer, the queues,
+the lines and the visited map, and leaves the banks and copies as they are. The
+core then requests a fresh copy of CONTROL, holds ``mat_ready`` low until it
+arrives (``config_valid``), and drops beats up to the next ``mat_subset_first``.
+A command that was running is cancelled and not restarted. A configuration reset
+clears the register file only, and the core finishes its work with its own count
+scale and resends its counts.
+
+Clocks
+------
+
+Both clocks are defined on their ports in every mode. In the shift mode both run
+at 10 ns with ``scan_en`` and ``test_mode`` high.
+
+``clk`` enters at the middle of the west edge. A trunk of large buffers on M6 and
+M7, with double width and spacing, runs east along the middle of the band between
+the macro rows and branches north and south into each lane column. The tree
+builder works below those taps. The SRAM clock pins hang on the same tree as the
+registers, with no separate macro tree. The farthest clock pin, that of copy 3,
+is about 240 um of wire from the ``clk`` port.
+
+``cfg_clk`` enters at the north-west corner, next to the register file, and its
+tree stays local to it.
+
+Insertion delay is at most 350 ps and skew within 80 ps at every flop and SRAM,
+for both clocks, in both modes and at every corner. The chip's tree balances the
+engine against the geometry unit and the slice DMA from these figures.
+
+Clock gates
+~~~~~~~~~~~
+
+Clock gates stand in the RTL as ``osem_clock_gate``. The enable of every gate is
+its functional enable OR its domain's synchronized reset, because the flops
+behind a closed gate would otherwise never see their synchronous reset. The test
+enable of every gate is ``scan_en``, so the shift mode clocks every flop. Valid
+bits stay on the free clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gated flops
+     - Count
+     - Functional enable
+   * - ratio unit
+     - 1
+     - an entry enters or is in a stage
+   * - updater
+     - U
+     - an entry enters or is in a stage
+   * - backprojection accumulators B and N of lane k
+     - 4
+     - lane k has a backprojection entry in flight
+   * - slice transpose buffers
+     - 1
+     - a load or unload runs
+   * - register file
+     - 1
+     - a register access or a change of status
+
+Scan
+----
+
+The design has full scan with eight chains. Chains 0 to 6 are on ``clk``, with
+about 1,150 flops each, and chain 7 holds the flops on ``cfg_clk``, so no chain
+crosses a domain. Flops are swapped for scan flops after the floorplan and
+stitched by location after the first global placement.
+
+No chain ends on a synchronizer's first stage. A chain output drives its port
+without a scan multiplexer, and in the functional mode it would give the first
+stage a fanout beyond its second stage.
+
+The ASAP7 scan flop has only a QN output, so a chain inverts once per flop, and
+the shift simulation expects the data leaving a chain inverted when the chain
+length is odd.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle 1.5 times as wide as it is tall. Its area is the
+synthesized cell area (with scan flops) plus the macro area, divided by the
+starting utilization of 0.53. The outline is fixed at RTL freeze from the
+measured cell area, and the figures below are the estimate that it replaces.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - 8,400 scan flops at 0.36 um2
+     - 3,024
+   * - 33,100 other cells at about 0.09 um2
+     - 2,979
+   * - four ratio copies, 33.25 um x 46.8 um
+     - 6,224
+   * - four image banks, 16.72 um x 42.0 um
+     - 2,809
+   * - total
+     - 15,036
+   * - divided by 0.53
+     - about 28,400
+
+At the aspect of 1.5 this gives about 206 um by 138 um. Between the two macro
+rows a band of about 49 um remains.
+
+Macros
+~~~~~~
+
+The four ratio copies form a row flush with the north edge, and the four image
+banks a row flush with the south edge. Every macro is placed in R0, so that its
+pins, all on its west edge on M4, face a pin channel of 11 um to its west. Each
+copy with its channel is 44.25 um wide, and the north row is 177 um long. It is
+placed against the east edge, which leaves about 29 um at the west end for the
+register file at the planned width. If that width falls below about 10 um, the
+register file moves into the band at its north-west end. Bank k is placed below
+copy k, so both macros of lane k are in its column. Every macro has a halo of
+2 um, and soft blockages keep dense logic out of the mouths of the pin channels.
+
+Logic
+~~~~~
+
+Ratio store k sits in the channel of copy k, and bank port k in the channel of
+bank k. Lane k lies in the band, in the column under copy k and above bank k. The
+stream pins and the stream input register run along the west edge, and the lane
+slot registers carry each slot to its lane. The spine, at the middle of the band,
+holds the ray accumulator, the ratio unit, the update queue, the updaters and the
+sequencer. The slice port's transpose buffers sit between the banks on the south
+edge, with one pipeline stage to the far banks.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - Edge
+     - Interface
+     - Pins
+   * - west, along the edge
+     - matrix stream
+     - 211
+   * - west, middle
+     - ``clk``, ``rst_n``
+     - 2
+   * - south
+     - slice port
+     - 132
+   * - north, west end
+     - register port and status
+     - 77
+   * - east
+     - test
+     - 18
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps, and wide M8 and M9 straps that
+carry the supply. The macros' M4 supply pins are joined by M5 straps over the
+macros. The block's supply pins are the M9 straps.
+
+Static IR drop stays within 2% of each rail, with 3 mW per SRAM macro at full
+rate. The logic is estimated at about 30 mW and the eight macros at 24 mW.
+
+Routing and threshold voltage
+-----------------------------
+
+Signals are routed on M1 to M7, and M8 and M9 carry power only.
+
+LVT is the default flavour. SLVT cells are at most 28% of all cells and are used
+first on the accumulator loops and the clock trunk.
+
+Timing budget
+-------------
+
+.. list-table:: Register to register at the slow corner
+   :header-rows: 1
+
+   * - Term
+     - ps
+   * - cycle
+     - 889
+   * - setup uncertainty
+     - -25
+   * - clock to output (scan flop, real load)
+     - -70 to -95
+   * - setup
+     - -35
+   * - skew
+     - up to -80
+   * - 5% derate
+     - about -25
+   * - logic and wire between distant registers
+     - about 630
+
+A bank's read data arrives about 240 ps after its clock (218 ps from the
+typical-only Liberty model, plus a 10% derate), which leaves about 500 ps for the
+select and the wire to the lane register. This figure is an estimate until the
+macros have a slow-corner model.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Interface
+     - Outside delay (ps)
+     - Left inside (ps)
+     - Design
+   * - matrix stream
+     - 355
+     - 534
+     - registered at the edge
+   * - slice port
+     - 445
+     - 444
+     - registered at the edge
+   * - register port and status
+     - 2,000 of 4,000
+     - 2,000
+     - register file at the west end of the north edge
