@@ -1,0 +1,346 @@
+Reference model
+===============
+
+The reference model is a bit-exact description of ``osem_engine`` as seen at its
+ports. It takes the slice load, the matrix stream and the count scale, and gives
+the slice unload, ERROR_COUNT and SUBSET_COUNT. It has no notion of cycles. Each
+beat is processed to completion before the next, which is what the drain rules
+of *Interface of the OSEM engine* make visible at the ports. The model is written
+in Python 3.11 with no package beyond the standard library (the self-test also
+uses numpy).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``model/osem_model.py``
+     - arithmetic, image layout, stream beat and the engine
+   * - ``model/stream_rules.py``
+     - phase spans of a stream and its check against the full-rate rule
+   * - ``model/case_files.py``
+     - reading and writing of the case files
+   * - ``model/selftest.py``
+     - accuracy check of the reciprocal, the ratio and the update
+   * - ``model/make_seed_table.py``
+     - writes ``rtl/osem_seed_table.sv``
+   * - ``model/make_cases.py``
+     - writes the cases under ``tests/cases``
+   * - ``model/run_case.py``
+     - runs the model on one case and prints a summary
+
+Engine
+------
+
+``Engine`` holds the four image banks (256 words of 64 bits), the four ratio
+copies (64 words of 256 bits), the visited map of the ratio words, the two
+counters and the CONTROL field ``count_scale``. A stream beat is a ``Beat``, with
+one field per stream port. ``Beat.pack`` and ``Beat.unpack`` convert it to the
+256-bit word of the case files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Method
+     - Function
+   * - ``load(words)``
+     - writes 1,024 raster beats into the banks
+   * - ``unload()``
+     - returns the 1,024 raster beats
+   * - ``take(beat)``, ``run(beats)``
+     - process one beat or a list of beats
+   * - ``finish()``
+     - closes the last phase, for the statistics only
+   * - ``reset()``
+     - core reset: counters restart, memories are kept, beats are dropped up to
+       the next ``mat_subset_first``
+   * - ``error_count``, ``subset_count``
+     - ERROR_COUNT and SUBSET_COUNT
+
+The count scale is copied from ``count_scale`` at each beat with
+``mat_subset_first``. The visited map is cleared at the same beat. A ratio
+written to a word that is not yet visited starts from a zero line, and a read
+from a word that is not visited returns 0, so every bin that the current subset
+has not written reads as 0.
+
+Arithmetic
+----------
+
+All values are unsigned integers. The products and sums are exact before the
+stated wrap or truncation.
+
+Reciprocal
+~~~~~~~~~~
+
+The reciprocal of a 40-bit D > 0 gives a pair (y, p) with 1/D close to
+y x 2^(-24-p).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Value
+     - Width
+   * - exponent
+     - p = floor(log2 D)
+     - 0 to 39
+   * - normalized operand
+     - m = D << (39 - p), so bit 39 is set
+     - 40
+   * - seed index
+     - i = m[38:32]
+     - 7
+   * - seed
+     - s = floor(2^24 / (257 + 2i)), 65,280 down to 32,832
+     - 16
+   * - truncated operand
+     - mh = m[39:16]
+     - 24
+   * - product
+     - t = mh x s
+     - 40
+   * - Newton factor
+     - e = 2^25 - (t >> 15)
+     - 26
+   * - result
+     - y = (s x e) >> 16, at most 2^24
+     - 25
+
+The seed is the reciprocal of the middle of its interval, and the table holds
+it for i = 0 to 127. ``rtl/osem_seed_table.sv`` is generated from the same
+function and must not be edited by hand. It is rebuilt with
+``python3 model/make_seed_table.py``.
+
+Forward projection and ratio
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each valid entry adds voxel x weight (16 x 16 bits, a 32-bit product) to S,
+modulo 2^40. At the ray's last beat, with the count from that beat and the
+subset's count scale k:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Value
+     - Width
+   * - zero case
+     - r = 0 if S = 0 or count = 0
+     -
+   * - reciprocal
+     - (y, p) = recip(S)
+     -
+   * - product
+     - P = count x y
+     - 41
+   * - shift
+     - sh = p - 4 - k
+     - -11 to 35
+   * - rounding
+     - r = (P + 2^(sh-1)) >> sh, or 0xFFFF if sh is 0 or less
+     -
+   * - saturation
+     - r = min(r, 0xFFFF)
+     - 16
+
+The result approximates count x 2^(k+28) / S, where S is the raw 40-bit sum, because S is a 16.16 number and r a 4.12 number. A shift of 0 or less always saturates, since P is at least 2^23.
+
+Backprojection and update
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each valid entry of lane k adds r x a (16 x 16 bits, a 32-bit product) to B and
+the weight a to N, both modulo 2^40, with r read from copy k. At the voxel's last
+beat, with x the voxel's value in its bank at that moment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Value
+     - Width
+   * - zero case
+     - x' = x if N = 0
+     -
+   * - reciprocal
+     - (y, p) = recip(N)
+     -
+   * - quotient
+     - q = min((B x y) >> (p + 16), 2^25 - 1)
+     - 25
+   * - result
+     - x' = min(0xFFFF, (x x q + 2^19) >> 20)
+     - 16
+
+The result approximates x x B / N / 4096. Because B never exceeds 0xFFFF x N
+below its wrap, q stays below 2^24 and its limit is not reached by any stream.
+
+Accuracy
+~~~~~~~~
+
+The self-test (``python3 model/selftest.py``) runs the reciprocal over every
+value of mh, and the ratio and update over 200,000 random operands each plus
+the interval edges of every seed. The Newton step falls short of the reciprocal
+by up to 1.53 x 10^-5, which is one LSB at full scale.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Worst case
+   * - relative error of y against 2^47 / mh
+     - -1.526 x 10^-5 to +5.9 x 10^-8
+   * - largest y
+     - 16,776,960 (limit 2^24)
+   * - ratio against round(count x 2^k x 4096 / S), saturated
+     - 1 LSB
+   * - ratio against the exact quotient below 0xFFFF
+     - 1.47 LSB
+   * - update against x x B / N / 4096 below 0xFFFF
+     - 1.51 LSB (x = 38,504, B = 6,932, N = 1)
+   * - update against the same value rounded
+     - 2 LSB
+
+The update misses a bound of one LSB against the exact quotient, because the
+half-LSB rounding adds to the one-sided error of the reciprocal. The self-test
+reports this as a failure, and the formulas are kept as specified.
+
+Stream rules in the model
+-------------------------
+
+The model follows *Interface of the OSEM engine* and settles the points below,
+which that document leaves open. The generated cases keep clear of the first
+four, so a design that reads them differently still passes.
+
+- A ray still open when its forward phase ends writes no ratio.
+- A voxel header error on the beat that carries ``mat_vox_last[k]`` ends the run
+  of lane k, and its B and N are discarded.
+- Within a run the update goes to the voxel named on the last beat.
+- A voxel visited twice in one phase is updated twice, in order.
+- Only a beat of lane k without a header error sets the bank word that later
+  headers of lane k are compared with. The comparison restarts at every phase.
+- In forward projection ``mat_vox_index`` and ``mat_vox_last`` are ignored, and
+  in backprojection ``mat_ray_bin``, ``mat_ray_count`` and ``mat_ray_last``.
+- Beats dropped after a core reset count no format error.
+- A subset that starts with a backprojection beat reads only zero ratios.
+
+Test cases
+----------
+
+Each case is a folder under ``tests/cases`` with four files for ``$readmemh``.
+Each file opens with the comment ``// generated by model/make_cases.py`` and
+holds one hexadecimal value per line, without a prefix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Lines
+     - Contents
+   * - ``image_in.hex``
+     - 1,024 of 16 digits
+     - ``sl_in_data`` beats of the load, in raster order
+   * - ``stream.hex``
+     - one a beat, 64 digits
+     - the stream beat, packed as below
+   * - ``image_out.hex``
+     - 1,024 of 16 digits
+     - ``sl_out_data`` beats expected from the unload after the stream
+   * - ``meta.hex``
+     - 8 of 8 digits
+     - stream beats, count scale k, ERROR_COUNT, SUBSET_COUNT, phases, then
+       three zeros
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of a stream word
+     - Port
+   * - 127:0
+     - ``mat_data``
+   * - 175:128
+     - ``mat_vox_index``
+   * - 179:176
+     - ``mat_vox_last``
+   * - 195:180
+     - ``mat_ray_count``
+   * - 205:196
+     - ``mat_ray_bin``
+   * - 206
+     - ``mat_ray_last``
+   * - 207
+     - ``mat_phase``
+   * - 208
+     - ``mat_subset_first``
+   * - 255:209
+     - 0
+
+A case expects a core reset before its load, CONTROL.count_scale set to its k,
+and an unload after its last beat. The phase count includes a phase of every
+change of ``mat_phase`` and every ``mat_subset_first``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Beats
+     - Phases
+     - k
+     - Errors
+     - Contents
+   * - ``sustained``
+     - 2,489
+     - 6
+     - 2
+     - 0
+     - three subsets of 80 line-segment rays each from 16 angles, 88 of the 240
+       rays a single beat long, bins in ascending order, every voxel at least
+       two beats and every lane busy on every beat, so the full-rate rule holds
+   * - ``basic``
+     - 399
+     - 2
+     - 0
+     - one subset, rays and voxels of two or more beats with empty beats inside
+       voxels, and random values on the ports that a phase ignores
+   * - ``extremes``
+     - 436
+     - 7
+     - 7
+     - zero sums, zero counts, zero normalizations, saturated ratios and counts
+       around the saturation edge, a ray sum and a B that wrap at 2^40, update
+       saturation, bins never written, a rewritten bin, two forward and two
+       backprojection phases in one subset, and a subset that starts in
+       backprojection
+   * - ``errors``
+     - 57
+     - 4
+     - 1
+     - 24
+     - every kind of format error, in valid and empty slots, combined kinds on
+       one entry, header errors in the middle and at the end of a voxel, a
+       repeated bank word and an open run at the end of a phase
+   * - ``revisit``
+     - 172
+     - 4
+     - 3
+     - 0
+     - single-beat rays that alternate between two and three ratio words,
+       single-beat voxels in every lane on every beat, and all four voxels of a
+       bank word in a row, with a second subset that reads bins of the first
+   * - ``short``
+     - 116
+     - 4
+     - 1
+     - 0
+     - single-beat rays and voxels only, then two-beat voxels in four
+       consecutive bank words, first in lane 0 alone and then in every lane
+
+A lane with no voxel left in a backprojection phase is given an open run on an
+unvisited voxel at or above its last bank word, because every beat is checked
+for a header error in every lane.
+
+The cases are rebuilt with ``python3 model/make_cases.py``, which uses fixed
+seeds and gives the same files on every run. The script checks each case
+against the model again from the written files, checks the expected error count
+against the errors that it placed, and checks ``sustained`` against the
+full-rate rule. ``python3 model/run_case.py NAME`` prints the phases, entries,
+statistics and these checks for one case.

@@ -1,0 +1,613 @@
+import math
+import random
+
+from case_files import read_case, write_case
+from osem_model import MASK16, Beat, Engine, voxel_at, voxel_bank, voxel_word
+from stream_rules import full_rate_violations, phases
+
+
+def entry(index, weight, valid=1, reserved=0):
+    return reserved << 29 | valid << 28 | (index & 0xFFF) << 16 | (weight & MASK16)
+
+
+def bank_voxel(rng, bank, words=range(256)):
+    return voxel_at(bank, rng.choice(words), rng.randrange(4))
+
+
+def spread_weight(rng):
+    return min(MASK16, int(2 ** rng.uniform(0, 16)))
+
+
+# images
+
+def phantom(rng):
+    image = [0] * 4096
+    for row in range(64):
+        for col in range(64):
+            x, y = (col - 31.5) / 29, (row - 31.5) / 25
+            if x * x + y * y > 1:
+                continue
+            value = 9000 + 3000 * x - 2000 * y
+            if (col - 20) ** 2 + (row - 26) ** 2 < 30:
+                value *= 4.5
+            if (col - 42) ** 2 + (row - 38) ** 2 < 20:
+                value = 0
+            if 34 <= col < 40 and 18 <= row < 24:
+                value *= 0.2
+            value *= rng.uniform(0.85, 1.15)
+            image[row * 64 + col] = max(0, min(MASK16, int(value)))
+    for _ in range(40):
+        image[rng.randrange(4096)] = rng.randrange(1 << 16)
+    return image
+
+
+def raster(image):
+    words = []
+    for beat in range(1024):
+        row, col = beat >> 4, 4 * (beat & 15)
+        words.append(sum(image[row * 64 + col + i] << (16 * i) for i in range(4)))
+    return words
+
+
+# ray geometry
+
+def segment(angle, offset, start, length):
+    step = 1 / 16
+    dx, dy = math.cos(angle), math.sin(angle)
+    lengths = {}
+    for i in range(int(length / step)):
+        t = start + (i + 0.5) * step
+        x = 32 - offset * dy + t * dx
+        y = 32 + offset * dx + t * dy
+        if 0 <= x < 64 and 0 <= y < 64:
+            voxel = int(y) * 64 + int(x)
+            lengths[voxel] = lengths.get(voxel, 0) + step
+    return list(lengths.items())
+
+
+def geometry_ray(rng, angle, offset, length, scale):
+    while True:
+        start = rng.uniform(-30, 30 - length)
+        pieces = segment(angle, offset, start, length)
+        weighted = [(voxel, min(MASK16, round(size * scale))) for voxel, size in pieces]
+        weighted = [(voxel, weight) for voxel, weight in weighted if weight]
+        if weighted:
+            return weighted
+
+
+# forward projection
+
+class Ray:
+    def __init__(self, bin_index, count=0, lanes=None, beats=1):
+        self.bin = bin_index
+        self.count = count
+        self.lanes = lanes or [[], [], [], []]
+        self.beats = beats
+
+    @classmethod
+    def of(cls, bin_index, weighted, count=0):
+        ray = cls(bin_index, count)
+        for voxel, weight in weighted:
+            ray.lanes[voxel_bank(voxel)].append(entry(voxel, weight))
+        return ray
+
+    def length(self):
+        return max([self.beats] + [len(lane) for lane in self.lanes])
+
+
+def ray_sum(engine, ray):
+    total = 0
+    for lane, entries in enumerate(ray.lanes):
+        for word in entries:
+            voxel = (word >> 16) & 0xFFF
+            if (word >> 28) == 1 and voxel_bank(voxel) == lane:
+                total += engine.read_voxel(voxel) * (word & MASK16)
+    return total & ((1 << 40) - 1)
+
+
+def target_count(rng, total, scale, low=0.5, high=2.0):
+    factor = math.exp(rng.uniform(math.log(low), math.log(high)))
+    return min(MASK16, round(factor * total / (1 << (scale + 16))))
+
+
+def forward_beats(rays, junk=None):
+    beats = []
+    for ray in rays:
+        length = ray.length()
+        for position in range(length):
+            data = 0
+            for lane, entries in enumerate(ray.lanes):
+                if position < len(entries):
+                    data |= entries[position] << (32 * lane)
+            beat = Beat(data=data, ray_count=ray.count, ray_bin=ray.bin,
+                        ray_last=int(position == length - 1))
+            if junk:
+                beat.vox_index = junk.getrandbits(48)
+                beat.vox_last = junk.getrandbits(4)
+            beats.append(beat)
+    return beats
+
+
+# backprojection
+
+def voxel_run(voxel, entries, length=None, rng=None, last=True):
+    length = max(length or 0, len(entries), 1)
+    slots = [0] * length
+    places = sorted(rng.sample(range(length), len(entries))) if rng else range(len(entries))
+    for place, word in zip(places, entries):
+        slots[place] = word
+    return [(voxel, word, int(last and position == length - 1))
+            for position, word in enumerate(slots)]
+
+
+def parking_voxel(lane, program):
+    seen = {header for header, _, _ in program}
+    word = max([voxel_word(header) for header, _, _ in program if voxel_bank(header) == lane] or [0])
+    for candidate in range(word, 256):
+        for slot in range(4):
+            voxel = voxel_at(lane, candidate, slot)
+            if voxel not in seen:
+                return voxel
+    raise ValueError("lane %d has no voxel left to park on" % lane)
+
+
+def backward_beats(programs, junk=None):
+    length = max(len(program) for program in programs)
+    padded = []
+    for lane, program in enumerate(programs):
+        if len(program) < length:
+
+            # an open run is carried on rather than followed by another voxel
+            if program and not program[-1][2]:
+                voxel = program[-1][0]
+            else:
+                voxel = parking_voxel(lane, program)
+            program = program + voxel_run(voxel, [], length - len(program), last=False)
+        padded.append(program)
+    beats = []
+    for position in range(length):
+        beat = Beat(phase=1)
+        for lane in range(4):
+            header, word, last = padded[lane][position]
+            beat.data |= word << (32 * lane)
+            beat.vox_index |= header << (12 * lane)
+            beat.vox_last |= last << lane
+        if junk:
+            beat.ray_count = junk.getrandbits(16)
+            beat.ray_bin = junk.getrandbits(10)
+            beat.ray_last = junk.getrandbits(1)
+        beats.append(beat)
+    return beats
+
+
+def transpose(rays):
+    entries = {}
+    for ray in rays:
+        for lane_entries in ray.lanes:
+            for word in lane_entries:
+                voxel = (word >> 16) & 0xFFF
+                entries.setdefault(voxel, []).append(entry(ray.bin, word & MASK16))
+    lanes = [[], [], [], []]
+    for voxel in sorted(entries, key=lambda v: (voxel_word(v), v)):
+        lanes[voxel_bank(voxel)].append((voxel, entries[voxel]))
+    return lanes
+
+
+def subset_beats(*phase_lists):
+    beats = [beat for part in phase_lists for beat in part]
+    beats[0].subset_first = 1
+    return beats
+
+
+# case assembly
+
+class Case:
+    def __init__(self, name, scale, image, rng):
+        self.name = name
+        self.rng = rng
+        self.scale = scale
+        self.image_in = raster(image)
+        self.engine = Engine()
+        self.engine.count_scale = scale
+        self.engine.load(self.image_in)
+        self.beats = []
+        self.planned_errors = 0
+
+    def add(self, beats):
+        self.engine.run(beats)
+        self.beats += beats
+
+    def counted(self, rays):
+        for ray in rays:
+            if ray.count is None:
+                ray.count = target_count(self.rng, ray_sum(self.engine, ray), self.scale)
+        return rays
+
+    def write(self, full_rate=False):
+        self.engine.finish()
+        phase_count = len(phases(self.beats))
+        meta = [len(self.beats), self.scale, self.engine.error_count,
+                self.engine.subset_count, phase_count, 0, 0, 0]
+        write_case(self.name, self.image_in, self.beats, self.engine.unload(), meta)
+
+        assert self.engine.error_count == self.planned_errors, (
+            self.name, self.engine.error_count, self.planned_errors)
+        violations = full_rate_violations(self.beats)
+        assert not full_rate or not violations, (self.name, violations[:5])
+        check = Engine()
+        stored = read_case(self.name)
+        check.count_scale = stored["meta"][1]
+        check.load(stored["image_in"])
+        check.run(stored["beats"])
+        assert check.unload() == stored["image_out"], self.name
+        print("%-10s %5d beats, %d subsets, %d phases, k = %d, %d errors, %s"
+              % (self.name, len(self.beats), self.engine.subset_count, phase_count,
+                 self.scale, self.engine.error_count,
+                 "full rate" if not violations else "not full rate"))
+
+
+def sustained():
+    rng = random.Random(101)
+    case = Case("sustained", 2, phantom(rng), rng)
+    for subset in range(3):
+        rays = []
+        for angle_index in range(16):
+            angle = math.pi * (3 * angle_index + subset) / 48
+            for detector in sorted(rng.sample(range(4, 60), 5)):
+                length = rng.uniform(0.6, 3) if rng.random() < 0.6 else rng.uniform(5, 40)
+                scale = 2 ** rng.uniform(0, 16)
+                weighted = geometry_ray(rng, angle, detector - 31.5, length, scale)
+                rays.append(Ray.of(angle_index * 64 + detector, weighted, None))
+        forward = forward_beats(case.counted(rays))
+
+        programs = []
+        for lane_voxels in transpose(rays):
+            programs.append([[voxel, entries, max(2, len(entries))] for voxel, entries in lane_voxels])
+        longest = max(sum(run[2] for run in program) for program in programs)
+        lanes = []
+        for program in programs:
+            for _ in range(longest - sum(run[2] for run in program)):
+                rng.choice(program)[2] += 1
+            lane = []
+            for voxel, entries, length in program:
+                lane += voxel_run(voxel, entries, length, rng)
+            lanes.append(lane)
+        case.add(subset_beats(forward, backward_beats(lanes)))
+    case.write(full_rate=True)
+
+
+def basic():
+    rng = random.Random(202)
+    case = Case("basic", 0, phantom(rng), rng)
+    rays = []
+    for bin_index in sorted(rng.sample(range(1024), 24)):
+        while True:
+            weighted = geometry_ray(rng, rng.uniform(0, math.pi), rng.uniform(-24, 24),
+                                    rng.uniform(6, 20), 2 ** rng.uniform(0, 16))
+            ray = Ray.of(bin_index, weighted, None)
+            if ray.length() >= 2:
+                break
+        rays.append(ray)
+    forward = forward_beats(case.counted(rays), junk=rng)
+    lanes = []
+    for lane_voxels in transpose(rays):
+        lane = []
+        for voxel, entries in lane_voxels:
+            lane += voxel_run(voxel, entries, max(2, len(entries)) + rng.randrange(2), rng)
+        lanes.append(lane)
+    case.add(subset_beats(forward, backward_beats(lanes, junk=rng)))
+    case.write()
+
+
+def single_beat_rays(rng, bins, words=range(256)):
+    rays = []
+    for bin_index in bins:
+        ray = Ray(bin_index, None)
+        for lane in range(4):
+            if rng.random() < 0.8:
+                ray.lanes[lane].append(entry(bank_voxel(rng, lane, words), spread_weight(rng)))
+        rays.append(ray)
+    return rays
+
+
+def short():
+    rng = random.Random(303)
+    case = Case("short", 1, phantom(rng), rng)
+
+    bins = sorted(rng.sample(range(1024), 40))
+    rays = case.counted(single_beat_rays(rng, bins))
+    lanes = []
+    for lane in range(4):
+        voxels = sorted(rng.sample(range(1024), 30))
+        program = []
+        for index in voxels:
+            voxel = voxel_at(lane, index >> 2, index & 3)
+            bin_index = rng.choice(bins) if rng.random() < 0.85 else rng.randrange(1024)
+            program += voxel_run(voxel, [entry(bin_index, rng.randrange(1 << 16))])
+        lanes.append(program)
+    case.add(subset_beats(forward_beats(rays), backward_beats(lanes)))
+
+    # four consecutive bank words with two-beat voxels, lane 0 first, then every lane
+    bins = sorted(rng.sample(range(1024), 30))
+    rays = case.counted(single_beat_rays(rng, bins))
+    lanes = []
+    for lane in range(4):
+        program = []
+        if lane == 0:
+            for word in range(100, 104):
+                voxel = voxel_at(lane, word, rng.randrange(4))
+                program += voxel_run(voxel, [entry(rng.choice(bins), rng.randrange(1 << 16))
+                                             for _ in range(2)])
+        else:
+            for index in sorted(rng.sample(range(80 * 4, 100 * 4), 8)):
+                voxel = voxel_at(lane, index >> 2, index & 3)
+                program += voxel_run(voxel, [entry(rng.choice(bins), rng.randrange(1 << 16))])
+        first = 110 + 10 * lane
+        for word in range(first, first + 4):
+            voxel = voxel_at(lane, word, rng.randrange(4))
+            program += voxel_run(voxel, [entry(rng.choice(bins), rng.randrange(1 << 16)), 0])
+        lanes.append(program)
+    case.add(subset_beats(forward_beats(rays), backward_beats(lanes)))
+    case.write()
+
+
+def revisit():
+    rng = random.Random(404)
+    case = Case("revisit", 3, phantom(rng), rng)
+
+    bins = [b for pair in zip(range(0, 16), range(16, 32)) for b in pair]
+    bins += [b for triple in zip(range(32, 40), range(48, 56), range(64, 72)) for b in triple]
+    bins += [0, 17, 33, 1]
+    written = sorted(set(bins))
+    rays = case.counted(single_beat_rays(rng, bins))
+    for ray in rays:
+        ray.lanes = [lane or [entry(bank_voxel(rng, index), spread_weight(rng))]
+                     for index, lane in enumerate(ray.lanes)]
+
+    def reads(count):
+        return [entry(rng.choice(written), rng.randrange(1, 1 << 16)) for _ in range(count)]
+
+    lanes = []
+    for lane in range(4):
+        program = []
+        for index in sorted(rng.sample(range(0, 400), 16)):
+            program += voxel_run(voxel_at(lane, index >> 2, index & 3), reads(1))
+        for word in range(110, 116):
+            for slot in rng.sample(range(4), 4):
+                program += voxel_run(voxel_at(lane, word, slot), reads(1))
+        for word in range(130, 134):
+            for slot in range(4):
+                program += voxel_run(voxel_at(lane, word, slot), reads(2))
+        lanes.append(program)
+    case.add(subset_beats(forward_beats(rays), backward_beats(lanes)))
+
+    # the second subset reads bins of the first one, which must read as zero
+    bins = [b for pair in zip(range(100, 108), range(116, 124)) for b in pair] + [2, 18, 3, 19]
+    rays = case.counted(single_beat_rays(rng, bins))
+    written = sorted(set(bins)) + list(range(20, 32))
+    lanes = []
+    for lane in range(4):
+        program = []
+        for index in sorted(rng.sample(range(0, 1024), 20)):
+            program += voxel_run(voxel_at(lane, index >> 2, index & 3), reads(1))
+        lanes.append(program)
+    case.add(subset_beats(forward_beats(rays), backward_beats(lanes)))
+    case.write()
+
+
+def extremes():
+    rng = random.Random(505)
+    image = phantom(rng)
+    for voxel in range(5 * 64):
+        image[voxel] = MASK16
+    for voxel in range(62 * 64, 4096):
+        image[voxel] = 0
+    small = {lane: [voxel_at(lane, 232, slot) for slot in range(4)] for lane in range(4)}
+    for lane in range(4):
+        image[small[lane][0]] = 1
+        image[small[lane][1]] = 8
+    case = Case("extremes", 7, image, rng)
+
+    def zero_voxels(lane):
+        return [voxel_at(lane, word, slot) for word in range(248, 256) for slot in range(4)]
+
+    rays = []
+    rays.append(Ray.of(5, [(v, rng.randrange(1, 1 << 16)) for lane in range(4)
+                           for v in zero_voxels(lane)[:3]], 1000))
+    rays.append(Ray(6, 5000, beats=3))
+    rays.append(Ray.of(8, [(bank_voxel(rng, lane, range(100, 180)), 30000) for lane in range(4)], 0))
+    rays.append(Ray.of(40, [(small[0][0], 1)], MASK16))
+
+    # counts around the rounding edge of the ratio saturation
+    for bin_index in range(50, 58):
+        weight = rng.randrange(32768, 1 << 16)
+        total = 8 * weight
+        edge = (2 * MASK16 + 1) * total // (2 << 19)
+        rays.append(Ray.of(bin_index, [(small[bin_index & 3][1], weight)],
+                           min(MASK16, edge + (bin_index & 3) - 1)))
+
+    # the ray sum wraps at 2^40
+    wrap = Ray(64, MASK16)
+    for lane in range(4):
+        ones = [v for v in range(5 * 64) if voxel_bank(v) == lane][:66]
+        wrap.lanes[lane] = [entry(v, MASK16) for v in ones]
+    rays.append(wrap)
+
+    for bin_index in range(80, 88):
+        weighted = [(bank_voxel(rng, lane, range(80, 200)), rng.randrange(100, 4000))
+                    for lane in range(4)]
+        ray = Ray.of(bin_index, weighted)
+        ray.count = target_count(rng, ray_sum(case.engine, ray), 7, 6, 15)
+        rays.append(ray)
+    for bin_index in (100, 101, 100, 7):
+        ray = Ray.of(bin_index, [(bank_voxel(rng, lane, range(80, 200)), rng.randrange(1, 1 << 16))
+                                 for lane in range(4)], None)
+        rays.append(ray)
+    for bin_index in range(200, 216):
+        weighted = [(bank_voxel(rng, lane, range(60, 200)), rng.randrange(1, 1 << 14))
+                    for lane in range(4)]
+        rays.append(Ray.of(bin_index, weighted, None))
+    forward = forward_beats(case.counted(rays))
+
+    def voxel(lane, word):
+        return voxel_at(lane, word, rng.randrange(4))
+
+    def reads(bins, weight=None):
+        return [entry(b, rng.randrange(1, 1 << 16) if weight is None else weight) for b in bins]
+
+    lanes = []
+    for lane in range(4):
+        program = []
+        program += voxel_run(voxel(lane, 2), reads([40, 40]))
+        program += voxel_run(voxel(lane, 4), reads([40], 0x8000))
+        program += voxel_run(voxel(lane, 30), [], 3)
+        program += voxel_run(voxel(lane, 31), reads([200, 201], 0))
+        program += voxel_run(voxel(lane, 90), reads([41, 900, 47]))
+        program += voxel_run(voxel(lane, 91), reads([5, 6, 8]))
+        program += voxel_run(voxel(lane, 100), reads([80, 81, 82]))
+        program += voxel_run(voxel(lane, 101), reads([83, 84, 85, 86, 87]))
+        program += voxel_run(voxel(lane, 120), reads(range(50, 58)))
+        program += voxel_run(voxel(lane, 121), reads([100, 101, 7, 64]))
+        program += voxel_run(voxel(lane, 130), reads(range(200, 216)), 5, rng)
+        lanes.append(program)
+
+    # lane 0 wraps B at 2^40, lane 1 stops one entry short of it
+    lanes[0] += voxel_run(voxel(0, 140), reads([40] * 257, MASK16))
+    lanes[1] += voxel_run(voxel(1, 140), reads([40] * 256, MASK16))
+    for lane in (2, 3):
+        for word in range(140, 240, 2):
+            lanes[lane] += voxel_run(voxel(lane, word), reads(rng.sample(range(200, 216), 3)), 5, rng)
+    case.add(subset_beats(forward, backward_beats(lanes)))
+
+    # two forward and two backprojection phases in one subset
+    first = [Ray.of(b, [(bank_voxel(rng, lane, range(80, 200)), rng.randrange(1, 1 << 14))
+                        for lane in range(4)], None) for b in (33, 300)]
+    second = [Ray.of(b, [(bank_voxel(rng, lane, range(80, 200)), rng.randrange(1, 1 << 14))
+                         for lane in range(4)], None) for b in (301, 34)]
+    backward = [[], [], [], []]
+    for lane in range(4):
+        backward[lane] = (voxel_run(voxel(lane, 20), reads([40, 33]))
+                          + voxel_run(voxel(lane, 21), reads([5, 300]))
+                          + voxel_run(voxel(lane, 22), reads([40, 5])))
+    again = [[], [], [], []]
+    for lane in range(4):
+        again[lane] = (voxel_run(voxel(lane, 10), reads([300, 33]))
+                       + voxel_run(voxel(lane, 11), reads([301, 34, 41])))
+    beats = forward_beats(case.counted(first))
+    case.add(subset_beats(beats))
+    case.add(backward_beats(backward))
+    case.add(forward_beats(case.counted(second)))
+    case.add(backward_beats(again))
+
+    # a subset that starts in backprojection reads only zeros
+    lanes = [voxel_run(voxel(lane, 60), reads([33, 300])) + voxel_run(voxel(lane, 61), [], 2)
+             for lane in range(4)]
+    case.add(subset_beats(backward_beats(lanes)))
+    case.write()
+
+
+def errors():
+    rng = random.Random(606)
+    case = Case("errors", 1, phantom(rng), rng)
+
+    def good(lane, words=range(60, 200)):
+        return entry(bank_voxel(rng, lane, words), rng.randrange(1, 1 << 14))
+
+    def wrong(lane):
+        return entry(bank_voxel(rng, (lane + 1 + rng.randrange(3)) & 3), rng.randrange(1, 1 << 14))
+
+    rays = []
+    ray = Ray(10, None)
+    ray.lanes = [[good(0), good(0) | 1 << 29, good(0)],
+                 [good(1), good(1) | 2 << 29],
+                 [good(2), good(2) & ~(1 << 28) | 4 << 29, good(2)],
+                 [good(3)]]
+    rays.append(ray)
+    ray = Ray(11, None)
+    ray.lanes = [[wrong(0), good(0)],
+                 [good(1), wrong(1) | 4 << 29],
+                 [wrong(2) & ~(1 << 28), good(2)],
+                 [good(3), good(3)]]
+    rays.append(ray)
+    ray = Ray(12, 1000)
+    ray.lanes = [[wrong(0)], [good(1) | 1 << 29], [wrong(2) | 2 << 29], [0]]
+    rays.append(ray)
+    ray = Ray(13, None)
+    ray.lanes = [[good(0) | 7 << 29, good(0)], [good(1)], [good(2)], [good(3)]]
+    rays.append(ray)
+    case.planned_errors += 2 + 2 + 3 + 1
+    for bin_index in range(14, 30):
+        ray = Ray(bin_index, None)
+        ray.lanes = [[good(lane) for _ in range(rng.randrange(1, 3))] for lane in range(4)]
+        rays.append(ray)
+    forward = forward_beats(case.counted(rays))
+
+    def read(bin_index=None):
+        return entry(rng.randrange(10, 30) if bin_index is None else bin_index,
+                     rng.randrange(1, 1 << 16))
+
+    def vox(lane, word):
+        return voxel_at(lane, word, rng.randrange(4))
+
+    def other_bank(lane, word):
+        return voxel_at((lane + 1 + rng.randrange(3)) & 3, word, rng.randrange(4))
+
+    lanes = [[], [], [], []]
+    lanes[0] += voxel_run(vox(0, 10), [read(), read(), read()])
+    lanes[0] += voxel_run(vox(0, 12), [read(), read() | 1 << 29, read()])
+    lanes[0] += voxel_run(vox(0, 20), [read() | 1 << 26, read()])
+    lanes[0] += voxel_run(vox(0, 21), [read() | 2 << 26, read() | 3 << 26,
+                                       read() & ~(1 << 28) | 2 << 26])
+    case.planned_errors += 1 + 1 + 2
+
+    slots = rng.sample(range(4), 2)
+    lanes[1] += voxel_run(vox(1, 30), [read(), read()])
+    lanes[1] += voxel_run(other_bank(1, 31), [0])
+    lanes[1] += voxel_run(other_bank(1, 31), [read() | 1 << 29], last=False)
+    lanes[1] += voxel_run(voxel_at(1, 31, slots[0]), [read(), read()])
+    lanes[1] += voxel_run(vox(1, 25), [read()])
+    lanes[1] += voxel_run(vox(1, 26), [read(), read() | 1 << 27])
+    lanes[1] += voxel_run(voxel_at(1, 31, slots[1]), [read(), read()])
+    lanes[1] += voxel_run(vox(1, 40), [read(), read()])
+    case.planned_errors += 1 + 1 + 1 + 2
+
+    middle = vox(2, 50)
+    lanes[2] += voxel_run(middle, [read(), read(), read()])
+    lanes[2][1] = (other_bank(2, 50), lanes[2][1][1], 0)
+    late = vox(2, 60)
+    lanes[2] += voxel_run(late, [read(), read(), read()])
+    lanes[2][4] = (vox(2, 40), lanes[2][4][1], 0)
+    lanes[2] += voxel_run(vox(2, 61), [read(), 0])
+    case.planned_errors += 1 + 1
+
+    lanes[3] += voxel_run(vox(3, 5), [read(), read()])
+    lanes[3] += voxel_run(other_bank(3, 6), [0, 0], last=False)
+    lanes[3] += voxel_run(vox(3, 7), [read(), read(900)])
+    lanes[3] += voxel_run(other_bank(3, 8), [read() | 1 << 26])
+    lanes[3] += voxel_run(vox(3, 9), [read(), read()], last=False)
+    case.planned_errors += 2 + 1
+
+    case.add(subset_beats(forward, backward_beats(lanes)))
+
+    # the word order restarts with the next phase
+    rays = [Ray(bin_index, None, [[good(lane)] for lane in range(4)]) for bin_index in (500, 501)]
+    rays[1].lanes[3][0] |= 2 << 29
+    case.planned_errors += 1
+    lanes = [voxel_run(vox(lane, 0), [read(500), read(501)]) for lane in range(4)]
+    lanes[0] += voxel_run(voxel_at(0, 1, 0), [read(501) | 1 << 27, 0])
+    case.planned_errors += 1
+    case.add(subset_beats(forward_beats(case.counted(rays)), backward_beats(lanes)))
+    case.write()
+
+
+def main():
+    sustained()
+    basic()
+    extremes()
+    errors()
+    revisit()
+    short()
+
+
+if __name__ == "__main__":
+    main()
