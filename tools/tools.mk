@@ -1,0 +1,16 @@
+# tool names and their own options; included by the Makefile
+
+# synthesis: gatesyn runs tools/synth.tcl on the RTL list
+SYNTH_EXE = /usr/local/bin/gatesyn
+SYNTH_SCRIPT = $(CURDIR)/tools/synth.tcl
+SYNTH_STAGES = $(FLOW_WORK)/synth/stages
+SYNTH_RUN = $(SYNTH_EXE) --run-record $(SYNTH_REPORTS)/synth.run.json $(SYNTH_SCRIPT) $(SYNTH_NETLIST) $(SYNTH_REPORTS) $(SYNTH_STAGES)
+
+# place and route: the stock flow runs its stages on laypnr
+PNR_EXE = /usr/local/bin/laypnr
+FLOW_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=laypnr
+
+# laypnr's database does not open in openroad, so open views go by DEF
+DEF_WRITER = $(PNR_EXE) -exit -no_splash
+VIEWER = QT_QPA_PLATFORM=offscreen /usr/local/bin/openroad -no_splash -exit
+CHECKER = /usr/local/bin/openroad -no_splash -exit
