@@ -1,0 +1,139 @@
+include tools/tools.mk
+include flow/cells.mk
+
+DESIGN = osem_engine
+PLATFORM = asap7
+THREADS = 8
+
+RTL_LIST ?= rtl/files.f
+RTL_FILES = $(shell grep -v -e '^\s*$$' -e '^\s*\#' -e '^\s*//' $(RTL_LIST) 2>/dev/null)
+SDC = constraints/osem_engine.sdc
+PARAMETERS = UPDATERS=2
+
+FLOW_WORK = $(CURDIR)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN)/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN)/base
+SYNTH_NETLIST = $(FLOW_RESULTS)/1_2_yosys.v
+SYNTH_CONSTRAINTS = $(FLOW_RESULTS)/1_2_yosys.sdc
+SYNTH_REPORTS = $(FLOW_REPORTS)/synth
+
+SYNTH_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+  $(DRIVER_LIB_SLOW) $(MACRO_LIBS)
+
+# the flow stages; synthesis results are taken as they are
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" NUM_CORES=$(THREADS) $(FLOW_TOOL_ARGS) \
+  -o $(SYNTH_NETLIST) -o $(SYNTH_CONSTRAINTS)
+
+.PHONY: synth floorplan place place-report cts check-clocks route final layout-picture check-floorplan picture clean
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_LIST) $(RTL_FILES) $(SDC) tools/synth.tcl flow/cells.mk
+	mkdir -p $(FLOW_RESULTS) $(SYNTH_REPORTS)
+	SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(DESIGN) SYNTH_PARAMETERS=$(PARAMETERS) \
+	SYNTH_FILE_LIST=$(RTL_LIST) SYNTH_SDC=$(SDC) SDC_FREE_SCAN=1 \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	$(SYNTH_RUN) > $(SYNTH_REPORTS)/synth.log 2>&1 || (tail -30 $(SYNTH_REPORTS)/synth.log; exit 1)
+	cp $(SDC) $(SYNTH_CONSTRAINTS)
+	mkdir -p $(FLOW_WORK)/synth
+	cp $(SYNTH_NETLIST) $(FLOW_WORK)/synth/$(DESIGN).v
+	grep -E 'FLOW-04[012]' $(SYNTH_REPORTS)/synth.log || true
+
+# the stock flow does not see its hooks change, so the results of a stage
+# whose scripts or settings are newer are removed, with those after it
+FLOORPLAN_SCRIPTS = $(addprefix flow/,config.mk cells.mk outline.tcl columns.tcl pins.tcl macros.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl) $(SDC)
+CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl
+ROUTE_SCRIPTS = flow/global_route.tcl
+FINAL_SCRIPTS = flow/layer_rc.tcl
+
+$(FLOW_RESULTS)/floorplan.stamp: $(FLOORPLAN_SCRIPTS) $(SYNTH_NETLIST)
+	rm -f $(FLOW_RESULTS)/[2-6]_*
+	touch $@
+
+$(FLOW_RESULTS)/cts.stamp: $(CTS_SCRIPTS) $(FLOW_RESULTS)/floorplan.stamp
+	rm -f $(FLOW_RESULTS)/[4-6]_*
+	touch $@
+
+$(FLOW_RESULTS)/route.stamp: $(ROUTE_SCRIPTS) $(FLOW_RESULTS)/cts.stamp
+	rm -f $(FLOW_RESULTS)/[56]_*
+	touch $@
+
+$(FLOW_RESULTS)/final.stamp: $(FINAL_SCRIPTS) $(FLOW_RESULTS)/route.stamp
+	rm -f $(FLOW_RESULTS)/6_*
+	touch $@
+
+floorplan: synth $(FLOW_RESULTS)/floorplan.stamp
+	$(FLOW) floorplan
+
+place: floorplan
+	$(FLOW) place
+	$(MAKE) --no-print-directory $(FLOW_WORK)/place/$(DESIGN).def picture check-floorplan place-report
+
+place-report:
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
+
+$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb
+	ODB_FILE=$< DEF_FILE=$@ $(DEF_WRITER) $(FLOW_HOME)/scripts/write_def.tcl
+
+$(FLOW_WORK)/place/$(DESIGN).def: $(FLOW_RESULTS)/3_place.def
+	mkdir -p $(dir $@)
+	cp $< $@
+
+picture: $(FLOW_RESULTS)/3_place.def
+	mkdir -p doc
+	LAYOUT_DEF=$< PICTURE=$(CURDIR)/doc/osem_engine_placed.png \
+	TECH_LEF=$(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+	CELL_LEFS="$(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)" \
+	$(VIEWER) flow/picture.tcl
+
+# the placed design against the floorplan and scan targets; CHECK_DEF
+# names another layout to hold to them
+CHECK_DEF ?= $(FLOW_WORK)/place/$(DESIGN).def
+check-floorplan: $(CHECK_DEF)
+	LAYOUT_DEF=$(CHECK_DEF) FLOW_CONFIG=flow/config.mk OUTLINE_RECORD=$(FLOW_REPORTS)/floorplan_outline.txt \
+	TECH_LEF=$(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+	CELL_LEFS="$(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)" \
+	$(CHECKER) flow/check_floorplan.tcl
+
+cts: place $(FLOW_RESULTS)/cts.stamp
+	$(FLOW) cts
+	$(MAKE) --no-print-directory check-clocks
+
+# the clock targets of the specification at every flop and SRAM clock pin;
+# CLOCK_LIMITS gives the insertion delay and skew bounds in ps
+CLOCK_LIMITS ?= 350 80
+check-clocks:
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_clocks.tcl RUN_LOG_NAME_STEM=4_check_clocks \
+	  CLOCK_LIMITS="$(CLOCK_LIMITS)" CLOCK_DATABASE=4_cts.odb
+
+# detailed routing starts only on a global route without overflow
+route: cts $(FLOW_RESULTS)/route.stamp
+	$(FLOW) grt
+	$(FLOW) route
+
+final: route $(FLOW_RESULTS)/final.stamp
+	$(FLOW) finish
+	mkdir -p $(FLOW_WORK)/final
+	cp $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/final/$(DESIGN).def
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/final/$(DESIGN).gds
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_WORK)/final/$(DESIGN).v
+	$(MAKE) --no-print-directory layout-picture
+
+layout-picture: $(FLOW_WORK)/final/$(DESIGN).def
+	LAYOUT_DEF=$< PICTURE=$(CURDIR)/doc/osem_engine_layout.png \
+	TECH_LEF=$(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+	CELL_LEFS="$(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)" \
+	$(VIEWER) flow/picture.tcl
+
+clean:
+	rm -rf $(FLOW_WORK)
+include tools/equivalence.mk
+
+# continuous integration: the model's self-test, then the sign-off command's
+# lock, design and testbench checks on the RTL
+.PHONY: test
+test:
+	python3 model/selftest.py
+	signoff run signoff/osem_engine.toml --only lock,design,bench --out build/signoff/ci_function -j 8
