@@ -17,6 +17,9 @@ SYNTH_NETLIST = $(FLOW_RESULTS)/1_2_yosys.v
 SYNTH_CONSTRAINTS = $(FLOW_RESULTS)/1_2_yosys.sdc
 SYNTH_REPORTS = $(FLOW_REPORTS)/synth
 
+corner_libs = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))
+SLOW_LIBS = $(call corner_libs,SS) $(DRIVER_LIB_SLOW) $(MACRO_LIBS)
+FAST_LIBS = $(call corner_libs,FF) $(DRIVER_LIB_FAST) $(MACRO_LIBS)
 SYNTH_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
   $(DRIVER_LIB_SLOW) $(MACRO_LIBS)
 
@@ -101,12 +104,19 @@ cts: place $(FLOW_RESULTS)/cts.stamp
 	$(FLOW) cts
 	$(MAKE) --no-print-directory check-clocks
 
-# the clock targets of the specification at every flop and SRAM clock pin;
-# CLOCK_LIMITS gives the insertion delay and skew bounds in ps
+# the clock targets of the specification at every flop and SRAM clock pin,
+# in both modes at both corners; CLOCK_LIMITS gives insertion delay and
+# skew in ps, CLOCK_DATABASE another layout
 CLOCK_LIMITS ?= 350 80
+CLOCK_DATABASE ?= $(FLOW_RESULTS)/4_cts.odb
 check-clocks:
-	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_clocks.tcl RUN_LOG_NAME_STEM=4_check_clocks \
-	  CLOCK_LIMITS="$(CLOCK_LIMITS)" CLOCK_DATABASE=4_cts.odb
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	  MODE=$$mode SDC_FREE_SCAN=0 CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_LIMITS="$(CLOCK_LIMITS)" \
+	  CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl OSEM_SDC=$(CURDIR)/$(SDC) \
+	  $(CHECK_RUNNER) flow/check_clocks.tcl 2>&1 | grep '^clocks' || status=1; \
+	done; done; \
+	[ $$status -eq 0 ] || { echo "check-clocks: a clock misses its limits"; exit 1; }
 
 # detailed routing starts only on a global route without overflow
 route: cts $(FLOW_RESULTS)/route.stamp

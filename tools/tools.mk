@@ -10,6 +10,9 @@ SYNTH_RUN = $(SYNTH_EXE) --run-record $(SYNTH_REPORTS)/synth.run.json $(SYNTH_SC
 PNR_EXE = /usr/local/bin/laypnr
 FLOW_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=laypnr
 
+# the project's own checks on a layout database
+CHECK_RUNNER = $(PNR_EXE) -exit -no_splash
+
 # laypnr's database does not open in openroad, so open views go by DEF
 DEF_WRITER = $(PNR_EXE) -exit -no_splash
 VIEWER = QT_QPA_PLATFORM=offscreen /usr/local/bin/openroad -no_splash -exit
