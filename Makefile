@@ -112,9 +112,10 @@ CLOCK_DATABASE ?= $(FLOW_RESULTS)/4_cts.odb
 check-clocks:
 	@status=0; for mode in func shift; do for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
-	  MODE=$$mode SDC_FREE_SCAN=0 CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_LIMITS="$(CLOCK_LIMITS)" \
-	  CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl OSEM_SDC=$(CURDIR)/$(SDC) \
-	  $(CHECK_RUNNER) flow/check_clocks.tcl 2>&1 | grep '^clocks' || status=1; \
+	  output=$$(MODE=$$mode SDC_FREE_SCAN=0 CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_LIMITS="$(CLOCK_LIMITS)" \
+	    CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl OSEM_SDC=$(CURDIR)/$(SDC) \
+	    $(CHECK_RUNNER) flow/check_clocks.tcl 2>&1) || status=1; \
+	  echo "$$output" | grep '^clocks'; \
 	done; done; \
 	[ $$status -eq 0 ] || { echo "check-clocks: a clock misses its limits"; exit 1; }
 
