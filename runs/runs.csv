@@ -9,6 +9,6 @@ cts_real_1,2026-12-22,e7f490c,cts,-101.4,-6996.1,5.0,,,,test_mode paths timed at
 cts_real_2,2026-12-22,f477390,cts,30.4,0.0,6.0,,,,test controls bounded by the tester cycle; 4017 hold buffers; clk insertion 278.8 to 334.9 ps, skew 56.0 ps at slow
 cts_trunk_1,2026-12-22,8f0fd5a,cts,43.7,0.0,5.3,,,,own clk trunk: 300.5 to 347.4 ps at slow (skew 46.8) against the stock tree 281.8 to 307.6 (25.8); 4106 hold buffers against 3261; trunk left off
 eq_real_1,2026-12-22,2bd5854,place,,,,,,,real RTL; paired comparison ends undecided in 50 s on one unpaired register (cfg_pending); free-register modes ran out of budget; one gate changed gives exit 1
-route_real_3,2026-12-22,e342b16,final,31.9,0.0,5.9,9,0,15793.2,signoff_2: 27 of 28 checks pass; clock slew 64.6 ps at TT on 27 pins
-cts_real_3,2026-12-22,f09e603,final,35.7,0.0,7.1,3,0,16006.1,long clock leaves split; sign-off clocks and slack pass; clk skew 63.7 ps at slow
-signoff_3,2026-12-22,f09e603,final,35.7,0.0,7.1,3,0,15840,SIGNOFF PASS: 28 checks pass; own checks pass on the final layout; clock slew 55.0 ps at TT; IR 1.40%
+route_real_3,2026-12-22,e342b16,final,31.9,0.0,5.9,0,0,15793.2,"signoff_2: 27 of 28 checks pass; clock slew 64.6 ps at TT on 27 pins; global route overflow 0 (no gcell edge short of tracks); 9 tracks above the adjusted capacity, which holds back a margin per layer for detailed routing"
+cts_real_3,2026-12-22,f09e603,final,35.7,0.0,7.1,0,0,16006.1,"long clock leaves split; sign-off clocks and slack pass; clk skew 63.7 ps at slow; global route overflow 0 (no gcell edge short of tracks); 3 tracks above the adjusted capacity, which holds back a margin per layer for detailed routing"
+signoff_3,2026-12-22,f09e603,final,35.7,0.0,7.1,0,0,15840,"SIGNOFF PASS: 28 checks pass; own checks pass on the final layout; clock slew 55.0 ps at TT; IR 1.40%; global route overflow 0 (no gcell edge short of tracks); 3 tracks above the adjusted capacity, which holds back a margin per layer for detailed routing"
