@@ -3,10 +3,11 @@ Plan of the OSEM engine
 
 The OSEM engine (``osem_engine``) runs the forward projection, ratio and
 backprojection steps of ordered-subset expectation maximization for one 64 x 64
-slice. It is a flat hard macro in ASAP7 with about 50,000 placed cells and eight
-SRAM macros. The core runs on ``clk`` at 1.125 GHz, and the register port on
-``cfg_clk`` at 250 MHz, asynchronous to it. Ports, registers, commands and resets
-as seen from outside are specified in *Interface of the OSEM engine*.
+slice. It is a flat hard macro in ASAP7 with 92,397 synthesized cells, 105,754
+cells in the final layout and eight SRAM macros. The core runs on ``clk`` at
+1.125 GHz, and the register port on ``cfg_clk`` at 250 MHz, asynchronous to
+it. Ports, registers, commands and resets as seen from outside are specified in
+*Interface of the OSEM engine*.
 
 Data flow
 ---------
@@ -236,49 +237,80 @@ Units
      -
      - wrappers of the ICG cell and of a two-flop synchronizer
 
-The number of updaters U is the top parameter ``UPDATERS`` (1 to 3, planned 2).
-It is set after the first synthesis to bring the placed cell count nearest
-50,000, among the values at which the sustained workload keeps the full rate.
+The number of updaters U is the top parameter ``UPDATERS`` (1 to 3), set to 2.
+The sustained workload ends a two-beat voxel in every lane, which needs
+min(2, U) = 2 voxels a cycle, so one updater would not keep the full rate. A
+third updater would only add about 9,900 cells.
 
-.. list-table:: Synthesized cell budget at U = 2
+.. list-table:: Synthesized cells at U = 2
    :header-rows: 1
 
    * - Unit
      - Cells
      - Flops
-   * - four lanes with multipliers
-     - 9,200
-     - 1,050
-   * - ray accumulator
-     - 1,500
-     - 120
-   * - ratio unit with reciprocal and ratio queue
-     - 5,000
-     - 1,000
-   * - four ratio stores
-     - 3,800
-     - 1,200
-   * - updaters
-     - 14,000
-     - 1,200
-   * - update queues
-     - 1,000
-     - 1,600
+     - Sized by
    * - four bank ports with line registers
-     - 2,000
-     - 900
+     - 24,239
+     - 4,992
+     - 16 lines a port (Credits), each a 64-bit word with its address and
+       update count, looked up by lane reads and updates and merged per voxel
+   * - updaters with their reciprocals
+     - 19,784
+     - 3,018
+     - two updaters of ten stages that carry x, B, N and the tag
+   * - update queues
+     - 17,626
+     - 3,524
+     - 8 entries a lane (Credits) of 102 bits each, and the round-robin
+       issue from four lanes to two updaters
+   * - ratio unit with reciprocal and ratio queue
+     - 8,062
+     - 1,604
+     - 24 queue entries (Credits)
+   * - four ratio stores
+     - 7,375
+     - 1,528
+     - a 256-bit line and a 64-bit visited map each, and the 16-to-1 select
+   * - four lanes with multipliers
+     - 6,744
+     - 1,388
+     -
    * - slice port
-     - 1,500
-     - 500
+     - 4,718
+     - 1,139
+     - transpose buffers of the load and the unload
    * - stream input, sequencer, registers
-     - 3,500
-     - 800
+     - 2,562
+     - 722
+     -
+   * - ray accumulator and its pipeline
+     - 1,287
+     - 275
+     -
    * - total
-     - about 41,500
-     - about 8,400
+     - 92,397
+     - 18,190
+     -
 
-Placement, the clock tree and timing repair add about 20%, which gives about
-50,000 placed cells. One updater is about 7,000 cells.
+The counts are those of the frozen RTL, from the flow's synthesis of commit
+83a6316, which gives the same 92,397 cells as run signoff_3 (the eight macros
+are left out). Synthesis flattens the design and keeps names only on
+registers and macros, so each unnamed cell is counted in the unit of the cells
+it drives, by majority, from the registers and macro pins back towards the
+inputs (record units_1).
+
+The first budget of about 41,500 cells and 8,400 flops gave the update queues
+4 entries a lane and the four bank ports 900 flops in all. The credit loops
+need 8 entries and 16 lines (see Credits), and each queue entry and line carries a
+whole word or sum, so these two units alone hold 8,516 flops, about the first
+estimate for the whole design. With their selects they account for 41,865
+cells, about 39,000 above their first budget.
+
+The layout adds 13,357 cells, 14.5% of the synthesized count, for 105,754 cells
+in the final layout of signoff_3 (tap, filler and decap cells left out). Of
+these, 4,347 are hold buffers (record cts_real_3), and the rest are the clock
+tree, the port buffers and the buffers of timing repair. The final cell area
+is 15,840 um2 in signoff_3, against 14,649.6 um2 after synthesis.
 
 Pipelines
 ---------
@@ -549,10 +581,11 @@ bits stay on the free clock.
 Scan
 ----
 
-The design has full scan with eight chains. Chains 0 to 6 are on ``clk``, with
-about 1,150 flops each, and chain 7 holds the flops on ``cfg_clk``, so no chain
-crosses a domain. Flops are swapped for scan flops after the floorplan and
-stitched by location after the first global placement.
+The design has full scan with eight chains. Chains 0 to 6 hold the 18,087 flops
+on ``clk``, 2,583 in chain 0 and 2,584 in each of the others, and chain 7 holds
+the 103 flops on ``cfg_clk``, so no chain crosses a domain (signoff_3). Flops
+are swapped for scan flops after the floorplan and stitched by location after
+the first global placement.
 
 No chain ends on a synchronizer's first stage. A chain output drives its port
 without a scan multiplexer, and in the functional mode it would give the first
@@ -589,10 +622,11 @@ measured cell area of the frozen synthesis (flow run of commit 83a6316):
 
 The core is snapped to the placement sites and rows, so its aspect is 1.497 and
 the die's 1.484. The first estimate was about 28,400 um2 (206 um by 138 um)
-from 8,400 scan flops and 33,100 other cells. The frozen design has more than
-twice the flops, because the update queues and the line registers are sized by
-the credit loops (see Credits), so the outline is about 1.6 times that
-estimate. Between the two macro rows a band of about 80 um remains.
+from 8,400 scan flops and 33,100 other cells. The frozen design has 18,190
+flops and 74,207 other cells, mostly in the update queues and the bank ports
+(see Units), so the outline is about 1.6 times that estimate. Between the two
+macro rows a band of about 80 um remains. The cells fill 53.0% of the core at
+the floorplan and 56.0% in the final layout of signoff_3.
 
 Macros
 ~~~~~~
@@ -647,8 +681,15 @@ The grid has M1 and M2 rails, M5 and M6 straps, and wide M8 and M9 straps that
 carry the supply. The macros' M4 supply pins are joined by M5 straps over the
 macros. The block's supply pins are the M9 straps.
 
-Static IR drop stays within 2% of each rail, with 3 mW per SRAM macro at full
-rate. The logic is estimated at about 30 mW and the eight macros at 24 mW.
+Static IR drop stays within 2% of each rail. The sustained workload draws
+93.0 mW in signoff_3, and the drop is 1.28% on VDD and 1.40% on VSS. The split
+is recorded for signoff_1 (92.2 mW, layout of commit e85bbdc with 91,819
+synthesized cells): 50.2 mW in the eight macros, about 6.3 mW each, and
+42.1 mW in the logic (23.0 mW in registers, 9.7 mW in combinational cells and
+9.4 mW in the clock tree). The first estimate was 54 mW, with 3 mW per macro
+and about 30 mW of logic. The logic rose with the cell count, and the macros
+draw twice their estimate. Power and drop are estimates, because the SRAM
+views are typical only.
 
 Routing and threshold voltage
 -----------------------------
