@@ -1,0 +1,451 @@
+Integration of the OSEM engine
+==============================
+
+The OSEM engine (``osem_engine``) is delivered as a flat ASAP7 hard macro with
+eight SRAM macros inside. It runs on two asynchronous clocks, ``clk`` at
+1.125 GHz and ``cfg_clk`` at 250 MHz, and connects to the geometry unit on its
+west edge, to the slice DMA on its south edge and to the register bus on its
+north edge. Port and register behaviour is specified in *Interface of the OSEM
+engine* and is not repeated here.
+
+Figures come from run signoff_3 (commit f09e603, SIGNOFF PASS) unless another
+run is named. Where only the layout of run signoff_1 (commit e85bbdc) was
+available, the text says so. That layout has the same pins on the same edges
+and layers, but its die is 0.378 um narrower.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 262.926 um x 177.120 um (46,569.5 um2)
+   * - core
+     - 258.606 um x 172.800 um (44,687.1 um2), 2.16 um inside every die edge
+   * - ratio copies (``fakeram7_64x256``)
+     - four, in a row flush with the north core edge, ending at the east core
+       edge
+   * - image banks (``fakeram_256x64``)
+     - four, in a row flush with the south core edge, each below its copy
+   * - standard cells
+     - 105,754, utilization 56.0% of the core
+
+The origin is the south-west corner of the die. All macros are placed in R0.
+The logic lies in the band of about 80 um between the two macro rows and in
+the 11 um channels west of each macro.
+
+Pins
+----
+
+Every signal pin is a 0.024 um x 0.084 um shape on the die edge, its long side
+across the edge: M4 on the west and east edges, M5 on the south and north
+edges. The positions below are read from the final DEF of signoff_1. In
+signoff_3 the west and east pins keep their distance from the south edge. The
+south and north pins are spread between the macro columns, which move east by
+up to 0.378 um with the wider die, so the view of the signed-off layout (see
+Building the views) is the reference for their exact positions.
+
+.. list-table:: Pins by edge (positions from signoff_1)
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order along the edge
+     - Pins
+     - Layer
+     - Span (um)
+   * - west
+     - from south to north: ``mat_vox_last[3:0]``, ``mat_vox_index[47:0]``,
+       ``mat_valid``, ``mat_subset_first``, ``mat_ready``, ``mat_ray_last``,
+       ``mat_ray_count[15:0]``, ``mat_ray_bin[9:0]``, ``mat_phase``,
+       ``mat_data[127:0]``, with ``rst_n`` and ``clk`` between ``mat_data[105]``
+       and ``mat_data[104]``
+     - 213
+     - M4
+     - y 3.564 to 173.580, pitch 0.802
+   * - west, middle
+     - ``rst_n`` at y 88.572, ``clk`` at y 89.340
+     - (2 of the 213)
+     - M4
+     -
+   * - south
+     - from west to east: ``sl_in_data[0:63]``, ``sl_in_ready``,
+       ``sl_in_valid``, ``sl_out_data[0:63]``, ``sl_out_ready``,
+       ``sl_out_valid``, in five groups between the image banks
+     - 132
+     - M5
+     - x 3.804 to 258.732
+   * - north
+     - from west to east: ``cfg_ack``, ``cfg_addr[0:5]``, ``cfg_clk``,
+       ``cfg_rdata[0:31]``, ``cfg_req``, ``cfg_rst_n``, ``cfg_wdata[0:31]``,
+       ``cfg_we``, ``stat_busy``, ``stat_irq``
+     - 77
+     - M5
+     - x 3.756 to 91.836, pitch 1.133, west of ratio copy 0
+   * - east
+     - from south to north: ``scan_en``, ``test_mode``, ``scan_in[0:7]``,
+       ``scan_out[0:7]``
+     - 18
+     - M4
+     - y 48.396 to 123.948, pitch 4.444, between the macro rows
+
+``cfg_clk`` lies at x 11.868 on the north edge, next to the register file.
+
+Keep-outs and layers
+--------------------
+
+The block uses M1 to M7 for its own signals (M2 to M7 routed, the clock on M4
+to M7) and M8 and M9 for its power grid, so no chip signal can be routed over
+it. The 2.16 um margin between die and core holds no cells, only the wires
+from the pins. The flow sets no halo around the block for the chip's placement.
+
+The keep-outs inside the block are listed for reference. They need no action
+from the chip team.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Keep-out
+     - Size
+   * - halo round each SRAM macro
+     - 2 um on every side, for cells and for the grid of the macro
+   * - pin channel west of each macro
+     - 11 um wide
+   * - soft blockage at the mouth of each pin channel
+     - 4 um either side of the macro's inner edge, from the channel's west side
+       to the macro's halo
+
+Supply
+------
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. Each pin is a set of
+twelve vertical M9 straps, 1.6 um wide, that run from y 2.151 um to
+174.969 um. The ``VSS`` straps are centred at x = 6.16 + 21.6 k um and the
+``VDD`` straps at x = 9.36 + 21.6 k um, for k = 0 to 11. These positions follow
+from the core origin and the grid pitch, so they are the same in signoff_1 and
+signoff_3.
+
+.. list-table:: Grid inside the block
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails along the cell rows
+     - 0.018
+     - 0.54
+   * - M5
+     - core and over each macro
+     - 0.12
+     - 5.4
+   * - M6
+     - core
+     - 0.288
+     - 5.4
+   * - M7
+     - under each M9 strap, for the via stack
+     - 0.544
+     - 21.6
+   * - M8
+     - horizontal
+     - 1.6
+     - 21.6
+   * - M9
+     - vertical, the supply pins
+     - 1.6
+     - 21.6
+
+The macros' M4 supply pins join the M5 straps over the macros, which meet the
+core's M6 straps. The chip's grid connects to the block only on the M9 straps,
+which have no ring round them. They stop 2.151 um short of the south and north
+die edges, so a chip strap that meets one from outside the block must run
+over that margin on the same centre.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Edge and layer
+     - Period, func mode
+     - Period, shift mode
+     - Sinks
+   * - ``clk``
+     - west, M4, y 89.340
+     - 889 ps
+     - 10 ns
+     - 18,087 flops, 4 image banks, 4 ratio copies
+   * - ``cfg_clk``
+     - north, M5, x 11.868 (signoff_1)
+     - 4 ns
+     - 10 ns
+     - 103 flops
+
+Each clock has its own tree, built by the stock tree builder with leaves longer
+than 30 um split after the tree. The trunk of the plan is not built. The tree
+of ``clk`` drives the SRAM clock pins together with the registers.
+
+The chip's tree must balance the engine's insertion delay against the
+geometry unit and the slice DMA. The port budgets below are counted from the
+mean arrival at the block's port registers, which therefore sets the balance
+point of ``clk``.
+
+.. list-table:: Insertion delay from the clock port in ps, to be filled from the routed clock measurement
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Corner
+     - Min
+     - Mean
+     - Max
+   * - ``clk``
+     - func
+     - slow
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - ``clk``
+     - func
+     - typical
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - ``clk``
+     - func
+     - fast
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - ``clk``
+     - shift
+     - slow
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - ``clk``
+     - shift
+     - typical
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - ``clk``
+     - shift
+     - fast
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - ``cfg_clk``
+     - func
+     - slow
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - ``cfg_clk``
+     - func
+     - typical
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - ``cfg_clk``
+     - func
+     - fast
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - ``cfg_clk``
+     - shift
+     - slow
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - ``cfg_clk``
+     - shift
+     - typical
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - ``cfg_clk``
+     - shift
+     - fast
+     - not yet measured
+     - not yet measured
+     - not yet measured
+
+Until the table is filled, the limits and the project's own clock check of
+signoff_3 give the range. The limits are 350 ps of insertion and 80 ps of skew
+at every flop and SRAM clock pin, for both clocks, both modes and every
+corner. The check on the final database of signoff_3 found ``clk`` at 256.5 to
+320.2 ps (skew 63.7 ps) at the slow corner and 151.4 to 197.6 ps (skew
+46.2 ps) at the fast corner, and ``cfg_clk`` within 137.2 ps (skew 5.4 ps),
+with the same figures in both modes. Sign-off measured a spread of 33.3 ps
+among the port registers of ``clk`` at the slow corner (limit 44.45 ps) and a
+clock slew of 55.0 ps at the typical corner (limit 60 ps).
+
+Port budgets
+------------
+
+The constraints split each cycle between the chip and the block. Outside
+delays are counted from the mean clock arrival at the block's port registers,
+with a minimum of 0 for hold. Every input is driven by ``BUFx2_ASAP7_75t_R``
+in the constraints, and every output drives 4 fF (10 fF on the slice port's
+outputs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Clock
+     - Outside delay, max (ps)
+     - Left inside (ps)
+     - Measured margin in signoff_3
+   * - matrix stream, ``mat_*`` in and ``mat_ready`` out
+     - ``clk``
+     - 355
+     - 534
+     - not yet measured
+   * - slice port, ``sl_*``
+     - ``clk``
+     - 445
+     - 444
+     - not yet measured
+   * - register port and status, ``cfg_*`` and ``stat_*``
+     - ``cfg_clk``
+     - 2,000
+     - 2,000
+     - not yet measured
+   * - ``rst_n``, ``cfg_rst_n``
+     - none
+     - wire to the first synchronizer stage within one period of its clock
+     -
+     - not yet measured
+   * - ``scan_in``, ``scan_out`` in func mode
+     - none
+     - wire within one ``clk`` period, no hold relation
+     -
+     - not yet measured
+
+The sign-off report of signoff_3 gives no margin per port group. Its worst
+setup slack (+35.7 ps) and hold slack (+7.1 ps) over every endpoint, ports
+included, in both modes and at every corner, are lower bounds for each group.
+The register port gives ``cfg_clk`` 100 ps of setup uncertainty, and ``clk``
+25 ps. Both clocks carry 8 ps of hold uncertainty and a derate of 5% on cells
+and wires, 10% on the SRAM macros.
+
+Resets
+------
+
+What a reset of either domain alone does is specified in *Interface of the
+OSEM engine*, section Resets, with its subsections Core reset (``rst_n``)
+alone and Configuration reset (``cfg_rst_n``) alone. The two domains leave
+reset through a handshake that crosses both ways (*Plan of the OSEM engine*,
+section Resets), so both clocks must run while either reset is asserted and
+until the handshake ends.
+
+The resets can be released in either order. At power-up the following order
+lets software program CONTROL before the core takes its first copy of it:
+
+#. Start ``clk`` and ``cfg_clk``, with ``rst_n`` and ``cfg_rst_n`` low.
+#. Release ``cfg_rst_n`` and write CONTROL.
+#. Release ``rst_n``.
+#. Wait for STATUS.core_ready before writing COMMAND, because a command
+   written before it is refused (*Interface of the OSEM engine*, section
+   Commands).
+
+``test_mode`` must be low in functional use (*Interface of the OSEM engine*,
+section Test pins).
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - In, out
+     - Flops
+     - Data at the output
+   * - 0
+     - ``clk``
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 2,583
+     - inverted
+   * - 1 to 6
+     - ``clk``
+     - ``scan_in[k]``, ``scan_out[k]``
+     - 2,584 each
+     - as shifted in
+   * - 7
+     - ``cfg_clk``
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 103
+     - inverted
+
+The ASAP7 scan flop has only an inverting output, so a chain of odd length
+delivers its data inverted. No chain crosses a clock domain. In the shift mode
+``scan_en`` and ``test_mode`` are high and both clocks run at 10 ns (100 MHz).
+A full load takes 2,584 shift cycles. The tester's inputs and outputs are
+budgeted at 2,000 ps of the 10 ns cycle, from the mean clock arrival. The
+shift mode was signed off at every corner in signoff_3, and the project's
+shift simulation of its final netlist, without delays, read 0 wrong bits on
+all eight chains.
+
+What ``scan_en`` and ``test_mode`` select is specified in *Interface of the
+OSEM engine*, section Test pins. In functional use the chip holds both low.
+
+Power and IR drop
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - power, sustained workload, func mode, typical corner
+     - 93.0 mW (estimate)
+     - signoff_3
+   * - static IR drop, VDD
+     - 1.28% (limit 2%, estimate)
+     - signoff_3
+   * - static IR drop, VSS
+     - 1.40% (limit 2%, estimate)
+     - signoff_3
+   * - power split: eight macros, registers, combinational cells, clock tree
+     - 50.2, 23.0, 9.7, 9.4 mW of 92.2 mW (estimate)
+     - signoff_1
+
+Power and IR drop are estimates, because the SRAM macros have typical views
+only. The workload is the testbench's sustained workload of four entries a
+cycle.
+
+Building the views
+------------------
+
+``make views`` builds the views of the block under ``build/views/``.
+
+Open items
+----------
+
+The following are not signed off or rest on an estimate:
+
+- The clock insertion table above is not yet measured.
+- The margin of each port group is not measured for signoff_3.
+- The pin positions along the south and north edges are those of signoff_1.
+- Power and IR drop rest on the typical-only SRAM views. The SRAM timing also
+  comes from a typical view, with a derate of 10% in place of a slow and a
+  fast corner.
+- The DRC deck ran on 98 of the die's 486 windows. LVS traced the GDS's metal
+  to the cells' pins, because ASAP7 has no device extraction.
+- Sign-off ran no antenna check and no fault coverage of the scan patterns
+  (both not applicable in signoff_3).
+- The project's equivalence check of the placed netlist against the RTL ends
+  undecided. Sign-off's own equivalence checks of the synthesized and final
+  netlists pass.
