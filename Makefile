@@ -181,6 +181,26 @@ check-clocks:
 	done; done; \
 	[ $$status -eq 0 ] || { echo "check-clocks: a clock misses its limits"; exit 1; }
 
+# parasitics of the final layout, one SPEF a corner, also handed on as views.
+# ASAP7 ships one rules file with a single model and no max or min RC set,
+# so both corners extract model 0 and their SPEF files are equal; the corners
+# differ only in their Liberty. The sign-off command does the same.
+SPEF_DIR = $(FLOW_WORK)/final
+SPEF_FILES = $(SPEF_DIR)/$(DESIGN)_slow.spef $(SPEF_DIR)/$(DESIGN)_fast.spef
+EXTRACT_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+EXTRACT_MODEL_slow = 0
+EXTRACT_MODEL_fast = 0
+EXTRACT_THREADS = 4
+.PHONY: spef
+spef: $(SPEF_FILES)
+
+$(SPEF_DIR)/$(DESIGN)_%.spef: $(FLOW_RESULTS)/6_final.odb flow/extract.tcl
+	mkdir -p $(SPEF_DIR)
+	EXTRACT_DATABASE=$< EXTRACT_CORNER=$* EXTRACT_MODEL=$(EXTRACT_MODEL_$*) EXTRACT_RULES=$(EXTRACT_RULES) \
+	EXTRACT_SPEF=$@ EXTRACT_THREADS=$(EXTRACT_THREADS) \
+	$(CHECK_RUNNER) flow/extract.tcl > $(SPEF_DIR)/extract_$*.log 2>&1 \
+	  || { rm -f $@; tail -20 $(SPEF_DIR)/extract_$*.log; exit 1; }
+
 # detailed routing starts only on a global route without overflow
 route: cts $(FLOW_RESULTS)/route.stamp
 	$(FLOW) grt
