@@ -166,20 +166,24 @@ cts: place $(FLOW_RESULTS)/cts.stamp
 	$(FLOW) cts
 	$(MAKE) --no-print-directory check-clocks
 
-# the clock targets of the specification at every flop and SRAM clock pin,
-# in both modes at both corners; CLOCK_LIMITS gives insertion delay and
-# skew in ps, CLOCK_DATABASE another layout
+# the clock targets of the specification at every flop, clock gate and SRAM
+# clock pin, in both modes at both corners. A routed layout is timed on the
+# SPEF of each corner, which is made first for the final layout, a placed one
+# on estimates. CLOCK_LIMITS gives insertion delay and skew in ps,
+# CLOCK_DATABASE another layout, CLOCK_SPEF_DIR other SPEF files.
 CLOCK_LIMITS ?= 350 80
 CLOCK_DATABASE ?= $(FLOW_RESULTS)/4_cts.odb
-check-clocks:
+CLOCK_SPEF_DIR ?= $(SPEF_DIR)
+check-clocks: $(if $(filter $(FLOW_RESULTS)/6_final.odb,$(abspath $(CLOCK_DATABASE))),spef)
 	@status=0; for mode in func shift; do for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
 	  output=$$(MODE=$$mode SDC_FREE_SCAN=0 CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_LIMITS="$(CLOCK_LIMITS)" \
-	    CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl OSEM_SDC=$(CURDIR)/$(SDC) \
+	    CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_SPEF=$(CLOCK_SPEF_DIR)/$(DESIGN)_$$corner.spef \
+	    CLOCK_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl OSEM_SDC=$(CURDIR)/$(SDC) \
 	    $(CHECK_RUNNER) flow/check_clocks.tcl 2>&1) || status=1; \
-	  echo "$$output" | grep '^clocks'; \
+	  echo "$$output" | grep '^clocks' || echo "$$output" | tail -5; \
 	done; done; \
-	[ $$status -eq 0 ] || { echo "check-clocks: a clock misses its limits"; exit 1; }
+	[ $$status -eq 0 ] || { echo "check-clocks: a clock misses its limits or could not be timed"; exit 1; }
 
 # parasitics of the final layout, one SPEF a corner, also handed on as views.
 # ASAP7 ships one rules file with a single model and no max or min RC set,
