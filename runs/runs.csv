@@ -12,3 +12,4 @@ eq_real_1,2026-12-22,2bd5854,place,,,,,,,real RTL; paired comparison ends undeci
 route_real_3,2026-12-22,e342b16,final,31.9,0.0,5.9,9,0,15793.2,signoff_2: 27 of 28 checks pass; clock slew 64.6 ps at TT on 27 pins
 cts_real_3,2026-12-22,f09e603,final,35.7,0.0,7.1,3,0,16006.1,long clock leaves split; sign-off clocks and slack pass; clk skew 63.7 ps at slow
 signoff_3,2026-12-22,f09e603,final,35.7,0.0,7.1,3,0,15840,SIGNOFF PASS: 28 checks pass; own checks pass on the final layout; clock slew 55.0 ps at TT; IR 1.40%
+clocks_routed_1,2026-12-22,c32cd5e,final,,,,,,,current final layout (DEF 09a2748f) on its own SPEF files; clk 260.5 to 286.2 ps skew 25.6 at slow and 157.0 to 178.3 skew 21.3 at fast; cfg_clk within 123.3 and 3.9; both modes; estimate was 281.8 to 307.6; extraction 9.2% over the sign-off files

@@ -36,7 +36,7 @@ another run is named.
 | placed cells | about 50,000 (estimate) | 105,754 | `make check-slvt` |
 | setup slack at 889 ps, both modes, all corners, 5% OCV | at least 0 | +35.7 ps | sign-off `slack` |
 | hold slack | at least 0 | +7.1 ps | sign-off `slack` |
-| insertion delay, skew at every flop and SRAM | 350 ps, 80 ps | 320.2 ps, 63.7 ps (clk, slow) | `make check-clocks` on the final database |
+| insertion delay, skew at every flop and SRAM | 350 ps, 80 ps | 286.2 ps, 25.6 ps (clk, slow, extracted, run clocks_routed_1) | `make check-clocks` on the final database |
 | clock slew at registers, typical corner | at most 60 ps | 55.0 ps | sign-off `clocks` |
 | port register skew, clk | at most 44.45 ps | 33.3 ps | sign-off `clocks` |
 | SLVT share | at most 28% of cells | 1.15% | `make check-slvt` |
@@ -82,10 +82,12 @@ unit counts are in `runs/place_real_1.rst`.
 | `make check-slvt` | SLVT share of the standard cells of the same layout (at most 28%) and its utilization |
 | `make check-xprop` | four-state simulation of the RTL from power-up, in which every control output must be known after its reset |
 | `make check-scan` | shifts patterns through the eight scan chains of the placed netlist and compares `scan_out` |
+| `make spef` | the SPEF of each corner of the final layout, in `build/flow/final/`, which the clock check reads on a routed database |
 | `python3 model/make_cases.py` | regenerates the test cases |
 
 `CHECK_DEF` names another layout for `check-floorplan` and `check-slvt`, `RTL_LIST` another file list
-for `check-xprop`, and `SCAN_DATABASE` or `SCAN_NETLIST` another layout or netlist for `check-scan`.
+for `check-xprop`, `SCAN_DATABASE` or `SCAN_NETLIST` another layout or netlist for `check-scan`, and
+`CLOCK_DATABASE` another layout for `check-clocks`.
 
 The sign-off command `signoff` (installed on the machine) is the project's sign-off; only its
 SIGNOFF PASS counts. Besides it, the project needs the tools listed in `tools/README.rst`,
