@@ -193,8 +193,11 @@ The ratio is written to the ray's bin in all four ratio copies. Two rays of one
 subset with the same bin leave the later ray's ratio. Bins that no ray of the
 current subset has written read as 0 in its backprojection.
 
-A ratio reaches all four copies at most 18 cycles after the cycle in which its
-ray's last beat is taken.
+A ratio is written when the last of the four ratio copies' SRAM writes that
+carry it is presented at the macro. In a phase that meets the full-rate rules
+(section Full rate), this is at most 18 cycles after the cycle in which the
+ray's last beat is taken, for every ray whose last beat is taken after the
+phase's drain.
 
 Backprojection
 ~~~~~~~~~~~~~~
@@ -213,9 +216,12 @@ defines (a reciprocal of N, a product with B, a product with x, a rounding
 half-up and a saturation at 0xFFFF). N = 0 leaves the voxel unchanged.
 
 Each lane must visit its bank's voxels in ascending bank word order within one
-backprojection phase, and must not visit one voxel twice in one phase. A voxel
-update completes (the bank holds x') at most 20 cycles after the cycle in which
-the voxel's last beat is taken.
+backprojection phase, and must not visit one voxel twice in one phase.
+
+A voxel update completes in the cycle in which the image bank's SRAM write that
+carries x' is presented at the macro. In a phase that meets the full-rate rules,
+this is at most 20 cycles after the cycle in which the voxel's last beat is
+taken, for every voxel whose last beat is taken after the phase's drain.
 
 A run of beats at the end of a backprojection phase without ``mat_vox_last[k]``
 gives lane k no update.

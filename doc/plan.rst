@@ -38,10 +38,12 @@ returns x' = x B / N to bank port k.
 
 Bank port k keeps a line register for each word with an update in flight. The
 first voxel of a word reads the word into a line, and later voxels of that word
-take x from the line. Every x' is merged into its line and the whole line is
-written back, so a neighbour in the same word is never overwritten with stale
-data. Two results for one line in one cycle are merged into one write. Bank k
-thus serves one read per word and one write per voxel.
+take x from the line. Every x' is merged into its line, and the whole line with
+x' in it is written back in the cycle in which x' arrives, so a neighbour in the
+same word is never overwritten with stale data. Two results for one line in one
+cycle are merged into one write. A line that cannot be written at once is marked
+dirty and written later. Bank k thus serves one read per word and one write per
+voxel.
 
 The slice port loads and unloads the image on a command from the register port,
 while the stream is held.
@@ -307,13 +309,11 @@ advances at the end of cycle 0 unless the sequencer holds it.
    * - 7
      - S, count and bin registered at the ratio unit's input
    * - 8 to 15
-     - ratio unit stages, ratio out in cycle 15
+     - ratio unit stages, ratio out in cycle 15, at the head of an empty ratio
+       queue in the same cycle
    * - 16
-     - ratio queue
-   * - 17
-     - broadcast to the four stores, merge into the line
-   * - 18
-     - line written to the four copies
+     - broadcast to the four stores, merged into the line and written to the
+       four copies
 
 .. list-table:: Backprojection
    :header-rows: 1
@@ -333,22 +333,29 @@ advances at the end of cycle 0 unless the sequencer holds it.
      - B and N add, or load at the voxel's first beat
    * - 6
      - voxel pushed into lane k's update queue with x from the line
-   * - 7, 8
-     - update queue, issue to an updater
-   * - 9 to 18
+   * - 7
+     - update queue, issue register loaded at the end of the cycle
+   * - 8 to 17
      - updater stages
-   * - 19
-     - x' merged into its line
-   * - 20
-     - line written to bank k
+   * - 18
+     - x' merged into its line and the line written to bank k
 
-Without contention a ratio is in all four copies 18 cycles after its ray's last
-beat is taken: 7 cycles to S, 8 in the ratio unit, and one each for the queue,
-the broadcast and the write. A voxel update is written 20 cycles after the
-voxel's last beat is taken: 6 cycles to the push, 2 in the update queue (at most
-one cycle of round-robin wait), at most 10 in the updater, and one each for the
-merge and the write. A read-back of a visited ratio word, or a bank read in the
-cycle of a line write, delays the write by a cycle.
+The latencies of the interface are counted from the cycle in which the last beat
+is taken, which is the cycle before cycle 0, to the cycle in which the SRAM write
+is presented at the macro. Without contention a ratio is written to all four
+copies in cycle 16, 17 cycles after its ray's last beat is taken. A voxel update
+is written to its bank in cycle 18, 19 cycles after the voxel's last beat is
+taken.
+
+Within the full-rate rules the worst cases are 17 cycles for a ratio and 20 for
+an update. Up to four lanes can push in one cycle, so a voxel may wait one cycle
+in the update queue for an updater. A line write goes ahead of a line fill, and
+the fill waits one cycle in a register of the bank port and then goes first. The
+write that such a fill delays has not waited in the update queue, because a
+lane's results come in two consecutive cycles only when the first of them
+waited. Outside the rules, a read-back of a visited ratio word delays a ratio by
+a cycle, and a line whose write is delayed is written in the next cycle with no
+other bank access.
 
 The ray accumulator and the eight lane accumulators are one-cycle loops whose
 binary value is used every cycle. Each adds a compressed product into a 40-bit
@@ -373,8 +380,9 @@ reasons:
   as one run.
 - In backprojection each copy serves one read per beat. Bank k serves one read
   per word and one write per voxel, and a lane that ends at most one voxel per
-  two beats therefore needs at most one bank access per cycle. A bank read wins
-  over a line write, and writes use the other cycles.
+  two beats therefore needs at most one bank access per cycle. A line write wins
+  over a line fill, which waits a cycle and then goes first. Forward reads and
+  the slice port never meet a line write, because they wait for the phase drain.
 - Four lanes that each end at most one voxel per max(2, 4/U) beats give at most
   min(2, U) voxels a cycle, and each updater takes one voxel a cycle.
 
@@ -408,10 +416,10 @@ entries a cycle needs L e + 2 entries.
      - Size
    * - ratio queue
      - a ray's last beat
-     - ratio written, cycle 18
-     - 22
+     - ratio written, cycle 16
+     - 20
      - 1
-     - 24
+     - 22
      - 24
    * - update queue of lane k
      - a voxel's last beat
@@ -422,17 +430,17 @@ entries a cycle needs L e + 2 entries.
      - 8
    * - lines of bank port k
      - the first beat of a word
-     - last update of the word written, cycle 21
-     - 25
+     - last update of the word written, cycle 20
+     - 24
      - 1/2
-     - 14.5
+     - 14
      - 16
 
 Single-beat rays give one ray end a cycle. The ratio loop is counted to the copy
-write, two cycles past the queue exit, which leaves two entries for read-backs.
+write, one cycle past the queue exit, and the two spare entries cover read-backs.
 At full rate a lane ends at most one voxel and starts at most one new word per
 two beats. The worst case for lines is one two-beat voxel in each word, whose
-last beat is in cycle 1 and whose update is written in cycle 21. Sixteen lines
+last beat is in cycle 1 and whose update is written in cycle 20. Sixteen lines
 fit the 4-bit line field of the updater tag.
 
 The first plan sized the queues from the ray and voxel ends in flight (about 16
@@ -446,8 +454,8 @@ Phase drain
 At a change of ``mat_phase``, and at ``mat_subset_first``, the first beat of the
 new phase waits in the input register until the last ratio or update of the
 previous phase is written. ``mat_ready`` falls while it waits. After forward
-projection the wait is at most 18 cycles and after backprojection at most 20,
-and the ready flop adds two cycles to each. A subset therefore costs at most 42
+projection the wait is at most 17 cycles and after backprojection at most 20,
+and the ready flop adds two cycles to each. A subset therefore costs at most 41
 cycles beyond its beats, which is under the 60 that the interface allows.
 
 Commands and the stream
