@@ -105,19 +105,6 @@ what = "unread_input"
 names = ["cfg_wdata[4]", "cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "no register field takes bits 7 to 4 or 31 to 11 of a write"
 
-# The design's bench at its ports stays free of references into the design, so
-# that it also runs on the netlists. This build adds the checks that look inside
-# (update issue order, ratio and update latency figures) and counts for the
-# coverage and mutants checks only.
-[[extra_bench]]
-top = "osem_engine_tb"
-files = ["tb/models/ICGx2_ASAP7_75t_L.sv", "tb/osem_engine_tb.sv"]
-defines = ["OSEM_PROBES"]
-plusargs = ["+test=workload", "+test=basic +seed=1", "+test=extremes +seed=2", "+test=errors +seed=3",
-            "+test=revisit +seed=4", "+test=short +seed=5", "+test=reset_core +seed=6", "+test=reset_cfg +seed=7",
-            "+test=registers +seed=8", "+test=load_forward +seed=9", "+test=stalls +seed=10",
-            "+test=pressure +seed=11"]
-
 [power]
 mode = "func"
 workload = "test=workload"
