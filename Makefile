@@ -232,7 +232,7 @@ signoff: final
 	$(MAKE) --no-print-directory check-floorplan check-slvt CHECK_DEF=$(FINAL_DEF)
 	$(MAKE) --no-print-directory check-clocks CLOCK_DATABASE=$(FLOW_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory check-scan SCAN_DATABASE=$(FLOW_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory check-xprop
+	$(MAKE) --no-print-directory check-xprop check-latency
 	signoff run signoff/osem_engine.toml -j 4
 
 clean:
@@ -249,5 +249,5 @@ test:
 	python3 model/selftest.py
 	signoff run signoff/osem_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j $(THREADS)
 	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory check-slvt check-scan check-xprop
+	$(MAKE) --no-print-directory check-slvt check-scan check-xprop check-latency
 	signoff run signoff/osem_engine.toml --early $(FLOW_WORK)/place/$(DESIGN).def -j $(THREADS)
