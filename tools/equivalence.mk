@@ -6,7 +6,12 @@ EQ_WORK = $(CURDIR)/build/eq
 EQ_DATABASE = $(FLOW_RESULTS)/3_place.odb
 EQ_CLOCKS = clk, cfg_clk
 EQ_BUDGET_S = 600
-EQ_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) $(MACRO_LIBS)
+EQ_STOCK_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) $(MACRO_LIBS)
+
+# the job reads copies of the flop libraries whose state variable holds the
+# true value, because the ASAP7 flops store the complement (tools/README.rst)
+EQ_SEQ_LIBS = $(foreach lib,$(EQ_STOCK_LIBS),$(if $(findstring _SEQ_,$(notdir $(lib))),$(lib)))
+EQ_LIBS = $(filter-out $(EQ_SEQ_LIBS),$(EQ_STOCK_LIBS)) $(addprefix $(EQ_WORK)/in/lib/,$(notdir $(EQ_SEQ_LIBS)))
 
 # a run passes on exit 0 alone; the run on a netlist with one gate changed
 # passes on exit 1 alone, a difference found
@@ -28,7 +33,8 @@ eqcheck-fault: floorplan
 eqcheck-run:
 	rm -rf $(EQ_WORK)
 	mkdir -p $(EQ_WORK)/in
-	$(SYNTH_EXE) ref --top $(DESIGN) $(addprefix -G ,$(PARAMETERS)) $(addprefix --lib ,$(EQ_LIBS)) \
+	python3 $(CURDIR)/tools/liberty_state.py $(EQ_WORK)/in/lib $(EQ_SEQ_LIBS) > $(EQ_WORK)/liberty.log 2>&1 || (cat $(EQ_WORK)/liberty.log; exit 1)
+	$(SYNTH_EXE) ref --top $(DESIGN) $(addprefix -G ,$(PARAMETERS)) $(addprefix --lib ,$(EQ_STOCK_LIBS)) \
 	  --remove-port scan_out -o $(EQ_WORK)/in/reference.v --findings $(EQ_WORK)/in/findings.txt \
 	  $(RTL_FILES) > $(EQ_WORK)/reference.log 2>&1 || (cat $(EQ_WORK)/reference.log; exit 1)
 	EQ_FAULT_REGISTER="$(EQ_FAULT_REGISTER)" EQ_DATABASE=$(EQ_DATABASE) EQ_NETLIST=$(EQ_WORK)/in/placed.v EQ_NETLIST_UNSCANNED=$(EQ_WORK)/in/netlist.v \
@@ -41,8 +47,8 @@ eqcheck-run:
 	  "verilog_design1_top: '$(DESIGN)'" \
 	  "verilog_design2_top: '$(DESIGN)'" \
 	  "liberty_files: [$$(echo $(EQ_LIBS) | sed 's/ /, /g')]" \
-	  "registers: paired" \
-	  "golden_x: free" \
+	  "mode: replace" \
+	  "golden_x: dont_care" \
 	  "coarse_cells: true" \
 	  "clock: [$(EQ_CLOCKS)]" \
 	  "control_rule: off" \
