@@ -217,13 +217,14 @@ include tools/equivalence.mk
 
 # continuous integration: the model's self-test; the sign-off command's lock,
 # design, testbench, coverage and mutation checks on the RTL; the flow through
-# placement with its own checks; and the sign-off command's early run on the
-# placed layout. The equivalence check of the placed netlist ends undecided
-# (tb/pending), so it is not run here until it can pass.
+# placement with its own checks; equivalence of the placed netlist, and a
+# difference found in a copy with one gate changed; and the sign-off
+# command's early run on the placed layout
 .PHONY: test
 test:
 	python3 model/selftest.py
 	signoff run signoff/osem_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j $(THREADS)
 	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory eqcheck eqcheck-fault
 	$(MAKE) --no-print-directory check-slvt check-scan check-xprop
 	signoff run signoff/osem_engine.toml --early $(FLOW_WORK)/place/$(DESIGN).def -j $(THREADS)

@@ -10,9 +10,8 @@ The core clock is 1.125 GHz. The image lives in four 256x64 SRAM banks and the r
 The sign-off command gives **SIGNOFF PASS** on commit f09e603 (run signoff_3, see
 `runs/signoff_3.rst`): all 28 applicable checks passed, setup and hold in both modes at every
 corner among them, and the project's own checks passed on the same final layout and netlist.
-One item of the requirements is still open: the project's equivalence check of the placed
-netlist against the RTL ends undecided, so CI does not run it yet (`tb/pending`). The RTL is
-frozen at commit 83a6316.
+The placed netlist is proven equal to the RTL by the project's own equivalence check
+(`runs/eq_real_2.rst`), which CI runs. The RTL is frozen at commit 83a6316.
 
 ![Routed layout](doc/osem_engine_layout.png)
 
@@ -46,7 +45,7 @@ another run is named.
 | DRC, LVS | clean | pass (LVS traces metal to cell pins; ASAP7 has no device extraction) | sign-off `drc`, `lvs` |
 | scan shift through all 8 chains | no wrong bit | 0 wrong bits | `make check-scan` on the final netlist |
 | four-state control outputs after reset | none unknown | none unknown | `make check-xprop` |
-| equivalence, placed netlist to RTL (own check) | proven | undecided (exit 2) | `make eqcheck`, `runs/eq_real_1.rst` (open) |
+| equivalence, placed netlist to RTL (own check) | proven | proven (exit 0), one changed gate found (exit 1) | `make eqcheck`, `make eqcheck-fault`, `runs/eq_real_2.rst` |
 
 The outline from the frozen synthesis is 262.926 um by 177.120 um (46,569.5 um2), with a
 core of 258.606 um by 172.800 um (44,687.1 um2); the plan's Floorplan section gives its
@@ -73,10 +72,10 @@ unit counts are in `runs/place_real_1.rst`.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | what CI runs: the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the own scan, four-state and SLVT checks, and `signoff run --early` on the placed DEF |
+| `make test` | what CI runs: the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the equivalence check and its run with one gate changed, the own scan, four-state and SLVT checks, and `signoff run --early` on the placed DEF |
 | `make cts`, `make route`, `make final` | the clock tree (with `make check-clocks`), routing, and the GDS with the layout picture |
 | `make signoff` | the flow from RTL to GDS, the own checks on the final layout, then the whole sign-off run |
-| `make eqcheck` | equivalence of the placed netlist and the RTL (see the open items) |
+| `make eqcheck` | equivalence of the placed netlist and the RTL; `make eqcheck-fault` runs it on a copy with one gate changed and passes on a difference found |
 | `make synth`, `make floorplan`, `make place` | synthesis and the flow through detailed placement, under `build/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-slvt` | SLVT share of the standard cells of the same layout (at most 28%) and its utilization |
@@ -93,13 +92,10 @@ Verilator, OpenROAD and KLayout. `build/` is made by the commands and is never c
 
 ## Open items
 
-- The equivalence check of the placed netlist against the RTL ends undecided (exit 2): with
-  registers paired by name, the RTL's `u_regs.u_reset_join.cfg_pending` is left without a
-  partner and the netlist's `u_regs.unload_generation` is taken for a copy of another
-  register, although the logic in front of both matches the RTL. A netlist with one gate
-  changed is found different (exit 1). CI leaves this check out until it can pass, and the
-  miss stands in `tb/pending`. The sign-off command's own equivalence checks of the
-  synthesized and final netlists pass.
+- The equivalence check lets the registers power up freely instead of pairing them by name,
+  and takes the reads of the ratio queue past its last entry as don't-care. A comparison
+  register by register fails on the library's flops, which store the complement of their data
+  (`runs/eq_real_2.rst`).
 - The clock trunk of the plan was built and measured (`runs/cts_trunk_1.rst`) and is switched
   off, because the stock tree gave less skew and insertion delay. The trunk was never routed.
   Long clock leaves along the macro channels are split after the tree (`runs/cts_real_3.rst`).
