@@ -12,3 +12,4 @@ eq_real_1,2026-12-22,2bd5854,place,,,,,,,real RTL; paired comparison ends undeci
 route_real_3,2026-12-22,e342b16,final,31.9,0.0,5.9,9,0,15793.2,signoff_2: 27 of 28 checks pass; clock slew 64.6 ps at TT on 27 pins
 cts_real_3,2026-12-22,f09e603,final,35.7,0.0,7.1,3,0,16006.1,long clock leaves split; sign-off clocks and slack pass; clk skew 63.7 ps at slow
 signoff_3,2026-12-22,f09e603,final,35.7,0.0,7.1,3,0,15840,SIGNOFF PASS: 28 checks pass; own checks pass on the final layout; clock slew 55.0 ps at TT; IR 1.40%
+eq_real_2,2026-12-22,e55b805,place,,,,,,,real RTL; flop views turned to the true value, registers free from power-up, x of the ratio queue as don't-care: placed netlist equal in 16 s on 4 threads; one gate changed gives exit 1; paired job unpaired all 18148 registers at 4 threads; RTL unchanged
