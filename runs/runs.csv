@@ -14,3 +14,4 @@ cts_real_3,2026-12-22,f09e603,final,35.7,0.0,7.1,0,0,16006.1,"long clock leaves 
 signoff_3,2026-12-22,f09e603,final,35.7,0.0,7.1,0,0,15840,"SIGNOFF PASS: 28 checks pass; own checks pass on the final layout; clock slew 55.0 ps at TT; IR 1.40%; global route overflow 0 (no gcell edge short of tracks); 3 tracks above the adjusted capacity, which holds back a margin per layer for detailed routing"
 units_1,2026-12-22,83a6316,synth,,,,,,,cells by unit of the frozen synthesis (92397) by the unit of each cell's loads; update queue 17626 and bank ports 24239 cells; signoff_1 power split 50.2 mW macros
 clocks_routed_1,2026-12-22,c32cd5e,final,,,,,,,current final layout (DEF 09a2748f) on its own SPEF files; clk 260.5 to 286.2 ps skew 25.6 at slow and 157.0 to 178.3 skew 21.3 at fast; cfg_clk within 123.3 and 3.9; both modes; estimate was 281.8 to 307.6; extraction 9.2% over the sign-off files
+eq_real_2,2026-12-22,e55b805,place,,,,,,,real RTL; flop views turned to the true value, registers free from power-up, x of the ratio queue as don't-care: placed netlist equal in 16 s on 4 threads; one gate changed gives exit 1; paired job unpaired all 18148 registers at 4 threads; RTL unchanged
