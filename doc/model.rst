@@ -348,6 +348,15 @@ change of ``mat_phase`` and every ``mat_subset_first``.
      - single-beat rays with one run per ratio word, then one-beat voxels in a
        new bank word on every beat, first in lanes 0 and 1 and then in every
        lane, so the backprojection breaks the full-rate rule on purpose
+   * - ``midphase``
+     - 164
+     - 2
+     - 2
+     - 0
+     - one subset of six rays of 12 to 16 beats, then a backprojection in which
+       lanes 0 and 1 end two-beat voxels on alternate beats and lanes 2 and 3
+       run voxels of 5 and 9 beats, for a load or unload in the middle of
+       either phase (see below)
 
 The last subset of ``extremes`` checks the low bits of the ratio unit's
 reciprocal. Bit 15 of every seed is set, so the top row of the product s x e is
@@ -357,6 +366,39 @@ than 2^(b-1) x c below a rounding edge in P, and another has it set and its
 ratio less than that above an edge. A stuck bit in that row therefore moves the
 ratio by one unit. Each ratio is read at weight 0x8000 by one voxel of value
 8,192 to 15,000, whose update then changes with every unit of the ratio.
+
+A load or unload in the middle of a phase is checked against the number of
+beats that the engine took before the transfer, which is known only after the
+run. ``midphase`` therefore has three more files. ``load_image.hex`` is the
+image that the command loads, and ``load_out.hex`` is the image after the whole
+backprojection on it, with the ratios of the forward projection on
+``image_in``. ``forward_load.hex`` has one row for each split s from 0 to the
+first backprojection beat, each a line of 8 digits for every voxel that the
+backprojection ends (bits 27:16 the voxel, 15:0 its final value after a load
+taken after s beats), in the order of the beats and lanes that end them. In
+the backprojection the outcome follows from these images alone, because each
+voxel is visited once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command after s beats
+     - Unloaded image
+     - Final image
+   * - unload in forward projection
+     - ``image_in``
+     - ``image_out``
+   * - load in forward projection
+     -
+     - ``load_image`` with the row s of ``forward_load``
+   * - unload in backprojection
+     - ``image_in`` with ``image_out`` at voxels ended before beat s
+     - ``image_out``
+   * - load in backprojection
+     -
+     - ``load_image`` with ``load_out`` at voxels ended at beat s or later
+
+The script checks each of these against the model for every split.
 
 A lane with no voxel left in a backprojection phase is given an open run on an
 unvisited voxel at or above its last bank word, because every beat is checked

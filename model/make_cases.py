@@ -1,7 +1,7 @@
 import math
 import random
 
-from case_files import read_case, write_case
+from case_files import CASES, read_case, write_case, write_hex
 from osem_model import (MASK16, Beat, Engine, ratio, reciprocal, seed, update, voxel_at, voxel_bank,
                         voxel_word)
 from stream_rules import full_rate_violations, phases
@@ -720,6 +720,102 @@ def pressure():
     case.write()
 
 
+def midphase():
+    rng = random.Random(808)
+    case = Case("midphase", 2, phantom(rng), rng)
+    loaded = raster(phantom(rng)[::-1])
+
+    # long rays, so that a command lands inside one while the ratio before it is written
+    bins = sorted(rng.sample(range(1024), 6))
+    rays = []
+    for bin_index in bins:
+        ray = Ray(bin_index, None)
+        length = rng.randrange(12, 17)
+        for lane in range(4):
+            ray.lanes[lane] = [entry(bank_voxel(rng, lane), spread_weight(rng))
+                               if rng.random() < 0.85 else 0 for _ in range(length)]
+        rays.append(ray)
+    forward = forward_beats(case.counted(rays))
+
+    # Lanes 0 and 1 end a two-beat voxel on alternate beats, so an update is always in
+    # flight, and lanes 2 and 3 keep voxels of 5 and 9 beats open across a command.
+    length = 80
+    lanes = []
+    for lane, run, first in ((0, 2, 2), (1, 2, 1), (2, 5, 5), (3, 9, 9)):
+        runs = [first] + [run] * ((length - first) // run)
+        places = sorted(rng.sample(range(1024), len(runs)))
+        program = []
+        for place, beats in zip(places, runs):
+            reads = [entry(rng.choice(bins), rng.randrange(1, 1 << 16))
+                     for _ in range(rng.randrange(1, beats + 1))]
+            program += voxel_run(voxel_at(lane, place >> 2, place & 3), reads, beats, rng)
+        lanes.append(program)
+    backward = backward_beats(lanes)
+    case.add(subset_beats(forward, backward))
+    case.write(full_rate=True)
+    write_split_tables(case, loaded, len(forward))
+
+
+def run_split(image_in, beats, split, scale, loaded=None):
+    engine = Engine()
+    engine.count_scale = scale
+    engine.load(image_in)
+    engine.run(beats[:split])
+    unloaded = engine.unload()
+    if loaded is not None:
+        engine.load(loaded)
+    engine.run(beats[split:])
+    engine.finish()
+    return unloaded, engine.unload()
+
+
+def voxel_values(words, voxels):
+    return [(words[voxel >> 2] >> (16 * (voxel & 3))) & MASK16 for voxel in voxels]
+
+
+def with_voxels(words, voxels, source):
+    words = list(words)
+    for voxel, value in zip(voxels, voxel_values(source, voxels)):
+        shift = 16 * (voxel & 3)
+        words[voxel >> 2] = words[voxel >> 2] & ~(MASK16 << shift) | value << shift
+    return words
+
+
+# A load or unload taken after `split` beats. The testbench builds the backprojection's
+# outcomes from image_out and load_out by the beat that ends each voxel, which is checked
+# here against the model for every split, and reads a forward split from the table.
+def write_split_tables(case, loaded, first_back):
+    beats, scale = case.beats, case.scale
+    ends = [(position, beat.header(lane)) for position, beat in enumerate(beats)
+            for lane in range(4) if beat.phase and (beat.vox_last >> lane) & 1]
+    voxels = [voxel for _, voxel in ends]
+    assert len(set(voxels)) == len(voxels)
+    image_out = case.engine.unload()
+    load_out = run_split(case.image_in, beats, first_back, scale, loaded)[1]
+
+    table = []
+    for split in range(first_back + 1):
+        unloaded, final = run_split(case.image_in, beats, split, scale)
+        assert unloaded == case.image_in and final == image_out, split
+        final = run_split(case.image_in, beats, split, scale, loaded)[1]
+        assert final == with_voxels(loaded, voxels, final)
+        table += [voxel << 16 | value for voxel, value in zip(voxels, voxel_values(final, voxels))]
+    for split in range(first_back, len(beats) + 1):
+        done = [voxel for position, voxel in ends if position < split]
+        later = [voxel for position, voxel in ends if position >= split]
+        unloaded, final = run_split(case.image_in, beats, split, scale)
+        assert unloaded == with_voxels(case.image_in, done, image_out) and final == image_out, split
+        final = run_split(case.image_in, beats, split, scale, loaded)[1]
+        assert final == with_voxels(loaded, later, load_out), split
+
+    folder = CASES / case.name
+    write_hex(folder / "load_image.hex", loaded, 16)
+    write_hex(folder / "load_out.hex", load_out, 16)
+    write_hex(folder / "forward_load.hex", table, 8)
+    print("%-10s %d voxels updated, forward load table of %d splits"
+          % (case.name, len(voxels), first_back + 1))
+
+
 def main():
     sustained()
     basic()
@@ -728,6 +824,7 @@ def main():
     revisit()
     short()
     pressure()
+    midphase()
 
 
 if __name__ == "__main__":
