@@ -119,6 +119,7 @@ check-slvt: $(CHECK_DEF)
 SIM_SEED ?= 1
 SIM_THREADS = 4
 SIM_TIMEOUT = 900
+SIM_INCLUDE = tb
 MACRO_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv
 
 # control outputs known in every cycle after reset, on the RTL

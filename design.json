@@ -18,7 +18,7 @@
   "bench": {
     "top": "osem_engine_tb",
     "files": ["tb/models/ICGx2_ASAP7_75t_L.sv", "tb/osem_engine_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
