@@ -25,7 +25,7 @@
     "plusargs": ["+test=workload", "+test=basic +seed=1", "+test=extremes +seed=2", "+test=errors +seed=3",
                  "+test=revisit +seed=4", "+test=short +seed=5", "+test=reset_core +seed=6", "+test=reset_cfg +seed=7",
                  "+test=registers +seed=8", "+test=load_forward +seed=9", "+test=stalls +seed=10",
-                 "+test=pressure +seed=11", "+test=midphase +seed=12"]
+                 "+test=pressure +seed=11"]
   },
   "spec": "doc/plan.rst",
   "model": "model/osem_model.py",
