@@ -455,7 +455,10 @@ Commands and the stream
 
 A load or unload runs between stream beats. Once the core has the command it
 stops taking beats, lets every ratio write and voxel update already taken
-complete as at a phase change, and then starts the slice port. The slice port
+complete as at a phase change, and then starts the slice port. Because
+``mat_ready`` is a flop, a beat can still be taken in the cycle after the
+command arrives. The beats in the input register and its spare are therefore
+processed first, and the drain starts only when both are empty. The slice port
 writes or reads all four banks once per four beats and takes the 1,024 beats of
 a load without a stall. ``mat_ready`` stays low until the last bank write of a
 load or the last bank read of an unload, so the first forward read after a load
