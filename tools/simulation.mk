@@ -20,7 +20,7 @@ check-latency:
 	@status=0; for run in $(LATENCY_RUNS); do \
 	  args=$$(echo $$run | tr ',' ' '); seed=$$(echo $$run | sed -n 's/.*+seed=\([0-9]*\).*/\1/p'); \
 	  log=$(LATENCY_WORK)/$$(echo $$run | tr -d '+' | tr ',=' '_-').log; \
-	  timeout $(SIM_TIMEOUT) $(SIM_EXE) sim --threads $(SIM_THREADS) --top osem_engine_tb --seed $${seed:-1} \
+	  timeout $(SIM_TIMEOUT) $(SIM_EXE) sim --threads $(SIM_THREADS) $(addprefix +incdir+,$(SIM_INCLUDE)) --top osem_engine_tb --seed $${seed:-1} \
 	    -DOSEM_PROBES -DOSEM_LATENCY_BOUNDS $$args $(RTL_FILES) $(MACRO_MODELS) tb/models/ICGx2_ASAP7_75t_L.sv tb/osem_engine_tb.sv \
 	    > $$log 2>&1 || status=1; \
 	  echo "$$args: $$(grep -h '^FIGURE .*latency' $$log | tr '\n' ' ')$$(tail -1 $$log)"; \
