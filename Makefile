@@ -24,50 +24,81 @@ FAST_LIBS = $(call corner_libs,FF) $(DRIVER_LIB_FAST) $(MACRO_LIBS)
 SYNTH_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
   $(DRIVER_LIB_SLOW) $(MACRO_LIBS)
 
-# the flow stages; synthesis results are taken as they are
+# the flow stages; the stage stamps below decide when the synthesis results
+# and the project's scripts have changed, so the stock flow takes them as
+# they are. Its check-klayout target is phony and would redo the GDS merge on
+# every call.
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" NUM_CORES=$(THREADS) $(FLOW_TOOL_ARGS) \
-  -o $(SYNTH_NETLIST) -o $(SYNTH_CONSTRAINTS)
+  $(addprefix -o ,$(SYNTH_NETLIST) $(SYNTH_CONSTRAINTS) $(abspath $(LAYOUT_SCRIPTS))) -o check-klayout
 
 .PHONY: synth floorplan place place-report check-place cts check-clocks route final layout-picture check-floorplan picture clean
 .PHONY: check-xprop check-scan check-slvt
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_LIST) $(RTL_FILES) $(SDC) tools/synth.tcl flow/cells.mk
+# stage keys: a stamp holds one hash line for each input of its stage, the
+# stamp of the stage before among them. A stage is redone only when its
+# stamp changes, and the results of a changed layout stage are removed with
+# those of every stage after it, so file dates play no part.
+STAGE_KEY = python3 flow/stage_key.py
+FORCE:
+
+# $(call update-stamp,KEY ARGUMENTS,RESULTS)
+define update-stamp
+@mkdir -p $(@D)
+@$(STAGE_KEY) $(addprefix --after ,$(filter %.stamp,$^)) $(1) > $@.new || { rm -f $@.new; exit 1; }
+@if cmp -s $@.new $@; then rm $@.new; else \
+  echo "$(basename $(@F)) key changed: $$(cat $@ 2>/dev/null | diff - $@.new | sed -n 's/^> [0-9a-f]*  //p' | tr '\n' ' ')"; \
+  rm -f $(2); mv $@.new $@; fi
+endef
+
+SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) flow/cells.mk
+
+$(FLOW_RESULTS)/synth.stamp: FORCE
+	$(call update-stamp,--value DESIGN=$(DESIGN) --value "PARAMETERS=$(PARAMETERS)" $(SYNTH_INPUTS))
+
+# a netlist left by a failed run is removed, because it would look newer
+# than the stamp
+$(SYNTH_NETLIST): $(FLOW_RESULTS)/synth.stamp
 	mkdir -p $(FLOW_RESULTS) $(SYNTH_REPORTS)
 	SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(DESIGN) SYNTH_PARAMETERS=$(PARAMETERS) \
 	SYNTH_FILE_LIST=$(RTL_LIST) SYNTH_SDC=$(SDC) SDC_FREE_SCAN=1 \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	$(SYNTH_RUN) > $(SYNTH_REPORTS)/synth.log 2>&1 || (tail -30 $(SYNTH_REPORTS)/synth.log; exit 1)
+	$(SYNTH_RUN) > $(SYNTH_REPORTS)/synth.log 2>&1 || (rm -f $@; tail -30 $(SYNTH_REPORTS)/synth.log; exit 1)
 	cp $(SDC) $(SYNTH_CONSTRAINTS)
 	mkdir -p $(FLOW_WORK)/synth
 	cp $(SYNTH_NETLIST) $(FLOW_WORK)/synth/$(DESIGN).v
 	grep -E 'FLOW-04[012]' $(SYNTH_REPORTS)/synth.log || true
 
-# the stock flow does not see its hooks change, so the results of a stage
-# whose scripts or settings are newer are removed, with those after it
-FLOORPLAN_SCRIPTS = $(addprefix flow/,config.mk cells.mk outline.tcl columns.tcl pins.tcl macros.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl) $(SDC)
-CTS_SCRIPTS = flow/cts_pre.tcl flow/clock_trunk.tcl flow/clock_trim.tcl flow/cts_post.tcl
-ROUTE_SCRIPTS = flow/global_route.tcl
+# layout scripts by stage. The floorplan step reads the router's layer
+# settings (FASTROUTE_TCL) into the database, so they count for the floorplan
+# and routing has no script of its own.
+FLOORPLAN_SCRIPTS = $(addprefix flow/,cells.mk outline.tcl columns.tcl pins.tcl macros.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl global_route.tcl) $(SDC)
+CTS_SCRIPTS = flow/cts_pre.tcl flow/clock_trunk.tcl flow/clock_trim.tcl flow/cts_post.tcl $(CLOCK_TRUNK_LAYER_HOOK)
+ROUTE_SCRIPTS =
 FINAL_SCRIPTS = flow/layer_rc.tcl
+LAYOUT_SCRIPTS = $(FLOORPLAN_SCRIPTS) $(CTS_SCRIPTS) $(ROUTE_SCRIPTS) $(FINAL_SCRIPTS)
 
-$(FLOW_RESULTS)/floorplan.stamp: $(FLOORPLAN_SCRIPTS) $(SYNTH_NETLIST)
-	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
-	touch $@
+# settings of flow/config.mk by the first stage that reads them; every line
+# not named here counts for the floorplan, the repair margins among them,
+# because the floorplan step already repairs setup
+CTS_SETTINGS = OSEM_SDC PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING CTS_ARGS CLOCK_%
+ROUTE_SETTINGS = ROUTING_THREADS
+FINAL_SETTINGS = PRE_FINAL_REPORT_TCL
 
-$(FLOW_RESULTS)/cts.stamp: $(CTS_SCRIPTS) $(FLOW_RESULTS)/floorplan.stamp
-	rm -f $(FLOW_RESULTS)/[4-6]_*
-	touch $@
+$(FLOW_RESULTS)/floorplan.stamp: $(FLOW_RESULTS)/synth.stamp FORCE
+	$(call update-stamp,--settings flow/config.mk --except "$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS)" $(FLOORPLAN_SCRIPTS),$(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*)
 
-$(FLOW_RESULTS)/route.stamp: $(ROUTE_SCRIPTS) $(FLOW_RESULTS)/cts.stamp
-	rm -f $(FLOW_RESULTS)/[56]_*
-	touch $@
+$(FLOW_RESULTS)/cts.stamp: $(FLOW_RESULTS)/floorplan.stamp FORCE
+	$(call update-stamp,--settings flow/config.mk --only "$(CTS_SETTINGS)" $(CTS_SCRIPTS),$(FLOW_RESULTS)/[4-6]_*)
 
-$(FLOW_RESULTS)/final.stamp: $(FINAL_SCRIPTS) $(FLOW_RESULTS)/route.stamp
-	rm -f $(FLOW_RESULTS)/6_*
-	touch $@
+$(FLOW_RESULTS)/route.stamp: $(FLOW_RESULTS)/cts.stamp FORCE
+	$(call update-stamp,--settings flow/config.mk --only "$(ROUTE_SETTINGS)" $(ROUTE_SCRIPTS),$(FLOW_RESULTS)/[56]_*)
+
+$(FLOW_RESULTS)/final.stamp: $(FLOW_RESULTS)/route.stamp FORCE
+	$(call update-stamp,--settings flow/config.mk --only "$(FINAL_SETTINGS)" $(FINAL_SCRIPTS),$(FLOW_RESULTS)/6_*)
 
 floorplan: synth $(FLOW_RESULTS)/floorplan.stamp
 	$(FLOW) floorplan
