@@ -234,13 +234,14 @@ layout-picture: $(FLOW_WORK)/final/$(DESIGN).def
 # the whole sign-off: the flow from the RTL to GDS, the project's own checks
 # on the final layout and netlist, then the sign-off command
 FINAL_DEF = $(FLOW_WORK)/final/$(DESIGN).def
+SIGNOFF_ARGS =
 .PHONY: signoff
 signoff: final
 	$(MAKE) --no-print-directory check-floorplan check-slvt CHECK_DEF=$(FINAL_DEF)
 	$(MAKE) --no-print-directory check-clocks CLOCK_DATABASE=$(FLOW_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory check-scan SCAN_DATABASE=$(FLOW_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory check-xprop
-	signoff run signoff/osem_engine.toml -j 4
+	signoff run signoff/osem_engine.toml -j 4 $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(FLOW_WORK)

@@ -86,6 +86,8 @@ unit counts are in `runs/place_real_1.rst`.
 
 `CHECK_DEF` names another layout for `check-floorplan` and `check-slvt`, `RTL_LIST` another file list
 for `check-xprop`, and `SCAN_DATABASE` or `SCAN_NETLIST` another layout or netlist for `check-scan`.
+`SIGNOFF_ARGS` is added to the sign-off command of `make signoff` (`--record` writes the run's
+figures to `runs/signoff.csv`).
 
 The stages are keyed on the content of their inputs, not on file dates. Each stage keeps a stamp
 in `build/flow/results/asap7/osem_engine/base/` with a SHA-256 hash of every input, written by
