@@ -54,7 +54,9 @@ define update-stamp
   rm -f $(2); mv $@.new $@; fi
 endef
 
-SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) flow/cells.mk
+# the files that the SDC sources are keyed with it
+SDC_SOURCES = $(shell sed -n 's/^\s*source\s\+//p' $(SDC))
+SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(SDC) $(SDC_SOURCES) $(SYNTH_SCRIPT) flow/cells.mk
 
 $(FLOW_RESULTS)/synth.stamp: FORCE
 	$(call update-stamp,--value DESIGN=$(DESIGN) --value "PARAMETERS=$(PARAMETERS)" $(SYNTH_INPUTS))

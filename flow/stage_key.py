@@ -17,6 +17,13 @@ def digest(data):
     return hashlib.sha256(data).hexdigest()
 
 
+def input_name(path):
+    """Paths inside the checkout are given from its top, so that a new
+    checkout elsewhere has the same keys."""
+    relative = os.path.relpath(path)
+    return os.path.abspath(path) if relative.startswith("..") else relative
+
+
 def read(path):
     try:
         with open(path, "rb") as handle:
@@ -58,7 +65,7 @@ def main():
 
     lines = []
     if args.after:
-        lines.append((digest(read(args.after)), os.path.relpath(args.after)))
+        lines.append((digest(read(args.after)), input_name(args.after)))
     for value in args.value:
         name, _, text = value.partition("=")
         lines.append((digest(text.encode()), name))
@@ -66,9 +73,9 @@ def main():
         others = args.others is not None
         names = (args.others if others else args.only).split()
         lines.append((digest(settings(args.settings, names, others)),
-                      os.path.relpath(args.settings) + " settings"))
+                      input_name(args.settings) + " settings"))
     for path in args.files:
-        lines.append((digest(read(path)), os.path.relpath(path)))
+        lines.append((digest(read(path)), input_name(path)))
 
     for key, name in lines:
         print(f"{key}  {name}")

@@ -89,18 +89,18 @@ for `check-xprop`, and `SCAN_DATABASE` or `SCAN_NETLIST` another layout or netli
 `SIGNOFF_ARGS` is added to the sign-off command of `make signoff` (`--record` writes the run's
 figures to `runs/signoff.csv`).
 
-The stages are keyed on the content of their inputs, not on file dates. Each stage keeps a stamp
-in `build/flow/results/asap7/osem_engine/base/` with a SHA-256 hash of every input, written by
+The stages are keyed on the content of their inputs, not on file dates. Each stage keeps a stamp in
+`build/flow/results/asap7/osem_engine/base/` with a SHA-256 hash of every input, written by
 `flow/stage_key.py`, and the stamp of the stage before is one of those inputs. Synthesis is keyed
-on the RTL list and files, the SDC, the synthesis script and `flow/cells.mk`. The floorplan (with
-placement), clock tree, routing and final stages are keyed on their own scripts and on the lines
-of `flow/config.mk` that set their variables, as the Makefile lists them in `CTS_SETTINGS`,
-`ROUTE_SETTINGS` and `FINAL_SETTINGS`. Every other line counts for the floorplan, and so does
-`flow/global_route.tcl`, because the floorplan step reads the router's layer settings into the
-database. Comments and blank lines in `flow/config.mk` are not part of a key. A changed key
-removes the results of its stage and of every later stage, so a changed clock tree hook reruns
-the flow from the clock tree on, while a new checkout or a touched file reruns nothing. A build
-folder from before the stage keys is rebuilt once, because its stamps hold no key.
+on the RTL list and files, the SDC with the files it sources, the synthesis script and
+`flow/cells.mk`. The floorplan (with placement), clock tree, routing and final stages are keyed on
+their own scripts and on the lines of `flow/config.mk` that set their variables, as the Makefile
+lists them in `CTS_SETTINGS`, `ROUTE_SETTINGS` and `FINAL_SETTINGS`. Every other line counts for
+the floorplan, and so does `flow/global_route.tcl`, because the floorplan step reads the router's
+layer settings into the database. Comments and blank lines in `flow/config.mk` are not part of a
+key. A changed key removes the results of its stage and of every later stage, so a changed clock
+tree hook reruns the flow from the clock tree on, while a new checkout or a touched file reruns
+nothing. A build folder from before the stage keys is rebuilt once, because its stamps hold no key.
 
 The sign-off command `signoff` (installed on the machine) is the project's sign-off; only its
 SIGNOFF PASS counts. Besides it, the project needs the tools listed in `tools/README.rst`,
