@@ -341,13 +341,17 @@ change of ``mat_phase`` and every ``mat_subset_first``.
      - single-beat rays and voxels only, then two-beat voxels in four
        consecutive bank words, first in lane 0 alone and then in every lane
    * - ``pressure``
-     - 176
-     - 4
+     - 816
+     - 6
      - 4
      - 0
      - single-beat rays with one run per ratio word, then one-beat voxels in a
        new bank word on every beat, first in lanes 0 and 1 and then in every
-       lane, so the backprojection breaks the full-rate rule on purpose
+       lane, so the backprojection breaks the full-rate rule on purpose. A last
+       subset within the full-rate rule has 128 single-beat rays, sixteen to
+       each ratio word, and lane 0 updates all four voxels of 64 bank words in
+       the middle columns, slot 3 first, while the other lanes end a voxel every
+       two or three beats
 
 The last subset of ``extremes`` checks the low bits of the ratio unit's
 reciprocal. Bit 15 of every seed is set, so the top row of the product s x e is

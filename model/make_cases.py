@@ -717,6 +717,22 @@ def pressure():
             program += voxel_run(voxel_at(lane, word, rng.randrange(4)), reads(1))
         lanes.append(program)
     case.add(subset_beats(forward_beats(rays), backward_beats(lanes)))
+
+    # A full-rate subset. Sixteen single-beat rays per ratio word bring one ratio a cycle
+    # into the word held in the stores' line. Lane 0 then updates all four voxels of 64
+    # bank words, slot 3 first, so every image line is written again after its slot 3
+    # update. The words lie inside the phantom and clear of its empty disc,
+    # and the other lanes end voxels every two or three beats to vary the updater.
+    bins = list(range(768, 896))
+    rays = case.counted(single_beat_rays(rng, bins))
+    lanes = [[], [], [], []]
+    for word in [4 * row + group for row in list(range(12, 32)) + list(range(44, 56)) for group in (1, 2)]:
+        for slot in [3] + rng.sample(range(3), 3):
+            lanes[0] += voxel_run(voxel_at(0, word, slot), reads(2))
+    for lane in (1, 2, 3):
+        for index in sorted(rng.sample(range(64 * 4, 128 * 4), 180)):
+            lanes[lane] += voxel_run(voxel_at(lane, index >> 2, index & 3), reads(rng.randrange(2, 4)))
+    case.add(subset_beats(forward_beats(rays), backward_beats(lanes)))
     case.write()
 
 
