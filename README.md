@@ -111,6 +111,8 @@ Verilator, OpenROAD and KLayout. `build/` is made by the commands and is never c
   queues in every cycle, and only the round-robin pointer differs afterwards. Under the
   full-rate rules no entry waits more than one cycle with either order, and beyond them the
   interface leaves the stall pattern open, so no test at the ports can tell the two apart.
+  The probes of `make check-latency` check every issue against the round-robin order, and 9
+  of its 12 runs fail on a copy of the RTL with this change.
 - The integration notes still lack the insertion delay of each clock by mode and corner, the
   margin of each port group in signoff_3, and the south and north pin positions of the
   signed-off layout.
