@@ -10,7 +10,8 @@ simulate = $(SIM_EXE) sim --threads $(SIM_THREADS) $(addprefix +incdir+,$(SIM_IN
 # a netlist runs with the timing blocks of the cell models off
 simulate_netlist = $(SIM_EXE) sim -nospecify --threads $(SIM_THREADS) --top $(1) --seed $(4) +seed=$(4) $(3) $(2)
 
-# ratio and update latency against their bounds in every run of the bench,
+# ratio and update latency against their bounds, and bank accesses that meet
+# an update in flight, in every run of the bench,
 # through the probes inside the design
 LATENCY_WORK = build/latency
 LATENCY_RUNS = $(shell python3 -c "import json; [print(run.replace(' ', ',')) for run in json.load(open('design.json'))['bench']['plusargs']]")
@@ -23,5 +24,5 @@ check-latency:
 	  timeout $(SIM_TIMEOUT) $(SIM_EXE) sim --threads $(SIM_THREADS) $(addprefix +incdir+,$(SIM_INCLUDE)) --top osem_engine_tb --seed $${seed:-1} \
 	    -DOSEM_PROBES -DOSEM_LATENCY_BOUNDS $$args $(RTL_FILES) $(MACRO_MODELS) tb/models/ICGx2_ASAP7_75t_L.sv tb/osem_engine_tb.sv \
 	    > $$log 2>&1 || status=1; \
-	  echo "$$args: $$(grep -h '^FIGURE .*latency' $$log | tr '\n' ' ')$$(tail -1 $$log)"; \
+	  echo "$$args: $$(grep -h -e '^FIGURE .*latency' -e '^FIGURE bank_' $$log | tr '\n' ' ')$$(tail -1 $$log)"; \
 	done; [ $$status -eq 0 ] || { echo "check-latency: a run failed, see $(LATENCY_WORK)"; exit 1; }
