@@ -27,6 +27,10 @@ export FLOORPLAN_UTILIZATION = 53
 export FLOORPLAN_ASPECT = 1.5
 export FLOORPLAN_MARGIN = 2.16
 
+# the outline frozen with the RTL (263 x 177 um); later RTL fixes fill it a
+# little more instead of moving every pin and macro
+export FLOORPLAN_DIE = 262.926 177.120
+
 # macros: two rows by query, channels on the pin side
 export MACRO_PLACEMENT_TCL = $(OSEM_FLOW_DIR)macros.tcl
 export MACRO_PLACE_HALO = 2 2

@@ -48,6 +48,19 @@ set sites [expr {round(($core_target / $core_height) / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2.0 * $margin}]
 
+# a frozen outline replaces the derived one
+if {[info exists ::env(FLOORPLAN_DIE)] && $::env(FLOORPLAN_DIE) ne ""} {
+  lassign $::env(FLOORPLAN_DIE) die_width die_height
+  set core_width [expr {$die_width - 2.0 * $margin}]
+  set core_height [expr {$die_height - 2.0 * $margin}]
+  set sites [expr {$core_width / $site_width}]
+  set rows [expr {$core_height / $row_height}]
+  if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6 || round($rows) % 8 != 0} {
+    puts "outline: frozen die $::env(FLOORPLAN_DIE) is not a whole number of sites and of eight-row groups inside the margin"
+    exit 1
+  }
+}
+
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
