@@ -639,6 +639,12 @@ flops and 74,207 other cells, mostly in the update queues and the bank ports
 macro rows a band of about 80 um remains. The cells fill 53.0% of the core at
 the floorplan and 56.0% in the final layout of signoff_3.
 
+The outline stays at these figures after the freeze (``FLOORPLAN_DIE`` in the
+flow settings). The two RTL fixes after the freeze add 53 flops and 63.2 um2 of
+cell area, which the same rule would turn into a die 0.702 um wider and 124 um2
+larger than the outline's limit allows. Held at the frozen outline, the cells
+fill 53.1% of the core at the floorplan.
+
 Macros
 ~~~~~~
 
@@ -766,3 +772,23 @@ rtl/. The frozen RTL passes every testbench run, reaches 100% of its lines and
 branches, and its synthesis gives the outline above. A later RTL change needs a
 reason from a report, a review or a failing test, and is made as a patch on
 the frozen design.
+
+Two such patches followed, each with the failing test as its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Failing test
+     - Files
+   * - A line is written in the cycle its result arrives, with x' merged into
+       the write data, and a line write goes ahead of a line fill. An entry
+       pushed into the empty ratio queue is offered to the stores at once.
+     - the latency probes of ``make check-latency`` saw updates 21 and 22
+       cycles after the voxel's last beat in full-rate phases (bound 20)
+     - ``osem_bank_port.sv``, ``osem_fifo.sv``
+   * - A command passes through a STOP state in which the beats already in the
+       input register and its spare are processed before the drain.
+     - the mid-phase command test: the last two beats taken before a load or
+       unload were processed after its transfer
+     - ``osem_sequencer.sv``
