@@ -62,11 +62,13 @@ foreach {pin name} $::sram_clock_pins {
 
 # long leaves: the router detours around the macros, and leaves that span
 # more than 30 um reached 66 ps of clock slew at TT after routing, against the
-# limit of 60, so their loads are split in two halves along the long side,
-# each behind a buffer of its own near its loads
+# limit of 60. Their loads are split in two halves along the long side, and
+# the second half gets a copy of the leaf's own driver on the same input net,
+# so that both halves keep the depth of the tree. A buffer in front of each
+# half (the first way) put the SRAMs and line registers on these leaves up to
+# 50 ps after the other flops.
 set dbu [$block getDbUnitsPerMicron]
 set span_limit [expr {30 * $dbu}]
-set split_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set long_leaves {}
 foreach net [$block getNets] {
   if {![string match clknet_leaf_* [$net getName]]} continue
@@ -90,25 +92,46 @@ foreach net [$block getNets] {
 set index 0
 foreach leaf $long_leaves {
   lassign $leaf net loads axis
+  set driver [leaf_driver $net]
+  if {$driver eq "NULL"} continue
+  set input NULL
+  set output NULL
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input $iterm }
+    if {[$iterm isOutputSignal]} { set output $iterm }
+  }
+  if {$input eq "NULL" || $output eq "NULL"} continue
+
   set loads [lsort -integer -index $axis $loads]
   set middle [expr {[llength $loads] / 2}]
-  foreach half [list [lrange $loads 0 [expr {$middle - 1}]] [lrange $loads $middle end]] {
-    set pins {}
+  set halves [list [lrange $loads 0 [expr {$middle - 1}]] [lrange $loads $middle end]]
+
+  set copy [odb::dbInst_create $block [$driver getMaster] clkleaf_split_$index]
+  set copy_net [odb::dbNet_create $block clknet_leaf_split_$index]
+  $copy_net setSigType CLOCK
+  [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+  [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+  foreach load [lindex $halves 1] {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+
+  # each driver goes to the middle of its half; placement legalizes both
+  foreach half $halves inst [list $driver $copy] {
     set sum_x 0
     set sum_y 0
     foreach load $half {
-      lassign $load iterm x y
-      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      incr sum_x $x
-      incr sum_y $y
+      incr sum_x [lindex $load 1]
+      incr sum_y [lindex $load 2]
     }
     set count [llength $half]
-    set location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]
-    insert_buffer -buffer_cell [$split_buffer getName] -load_pins $pins -location $location \
-      -buffer_name clkleaf_split_$index -net_name clknet_leaf_split_$index
-    incr index
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setPlacementStatus PLACED
   }
+  incr index
 }
+global_connect
 puts "clock tree: [llength $long_leaves] leaves over 30 um split in two"
 
 # the port budgets count from the mean clock arrival, which exists only now
