@@ -19,5 +19,14 @@ CHECK_RUNNER = $(PNR_EXE) -exit -no_splash
 # laypnr's database does not open in openroad, so open views go by DEF
 DEF_WRITER = $(PNR_EXE) -exit -no_splash
 NETLIST_WRITER = $(PNR_EXE) -exit -no_splash
+
+# hand-off views: abstract, netlists, the model's constraints and the timing
+# models are written from laypnr's own database
+VIEW_WRITER = $(PNR_EXE) -exit -no_splash
+
+# Each mode's SDC is written by openroad, from DEF, because laypnr runs the
+# sign-off helper's public-command variant, which chose another reference
+# register for clk than sign-off's openroad session does.
+SDC_WRITER = /usr/local/bin/openroad -no_splash -exit
 VIEWER = QT_QPA_PLATFORM=offscreen /usr/local/bin/openroad -no_splash -exit
 CHECKER = /usr/local/bin/openroad -no_splash -exit
