@@ -1,0 +1,9 @@
+# Liberty model of the routed block at one corner
+set_thread_count $::env(VIEW_THREADS)
+foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
+read_db $::env(VIEW_DATABASE)
+read_spef $::env(VIEW_SPEF)
+read_sdc $::env(VIEW_MODEL_SDC)
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name $::env(VIEW_LIBRARY) -cell_name $::env(VIEW_CELL) $::env(VIEW_LIBERTY)
