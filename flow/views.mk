@@ -1,7 +1,9 @@
-# hand-off views of the routed block; included at the end of the Makefile
+# hand-off views of the routed block, each read back once; included at the
+# end of the Makefile
 
 VIEWS = $(CURDIR)/build/views
 VIEWS_WORK = $(VIEWS)/work
+READBACK = $(VIEWS)/readback
 VIEW_THREADS = 4
 VIEW_DATABASE = $(FLOW_RESULTS)/6_final.odb
 VIEW_DEF = $(FLOW_WORK)/final/$(DESIGN).def
@@ -13,19 +15,26 @@ VIEW_CELL_LEFS = $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7
 VIEW_MODES = func shift
 VIEW_CORNERS = slow fast
 
+# VIEWS_RELEASE=1 makes a release set, which must hold the sign-off report
+# of a passing release run
+VIEWS_RELEASE ?= 0
+
 VIEW_FILES = $(VIEWS)/gds/$(DESIGN).gds $(VIEWS)/lef/$(DESIGN).lef \
   $(VIEWS)/verilog/$(DESIGN).v $(VIEWS)/verilog/$(DESIGN)_pg.v \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lib/$(DESIGN)_$(corner).lib $(VIEWS)/spef/$(DESIGN)_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/sdc/$(DESIGN)_$(mode).sdc) \
   $(VIEWS)/model/osem_model.py
+READBACK_FILES = gds lef netlist spef model signoff \
+  $(foreach corner,$(VIEW_CORNERS),liberty_$(corner)) $(foreach mode,$(VIEW_MODES),sdc_$(mode))
 
 view_env = VIEW_THREADS=$(VIEW_THREADS) VIEW_CELL=$(DESIGN) TECH_LEF=$(VIEW_TECH_LEF) CELL_LEFS="$(VIEW_CELL_LEFS)" \
   SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" SLOW_SPEF=$(VIEW_SLOW_SPEF) FAST_SPEF=$(VIEW_FAST_SPEF)
 corner_libs_of = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
 
 .PHONY: views views-clean
-views: $(VIEW_FILES) $(VIEWS)/signoff/report.json
+views: $(VIEW_FILES) $(READBACK_FILES:%=$(READBACK)/%.txt)
 	@echo "views in $(VIEWS)"
+	@cat $(READBACK_FILES:%=$(READBACK)/%.txt) | grep '^readback'
 
 views-clean:
 	rm -rf $(VIEWS)
@@ -90,4 +99,101 @@ $(VIEWS)/signoff/report.json:
 	rm -rf $(VIEWS)/signoff
 	if [ -f $(VIEW_SIGNOFF_REPORT) ]; then mkdir -p $(VIEWS)/signoff && cp $(VIEW_SIGNOFF_REPORT) $@; fi
 
-.SECONDARY: $(VIEW_SLOW_SPEF) $(VIEW_FAST_SPEF) $(VIEWS_WORK)/model.sdc $(VIEWS_WORK)/model_loads.sdc
+# read-back: each writes a record whose last line starts with 'readback',
+# and fails on a view that does not read back
+$(READBACK)/gds.txt: $(VIEWS)/gds/$(DESIGN).gds $(VIEW_DEF) flow/readback_gds.py
+	mkdir -p $(READBACK)
+	python3 flow/readback_gds.py $< $(VIEW_DEF) $(DESIGN) > $@.part || { cat $@.part; exit 1; }
+	mv $@.part $@
+
+$(READBACK)/lef.txt: $(VIEWS)/lef/$(DESIGN).lef $(VIEW_DEF) flow/readback_lef.tcl
+	mkdir -p $(READBACK)
+	$(view_env) READBACK_LEF=$< READBACK_DEF=$(VIEW_DEF) \
+	  $(CHECKER) flow/readback_lef.tcl > $(VIEWS_WORK)/readback_lef.log 2>&1; status=$$?; \
+	  grep -E '^(lef|readback)' $(VIEWS_WORK)/readback_lef.log > $@.part; cat $@.part; \
+	  [ $$status -eq 0 ] && grep -q '^readback lef: pass' $@.part || { tail -5 $(VIEWS_WORK)/readback_lef.log; exit 1; }
+	mv $@.part $@
+
+$(READBACK)/netlist.txt: $(VIEWS)/verilog/$(DESIGN).v $(VIEWS)/verilog/$(DESIGN)_pg.v $(VIEW_DEF) flow/readback_netlist.tcl flow/readback_compare.py
+	mkdir -p $(READBACK)
+	$(view_env) READBACK_NETLIST=$(VIEWS)/verilog/$(DESIGN).v \
+	  $(CHECKER) flow/readback_netlist.tcl > $(VIEWS_WORK)/readback_netlist.log 2>&1 || true
+	$(view_env) READBACK_NETLIST=$(VIEWS)/verilog/$(DESIGN)_pg.v \
+	  $(CHECKER) flow/readback_netlist.tcl > $(VIEWS_WORK)/readback_netlist_pg.log 2>&1 || true
+	python3 flow/readback_compare.py netlist $(VIEW_DEF) $(VIEWS_WORK)/readback_netlist.log \
+	  $(VIEWS_WORK)/readback_netlist_pg.log > $@.part || { cat $@.part; exit 1; }
+	mv $@.part $@
+
+# Each corner's model is timed in a wrapper and held to the routed block,
+# both under the model's constraints and the mode's loads.
+$(VIEWS_WORK)/$(DESIGN)_wrapper.v: $(VIEWS)/verilog/$(DESIGN).v flow/views_wrapper.py
+	python3 flow/views_wrapper.py $< $(DESIGN) $@
+
+$(VIEWS_WORK)/ports_block_%.txt: $(VIEWS)/verilog/$(DESIGN).v $(VIEWS)/spef/$(DESIGN)_%.spef $(VIEWS_WORK)/model.sdc $(VIEWS_WORK)/model_loads.sdc flow/readback_ports.tcl
+	$(view_env) VIEW_LIBS="$(call corner_libs_of,$*)" READBACK_NETLIST=$(VIEWS)/verilog/$(DESIGN).v \
+	  VIEW_SPEF=$(VIEWS)/spef/$(DESIGN)_$*.spef VIEW_MODEL_SDC=$(VIEWS_WORK)/model.sdc \
+	  READBACK_LOADS=$(VIEWS_WORK)/model_loads.sdc READBACK_PORTS=$@.part \
+	  $(CHECKER) flow/readback_ports.tcl > $(VIEWS_WORK)/ports_block_$*.log 2>&1 || { tail -5 $(VIEWS_WORK)/ports_block_$*.log; exit 1; }
+	mv $@.part $@
+
+$(READBACK)/liberty_%.txt: $(VIEWS)/lib/$(DESIGN)_%.lib $(VIEWS)/lef/$(DESIGN).lef $(VIEWS_WORK)/$(DESIGN)_wrapper.v \
+    $(VIEWS_WORK)/ports_block_%.txt flow/readback_ports.tcl flow/readback_compare.py
+	mkdir -p $(READBACK)
+	$(view_env) READBACK_LIBERTY=$< READBACK_LEF=$(VIEWS)/lef/$(DESIGN).lef \
+	  READBACK_WRAPPER=$(VIEWS_WORK)/$(DESIGN)_wrapper.v VIEW_MODEL_SDC=$(VIEWS_WORK)/model.sdc \
+	  READBACK_LOADS=$(VIEWS_WORK)/model_loads.sdc READBACK_PORTS=$(VIEWS_WORK)/ports_model_$*.txt \
+	  $(CHECKER) flow/readback_ports.tcl > $(VIEWS_WORK)/ports_model_$*.log 2>&1 || { tail -5 $(VIEWS_WORK)/ports_model_$*.log; exit 1; }
+	python3 flow/readback_compare.py ports $* $(VIEWS_WORK)/ports_block_$*.txt $(VIEWS_WORK)/ports_model_$*.txt \
+	  $(VIEWS_WORK)/model.sdc > $@.part || { cat $@.part; exit 1; }
+	mv $@.part $@
+
+# Each mode's SDC alone with the netlist and parasitics, against the
+# project's SDC sourced as the flow does; the SPEF views are read there too.
+$(VIEWS_WORK)/sdc_project_%.log: $(VIEWS)/verilog/$(DESIGN).v $(VIEWS)/spef/$(DESIGN)_slow.spef $(VIEWS)/spef/$(DESIGN)_fast.spef $(SDC) flow/readback_sdc.tcl
+	$(view_env) SLOW_SPEF=$(VIEWS)/spef/$(DESIGN)_slow.spef FAST_SPEF=$(VIEWS)/spef/$(DESIGN)_fast.spef \
+	  READBACK_NETLIST=$(VIEWS)/verilog/$(DESIGN).v VIEW_CONSTRAINTS=$(CURDIR)/$(SDC) MODE=$* SDC_FREE_SCAN=0 \
+	  $(CHECKER) flow/readback_sdc.tcl > $@.part 2>&1 || { tail -5 $@.part; exit 1; }
+	mv $@.part $@
+
+$(READBACK)/sdc_%.txt: $(VIEWS)/sdc/$(DESIGN)_%.sdc $(VIEWS_WORK)/sdc_project_%.log flow/readback_sdc.tcl flow/readback_compare.py
+	mkdir -p $(READBACK)
+	$(view_env) SLOW_SPEF=$(VIEWS)/spef/$(DESIGN)_slow.spef FAST_SPEF=$(VIEWS)/spef/$(DESIGN)_fast.spef \
+	  READBACK_NETLIST=$(VIEWS)/verilog/$(DESIGN).v READBACK_SDC=$< \
+	  $(CHECKER) flow/readback_sdc.tcl > $(VIEWS_WORK)/sdc_view_$*.log 2>&1 || { tail -5 $(VIEWS_WORK)/sdc_view_$*.log; exit 1; }
+	python3 flow/readback_compare.py sdc $* $(VIEWS_WORK)/sdc_view_$*.log $(VIEWS_WORK)/sdc_project_$*.log \
+	  $(FLOW_WORK)/logs/$(PLATFORM)/$(DESIGN)/base/6_report.json > $@.part || { cat $@.part; exit 1; }
+	mv $@.part $@
+
+$(READBACK)/spef.txt: $(READBACK)/sdc_func.txt
+	grep -h -E 'annotated|^read.*spef' $(VIEWS_WORK)/sdc_view_func.log > $@.part || true
+	if grep -q 'Error' $(VIEWS_WORK)/sdc_view_func.log || [ ! -s $@.part ]; then \
+	  cat $@.part; echo "readback spef: FAIL, parasitics not read"; exit 1; fi
+	echo "readback spef: pass, both corners read by the timer with the netlist view" >> $@.part
+	mv $@.part $@
+
+$(READBACK)/model.txt: $(VIEWS)/model/osem_model.py
+	mkdir -p $(READBACK)
+	cd $(VIEWS)/model && timeout 300 python3 selftest.py > $(READBACK)/model.txt.part 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q 'selftest PASS' $(READBACK)/model.txt.part; then \
+	    echo "readback model: pass, the copied model's self-test passes" >> $(READBACK)/model.txt.part; \
+	  else tail -5 $(READBACK)/model.txt.part; echo "readback model: FAIL (exit $$status)"; exit 1; fi
+	mv $@.part $@
+
+$(READBACK)/signoff.txt: $(VIEWS)/signoff/report.json
+	mkdir -p $(READBACK)
+	@if [ -f $< ]; then \
+	  python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); print("signoff:", report["name"], report["verdict"], "release" if report["release"] else "not a release run")' $< > $@.part \
+	    || { echo "readback signoff: FAIL, $< does not read"; exit 1; }; \
+	  if [ "$(VIEWS_RELEASE)" = 1 ] && ! grep -q ' PASS release$$' $@.part; then \
+	    cat $@.part; echo "readback signoff: FAIL, a release set needs a passing release run"; exit 1; fi; \
+	  echo "readback signoff: pass, report copied" >> $@.part; \
+	elif [ "$(VIEWS_RELEASE)" = 1 ]; then \
+	  echo "readback signoff: FAIL, no $(VIEW_SIGNOFF_REPORT) for a release set"; exit 1; \
+	else \
+	  echo "readback signoff: pass, no sign-off report, left out (not a release set)" > $@.part; \
+	fi
+	mv $@.part $@
+
+.SECONDARY: $(VIEW_SLOW_SPEF) $(VIEW_FAST_SPEF) $(VIEWS_WORK)/model.sdc $(VIEWS_WORK)/model_loads.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/ports_block_$(corner).txt) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/sdc_project_$(mode).log)
