@@ -269,6 +269,7 @@ signoff: final
 	$(MAKE) --no-print-directory check-scan SCAN_DATABASE=$(FLOW_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory check-xprop check-latency
 	signoff run signoff/osem_engine.toml -j 4 $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory views
 
 clean:
 	rm -rf $(FLOW_WORK)
