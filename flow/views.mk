@@ -180,6 +180,7 @@ $(READBACK)/model.txt: $(VIEWS)/model/osem_model.py
 	mv $@.part $@
 
 $(READBACK)/signoff.txt: $(VIEWS)/signoff/report.json
+	rm -f $@
 	mkdir -p $(READBACK)
 	@if [ -f $< ]; then \
 	  python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); print("signoff:", report["name"], report["verdict"], "release" if report["release"] else "not a release run")' $< > $@.part \
