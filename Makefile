@@ -222,7 +222,8 @@ check-clocks: $(if $(filter $(FLOW_RESULTS)/6_final.odb,$(abspath $(CLOCK_DATABA
 # parasitics of the final layout, one SPEF a corner, also handed on as views.
 # ASAP7 ships one rules file with a single model and no max or min RC set,
 # so both corners extract model 0 and their SPEF files are equal; the corners
-# differ only in their Liberty. The sign-off command does the same.
+# differ only in their Liberty. The extraction runs in OpenROAD on the final
+# DEF, whose result is the one that sign-off times (see tools/README.rst).
 SPEF_DIR = $(FLOW_WORK)/final
 SPEF_FILES = $(SPEF_DIR)/$(DESIGN)_slow.spef $(SPEF_DIR)/$(DESIGN)_fast.spef
 EXTRACT_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
@@ -232,11 +233,12 @@ EXTRACT_THREADS = 4
 .PHONY: spef
 spef: $(SPEF_FILES)
 
-$(SPEF_DIR)/$(DESIGN)_%.spef: $(FLOW_RESULTS)/6_final.odb flow/extract.tcl
+$(SPEF_DIR)/$(DESIGN)_%.spef: $(FLOW_WORK)/final/$(DESIGN).def flow/extract.tcl
 	mkdir -p $(SPEF_DIR)
-	EXTRACT_DATABASE=$< EXTRACT_CORNER=$* EXTRACT_MODEL=$(EXTRACT_MODEL_$*) EXTRACT_RULES=$(EXTRACT_RULES) \
-	EXTRACT_SPEF=$@ EXTRACT_THREADS=$(EXTRACT_THREADS) \
-	$(CHECK_RUNNER) flow/extract.tcl > $(SPEF_DIR)/extract_$*.log 2>&1 \
+	EXTRACT_DEF=$< EXTRACT_CORNER=$* EXTRACT_MODEL=$(EXTRACT_MODEL_$*) EXTRACT_RULES=$(EXTRACT_RULES) \
+	EXTRACT_SPEF=$@ EXTRACT_THREADS=$(EXTRACT_THREADS) EXTRACT_PLATFORM_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl TECH_LEF=$(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+	CELL_LEFS="$(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)" \
+	$(CHECKER) flow/extract.tcl > $(SPEF_DIR)/extract_$*.log 2>&1 \
 	  || { rm -f $@; tail -20 $(SPEF_DIR)/extract_$*.log; exit 1; }
 
 # detailed routing starts only on a global route without overflow
