@@ -134,6 +134,22 @@ foreach leaf $long_leaves {
 global_connect
 puts "clock tree: [llength $long_leaves] leaves over 30 um split in two"
 
+# every port keeps a buffer of its own: timing repair after the tree folded
+# the buffer of mat_valid into the AND gate behind it
+set held 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+}
+puts "clock tree: $held port buffers held"
+
 # the port budgets count from the mean clock arrival, which exists only now
 set ::clock_tree_built 1
 source $::env(OSEM_SDC)
