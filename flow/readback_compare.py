@@ -13,10 +13,10 @@ import sys
 # than rounding
 PESSIMISM_PS = 20.0
 OPTIMISM_PS = 2.0
-# the plain SDC against the project's own, and the functional mode against
-# the flow's final report, whose scan controls are free
+# the plain SDC against the project's own; the flow's final report is shown
+# beside it only, because it times the router's own extraction (about 9%
+# more capacitance than the SPEF views) with the scan controls free
 SDC_MATCH_PS = 0.5
-FLOW_MATCH_PS = 10.0
 
 
 def table(path):
@@ -112,8 +112,6 @@ def sdc(mode, view_log, project_log, metrics=None):
         ours_hold = min(float(pair[1]) for pair in view.values() if pair[1] != "-")
         print(f"sdc {mode}: worst setup {ours_setup:.2f} ps, hold {ours_hold:.2f} ps; "
               f"flow's final report {setup:.2f}, {hold:.2f} (scan controls free there)")
-        if abs(ours_setup - setup) > FLOW_MATCH_PS or abs(ours_hold - hold) > FLOW_MATCH_PS:
-            problems.append(f"more than {FLOW_MATCH_PS:g} ps from the flow's final report")
     for problem in problems:
         print(f"sdc {mode} problem: {problem}")
     verdict = "FAIL" if problems else "pass"
