@@ -15,3 +15,5 @@ signoff_3,2026-12-22,f09e603,final,35.7,0.0,7.1,0,0,15840,"SIGNOFF PASS: 28 chec
 units_1,2026-12-22,83a6316,synth,,,,,,,cells by unit of the frozen synthesis (92397) by the unit of each cell's loads; update queue 17626 and bank ports 24239 cells; signoff_1 power split 50.2 mW macros
 clocks_routed_1,2026-12-22,c32cd5e,final,,,,,,,current final layout (DEF 09a2748f) on its own SPEF files; clk 260.5 to 286.2 ps skew 25.6 at slow and 157.0 to 178.3 skew 21.3 at fast; cfg_clk within 123.3 and 3.9; both modes; estimate was 281.8 to 307.6; extraction 9.2% over the sign-off files
 eq_real_2,2026-12-22,e55b805,place,,,,,,,real RTL; flop views turned to the true value, registers free from power-up, x of the ratio queue as don't-care: placed netlist equal in 16 s on 4 threads; one gate changed gives exit 1; paired job unpaired all 18148 registers at 4 threads; RTL unchanged
+signoff_4,2026-12-23,5cb0238,final,40.7,0.0,4.3,0,0,15860.6,"SIGNOFF PASS: 27 checks pass in a clean clone; own checks pass on the final layout; frozen outline; clk 310.7 ps latest, 46.2 ps skew at slow (extracted); clock slew 57.7 ps at TT; IR 1.37%; 1 gcell edge 1 track above the adjusted capacity, with free tracks"
+drc_seeds_1,2026-12-23,5cb0238,final,,,,,0,,"sign-off DRC on the layout of signoff_4 with --seed 2, 3, 4 and 5: 98 of 486 windows each, no marker"

@@ -7,63 +7,62 @@ port loads and unloads the image, and a register port on a 250 MHz configuration
 The core clock is 1.125 GHz. The image lives in four 256x64 SRAM banks and the ratios in four
 64x256 copies.
 
-The sign-off command gives **SIGNOFF PASS** on commit f09e603 (run signoff_3, see
-`runs/signoff_3.rst`): all 28 applicable checks passed, setup and hold in both modes at every
-corner among them, and the project's own checks passed on the same final layout and netlist.
-The placed netlist is proven equal to the RTL by the project's own equivalence check
-(`runs/eq_real_2.rst`), which CI runs. The RTL is frozen at commit 83a6316.
+<img src="doc/osem_engine_layout.png" alt="Routed layout" width="420">
 
-![Routed layout](doc/osem_engine_layout.png)
-
-The picture shows the routed layout of the flow run of commit f09e603: the four ratio copies
-along the north edge, the four image banks along the south edge, and the logic in the band
-between them. `doc/osem_engine_placed.png` shows the same run after placement.
+The picture shows the routed layout of run signoff_4 (commit 5cb0238): the four ratio copies along
+the north edge, the four image banks along the south edge, and the logic in the band between them.
+`doc/osem_engine_placed.png` shows the same run after placement.
 
 ## Targets and measured results
 
-All figures come from run signoff_3 (commit f09e603) and the own checks on its layout, unless
-another run is named.
+The sign-off command gives **SIGNOFF PASS** on commit 5cb0238 (run signoff_4,
+`runs/signoff_4.rst`), with every applicable check passed, and the project's own checks pass on
+the same final layout and netlist. All figures below come from that run, which `make signoff
+SIGNOFF_ARGS=--record` made in a clean clone, unless another run is named.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | entries per cycle, sustained workload | at least 4.0 | 4.000 | testbench run workload, sign-off `bench` |
-| drain cycles per subset | at most 59 | 41 | same run |
+| drain cycles per subset | at most 59 | 39 | same run |
+| ratio latency, full-rate phases | at most 18 cycles | 17 | `make check-latency`, every bench run |
+| update latency, full-rate phases | at most 20 cycles | 20 | same |
 | testbench runs | all pass | 12 of 12, on the RTL and both netlists | sign-off `bench`, `gatesim` |
 | line and branch coverage of the RTL | at least 90% each | 100%, 100% (the updater's quotient saturation excluded, with its reason) | sign-off `coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | sign-off `mutants` |
-| synthesized cells | at most 100,000 | 92,397 | sign-off `size` |
-| cells in the final layout | none (the plan's Units section derives them) | 105,754 | `make check-slvt` |
-| setup slack at 889 ps, both modes, all corners, 5% OCV | at least 0 | +35.7 ps | sign-off `slack` |
-| hold slack | at least 0 | +7.1 ps | sign-off `slack` |
-| insertion delay, skew at every flop and SRAM | 350 ps, 80 ps | 286.2 ps, 25.6 ps (clk, slow, extracted, run clocks_routed_1) | `make check-clocks` on the final database |
-| clock slew at registers, typical corner | at most 60 ps | 55.0 ps | sign-off `clocks` |
-| port register skew, clk | at most 44.45 ps | 33.3 ps | sign-off `clocks` |
-| SLVT share | at most 28% of cells | 1.15% | `make check-slvt` |
-| utilization | 53% at the floorplan | 53.0% at the floorplan, 56.0% final | `make check-floorplan`, `make check-slvt` |
-| static IR drop | 2% per rail | 1.28% VDD, 1.40% VSS | sign-off `ir` |
-| power, workload | estimate | 93.0 mW (SRAM views typical only) | sign-off `power` |
+| synthesized cells | at most 100,000 | 91,845 | sign-off `size` |
+| die area | at most 46,570 um2 | 46,569.5 um2 (262.926 x 177.120 um) | sign-off `goals` |
+| setup slack at 889 ps, both modes, all corners, 5% OCV | at least 0 | +40.7 ps | sign-off `slack` |
+| hold slack | at least 0 | +4.3 ps | sign-off `slack` |
+| insertion delay, skew at every flop and SRAM | 350 ps, 80 ps | 310.7 ps, 46.2 ps (clk, slow); 183.1 ps, 27.8 ps (clk, fast) | `make check-clocks` on the extracted final layout |
+| clock slew at registers, typical corner | at most 60 ps | 57.7 ps | sign-off `clocks` |
+| port register skew, clk | at most 44.45 ps | 11.4 ps | sign-off `clocks` |
+| SLVT share | at most 28% of cells | 1.12% of 105,114 | `make check-slvt` |
+| utilization | 53% at the floorplan | 53.1% at the floorplan, 54.7% final | `make check-floorplan`, `make check-slvt` |
+| static IR drop | 2% per rail | 1.28% VDD, 1.37% VSS | sign-off `ir` |
+| power, workload | estimate | 93.4 mW (SRAM views typical only) | sign-off `power` |
 | DRC, LVS | clean | pass (LVS traces metal to cell pins; ASAP7 has no device extraction) | sign-off `drc`, `lvs` |
 | scan shift through all 8 chains | no wrong bit | 0 wrong bits | `make check-scan` on the final netlist |
 | four-state control outputs after reset | none unknown | none unknown | `make check-xprop` |
-| equivalence, placed netlist to RTL (own check) | proven | proven (exit 0), one changed gate found (exit 1) | `make eqcheck`, `make eqcheck-fault`, `runs/eq_real_2.rst` |
+| equivalence, placed netlist to RTL | proven | proven (exit 0), one changed gate found (exit 1) | `make eqcheck`, `make eqcheck-fault`, in CI |
+| hand-off views | each read back | all ten read-backs pass (with the read-back fix of commit 89b330c, see `runs/signoff_4.rst`) | `make views` |
 
-The outline from the frozen synthesis is 262.926 um by 177.120 um (46,569.5 um2), with a
-core of 258.606 um by 172.800 um (44,687.1 um2); the plan's Floorplan section gives its
-derivation. The update queues and the bank ports' line registers, sized for the credit
-loops at four entries a cycle, hold nearly half of the cells; the plan's Units section gives
-the counts by unit (`runs/units_1.rst`).
+The outline is 262.926 um by 177.120 um (46,569.5 um2), with a core of 258.606 um by 172.800 um,
+frozen with the RTL; the plan's Floorplan section gives its derivation. The update queues and the
+bank ports' line registers, sized for the credit loops at four entries a cycle, hold nearly half of
+the cells; the plan's Units section gives the counts by unit. The RTL was frozen at commit 83a6316,
+and two patches with a failing test each followed (`runs/rtl_patches_1.rst`).
 
 ## Layout of the repository
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | the plan (specification), the interface, the model's arithmetic, the review table of the plan, the integration notes for the chip |
+| `doc/` | the plan (specification), the interface, the model's arithmetic, the review table of the plan, the integration notes for the chip team |
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them in order |
 | `model/` | bit-exact reference model, its self-test, the case generator and the seed table generator |
 | `tests/cases/` | test inputs generated by `model/make_cases.py` |
-| `tb/` | the self-checking testbench and the project's own macro and clock gate models |
+| `tb/` | the self-checking testbench, its shared port declarations, and the project's own macro and clock gate models |
 | `constraints/` | the SDC of both modes (`func`, `shift`) |
-| `flow/` | floorplan, power grid, scan and placement scripts and settings |
+| `flow/` | floorplan, power grid, scan, clock tree, extraction and hand-off view scripts and settings |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `signoff/` | the locked limits and the sign-off configuration |
 | `runs/` | the run table and records |
@@ -72,23 +71,24 @@ the counts by unit (`runs/units_1.rst`).
 
 | Command | What it does |
 | --- | --- |
-| `make test` | what CI runs: the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the equivalence check and its run with one gate changed, the own scan, four-state and SLVT checks, and `signoff run --early` on the placed DEF |
-| `make cts`, `make route`, `make final` | the clock tree (with `make check-clocks`), routing, and the GDS with the layout picture |
-| `make signoff` | the flow from RTL to GDS, the own checks on the final layout, then the whole sign-off run |
-| `make eqcheck` | equivalence of the placed netlist and the RTL; `make eqcheck-fault` runs it on a copy with one gate changed and passes on a difference found |
+| `make test` | what CI runs: the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the equivalence check and its run with one gate changed, the own SLVT, scan, four-state and latency checks, and `signoff run --early` on the placed DEF |
+| `make signoff` | the flow from RTL to GDS, the own checks on the final layout, the whole sign-off run, then the hand-off views (`SIGNOFF_ARGS` is added to the sign-off command, for example `--record` or `--release`) |
+| `make views` | the hand-off views under `build/views/` (GDS, LEF, Liberty at the slow and fast corners, netlists, SPEF, SDC of each mode, the model, the sign-off report), each read back once; `VIEWS_RELEASE=1` requires the report of a passing release run |
 | `make synth`, `make floorplan`, `make place` | synthesis and the flow through detailed placement, under `build/` |
+| `make cts`, `make route`, `make final` | the clock tree (with `make check-clocks`), routing, and the GDS with the layout picture |
+| `make spef` | the SPEF of each corner of the final layout, in `build/flow/final/`, extracted as sign-off extracts it |
+| `make eqcheck` | equivalence of the placed netlist and the RTL; `make eqcheck-fault` runs it on a copy with one gate changed and passes on a difference found |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-slvt` | SLVT share of the standard cells of the same layout (at most 28%) and its utilization |
+| `make check-clocks` | insertion delay and skew of both clocks at every flop, clock gate and SRAM clock pin, in both modes at both corners, on the SPEF of a routed layout |
 | `make check-xprop` | four-state simulation of the RTL from power-up, in which every control output must be known after its reset |
 | `make check-scan` | shifts patterns through the eight scan chains of the placed netlist and compares `scan_out` |
-| `make spef` | the SPEF of each corner of the final layout, in `build/flow/final/`, which the clock check reads on a routed database |
+| `make check-latency` | every bench run with probes inside the design: ratio and update latency against their bounds, the update queue's issue order, and the bank accesses that meet an update |
 | `python3 model/make_cases.py` | regenerates the test cases |
 
 `CHECK_DEF` names another layout for `check-floorplan` and `check-slvt`, `RTL_LIST` another file list
-for `check-xprop`, `SCAN_DATABASE` or `SCAN_NETLIST` another layout or netlist for `check-scan`, and
-`CLOCK_DATABASE` another layout for `check-clocks`.
-`SIGNOFF_ARGS` is added to the sign-off command of `make signoff` (`--record` writes the run's
-figures to `runs/signoff.csv`).
+for `check-xprop` and `check-latency`, `SCAN_DATABASE` or `SCAN_NETLIST` another layout or netlist for
+`check-scan`, and `CLOCK_DATABASE` another layout for `check-clocks`.
 
 The stages are keyed on the content of their inputs, not on file dates. Each stage keeps a stamp in
 `build/flow/results/asap7/osem_engine/base/` with a SHA-256 hash of every input, written by
@@ -98,10 +98,8 @@ on the RTL list and files, the SDC with the files it sources, the synthesis scri
 their own scripts and on the lines of `flow/config.mk` that set their variables, as the Makefile
 lists them in `CTS_SETTINGS`, `ROUTE_SETTINGS` and `FINAL_SETTINGS`. Every other line counts for
 the floorplan, and so does `flow/global_route.tcl`, because the floorplan step reads the router's
-layer settings into the database. Comments and blank lines in `flow/config.mk` are not part of a
-key. A changed key removes the results of its stage and of every later stage, so a changed clock
-tree hook reruns the flow from the clock tree on, while a new checkout or a touched file reruns
-nothing. A build folder from before the stage keys is rebuilt once, because its stamps hold no key.
+layer settings into the database. A changed key removes the results of its stage and of every
+later stage, while a new checkout or a touched file reruns nothing.
 
 The sign-off command `signoff` (installed on the machine) is the project's sign-off; only its
 SIGNOFF PASS counts. Besides it, the project needs the tools listed in `tools/README.rst`,
@@ -109,28 +107,30 @@ Verilator, OpenROAD and KLayout. `build/` is made by the commands and is never c
 
 ## Open items
 
-- The equivalence check lets the registers power up freely instead of pairing them by name,
-  and takes the reads of the ratio queue past its last entry as don't-care. A comparison
-  register by register fails on the library's flops, which store the complement of their data
-  (`runs/eq_real_2.rst`).
+- The update latency meets its bound of 20 cycles with no cycle to spare (ratios take at most 17
+  of 18). The last cycle is a voxel's wait for an updater when more than two lanes push in one
+  cycle; issuing straight from a push into an empty queue would save it, at a cost in the issue
+  registers' setup slack (`runs/rtl_patches_1.rst`).
+- One mutant of the sign-off draw survives, a constant bit in the update queue's lane pick. The
+  same entries leave the queues in every cycle with either pick, and under the full-rate rules no
+  entry waits more than one cycle, so no test at the ports can tell the two apart; beyond the
+  rules the interface leaves the stall pattern open. The probes of `make check-latency` check
+  every issue against the round-robin order, and 9 of its 12 runs fail on a copy of the RTL with
+  this change.
+- The equivalence check lets the registers power up freely instead of pairing them by name, takes
+  the ratio queue's reads past its last entry as don't-care, and does not look for glitches on
+  clocks and resets. A comparison register by register fails on the library's flops, which store
+  the complement of their data (`runs/eq_real_2.rst`).
 - The clock trunk of the plan was built and measured (`runs/cts_trunk_1.rst`) and is switched
-  off, because the stock tree gave less skew and insertion delay. The trunk was never routed.
-  Long clock leaves along the macro channels are split after the tree (`runs/cts_real_3.rst`).
-- One mutant survives, a constant bit in the update queue's lane pick, which makes the first
-  updater pass over a lane holding exactly one entry at the third place of its round-robin
-  scan, so the second updater takes that entry in the same cycle. The same entries leave the
-  queues in every cycle, and only the round-robin pointer differs afterwards. Under the
-  full-rate rules no entry waits more than one cycle with either order, and beyond them the
-  interface leaves the stall pattern open, so no test at the ports can tell the two apart.
-  The probes of `make check-latency` check every issue against the round-robin order, and 9
-  of its 12 runs fail on a copy of the RTL with this change.
-- The integration notes still lack the insertion delay of each clock by mode and corner, the
-  margin of each port group in signoff_3, and the south and north pin positions of the
-  signed-off layout.
-- The ratio and update latencies meet their bounds of 18 and 20 cycles with no cycle to
-  spare; a bank read in the cycle of a line write would take an update to 21 cycles.
-- The DRC deck ran on 98 of the die's 486 windows, as the sign-off command draws them; LVS
-  traces the GDS's metal to the cells' pins, with no device extraction for ASAP7. Power and IR
-  drop are estimates, because the SRAM views are typical only.
-- RTL freeze and the outline are declared here and in the plan; the outline's figures are not
-  yet in the locked limits.
+  off, because the stock tree gave less skew and insertion delay.
+- The Liberty models of the hand-off views time the inputs up to about 17 ps more pessimistically
+  than the block itself; the cause is not found. They do not carry the 18 scan and reset ports
+  that only `set_max_delay` bounds, and their arcs carry no OCV derate, so the chip applies its
+  own. The SDC of each mode names reference registers of this netlist.
+- The sign-off DRC deck checks 98 of the die's 486 windows in a run, drawn by seed. On the final layout the default draw and four further seeds (2 to 5) found no marker; how many distinct windows the five draws cover was not counted. LVS traces the GDS's metal to the cells' pins, with no device extraction for ASAP7.
+  Power and IR drop are estimates, because the SRAM views are typical only.
+
+## Noticed and left alone
+
+- The ratio queue (`osem_fifo`, 24 entries) is read at a 5-bit pointer, so a read past entry 23
+  gives x in simulation. The pointer never gets there from reset.
