@@ -8,10 +8,8 @@ west edge, to the slice DMA on its south edge and to the register bus on its
 north edge. Port and register behaviour is specified in *Interface of the OSEM
 engine* and is not repeated here.
 
-Figures come from run signoff_3 (commit f09e603, SIGNOFF PASS) unless another
-run is named. Where only the layout of run signoff_1 (commit e85bbdc) was
-available, the text says so. That layout has the same pins on the same edges
-and layers, but its die is 0.378 um narrower.
+Figures come from run signoff_4, the sign-off of commit 5cb0238, unless
+another run is named.
 
 Outline
 -------
@@ -42,20 +40,16 @@ Pins
 
 Every signal pin is a 0.024 um x 0.084 um shape on the die edge, its long side
 across the edge: M4 on the west and east edges, M5 on the south and north
-edges. The positions below are read from the final DEF of signoff_1. In
-signoff_3 the west and east pins keep their distance from the south edge. The
-south and north pins are spread between the macro columns, which move east by
-up to 0.378 um with the wider die, so the view of the signed-off layout (see
-Building the views) is the reference for their exact positions.
+edges. The positions below are pin centres in the final DEF of signoff_4.
 
-.. list-table:: Pins by edge (positions from signoff_1)
+.. list-table:: Pins by edge (signoff_4)
    :header-rows: 1
 
    * - Edge
      - Ports, in order along the edge
      - Pins
      - Layer
-     - Span (um)
+     - Centres (um)
    * - west
      - from south to north: ``mat_vox_last[3:0]``, ``mat_vox_index[47:0]``,
        ``mat_valid``, ``mat_subset_first``, ``mat_ready``, ``mat_ray_last``,
@@ -64,7 +58,7 @@ Building the views) is the reference for their exact positions.
        and ``mat_data[104]``
      - 213
      - M4
-     - y 3.564 to 173.580, pitch 0.802
+     - y 3.564 to 173.580, pitch 0.768 or 0.816
    * - west, middle
      - ``rst_n`` at y 88.572, ``clk`` at y 89.340
      - (2 of the 213)
@@ -73,25 +67,50 @@ Building the views) is the reference for their exact positions.
    * - south
      - from west to east: ``sl_in_data[0:63]``, ``sl_in_ready``,
        ``sl_in_valid``, ``sl_out_data[0:63]``, ``sl_out_ready``,
-       ``sl_out_valid``, in five groups between the image banks
+       ``sl_out_valid``, in five groups around the image banks
      - 132
      - M5
-     - x 3.804 to 258.732
+     - x 3.804 to 259.116, pitch 1.296 or 1.344 within a group
    * - north
      - from west to east: ``cfg_ack``, ``cfg_addr[0:5]``, ``cfg_clk``,
        ``cfg_rdata[0:31]``, ``cfg_req``, ``cfg_rst_n``, ``cfg_wdata[0:31]``,
        ``cfg_we``, ``stat_busy``, ``stat_irq``
      - 77
      - M5
-     - x 3.756 to 91.836, pitch 1.133, west of ratio copy 0
+     - x 3.756 to 92.172, pitch 1.152 or 1.200, west of ratio copy 0
    * - east
      - from south to north: ``scan_en``, ``test_mode``, ``scan_in[0:7]``,
        ``scan_out[0:7]``
      - 18
      - M4
-     - y 48.396 to 123.948, pitch 4.444, between the macro rows
+     - y 48.396 to 123.948, pitch 4.416 or 4.464, between the macro rows
 
 ``cfg_clk`` lies at x 11.868 on the north edge, next to the register file.
+The south pins leave the image banks (x 94.770, 138.996, 183.276 and 227.516,
+each 16.720 um wide) free:
+
+.. list-table:: Groups of the south edge (signoff_4)
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Centres (um)
+   * - west of image bank 0
+     - ``sl_in_data[0:63]``, ``sl_in_ready``, ``sl_in_valid``,
+       ``sl_out_data[0:1]``
+     - x 3.804 to 91.980
+   * - between banks 0 and 1
+     - ``sl_out_data[2:19]``
+     - x 114.012 to 136.428
+   * - between banks 1 and 2
+     - ``sl_out_data[20:37]``
+     - x 158.460 to 180.828
+   * - between banks 2 and 3
+     - ``sl_out_data[38:55]``
+     - x 202.860 to 225.228
+   * - east of image bank 3
+     - ``sl_out_data[56:63]``, ``sl_out_ready``, ``sl_out_valid``
+     - x 247.260 to 259.116
 
 Keep-outs and layers
 --------------------
@@ -124,8 +143,8 @@ The block has one supply, ``VDD``, and one ground, ``VSS``. Each pin is a set of
 twelve vertical M9 straps, 1.6 um wide, that run from y 2.151 um to
 174.969 um. The ``VSS`` straps are centred at x = 6.16 + 21.6 k um and the
 ``VDD`` straps at x = 9.36 + 21.6 k um, for k = 0 to 11. These positions follow
-from the core origin and the grid pitch, so they are the same in signoff_1 and
-signoff_3.
+from the core origin and the grid pitch, and are read from the final DEF of
+signoff_4.
 
 .. list-table:: Grid inside the block
    :header-rows: 1
@@ -182,7 +201,7 @@ Clocks
      - 10 ns
      - 18,087 flops, 4 image banks, 4 ratio copies
    * - ``cfg_clk``
-     - north, M5, x 11.868 (signoff_1)
+     - north, M5, x 11.868
      - 4 ns
      - 10 ns
      - 103 flops
@@ -438,7 +457,6 @@ The following are not signed off or rest on an estimate:
 
 - The clock insertion table above is not yet measured.
 - The margin of each port group is not measured for signoff_3.
-- The pin positions along the south and north edges are those of signoff_1.
 - Power and IR drop rest on the typical-only SRAM views. The SRAM timing also
   comes from a typical view, with a derate of 10% in place of a slow and a
   fast corner.
