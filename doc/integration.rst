@@ -29,7 +29,7 @@ Outline
    * - image banks (``fakeram_256x64``)
      - four, in a row flush with the south core edge, each below its copy
    * - standard cells
-     - 105,754, utilization 56.0% of the core
+     - 105,114, utilization 56.1% of the core
 
 The origin is the south-west corner of the die. All macros are placed in R0.
 The logic lies in the band of about 80 um between the two macro rows and in
@@ -199,23 +199,28 @@ Clocks
      - west, M4, y 89.340
      - 889 ps
      - 10 ns
-     - 18,087 flops, 4 image banks, 4 ratio copies
+     - 18,140 flops, 4 image banks, 4 ratio copies
    * - ``cfg_clk``
      - north, M5, x 11.868
      - 4 ns
      - 10 ns
      - 103 flops
 
-Each clock has its own tree, built by the stock tree builder with leaves longer
-than 30 um split after the tree. The trunk of the plan is not built. The tree
-of ``clk`` drives the SRAM clock pins together with the registers.
+Each clock has its own tree from the stock tree builder. The trunk of the plan
+is not built. The SRAM clock pins join the nearest register leaf of their
+clock, so the tree of ``clk`` drives them together with the registers. A leaf
+that spans more than 30 um is split in two after the tree, and its second half
+is driven by a copy of the leaf's own driver on the same input net, so a split
+leaf adds no stage (10 leaves in signoff_4). The buffers on the port nets (114
+in signoff_4) are held before the timing repair that follows the tree, so every
+such port keeps its own buffer.
 
 The chip's tree must balance the engine's insertion delay against the
 geometry unit and the slice DMA. The port budgets below are counted from the
 mean arrival at the block's port registers, which therefore sets the balance
 point of ``clk``.
 
-.. list-table:: Insertion delay from the clock port in ps, to be filled from the routed clock measurement
+.. list-table:: Insertion delay from the clock port to the flop and SRAM clock pins, in ps (signoff_4)
    :header-rows: 1
 
    * - Clock
@@ -224,88 +229,73 @@ point of ``clk``.
      - Min
      - Mean
      - Max
+     - Skew
    * - ``clk``
      - func
      - slow
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - ``clk``
-     - func
-     - typical
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 264.5
+     - 273.4
+     - 310.7
+     - 46.2
    * - ``clk``
      - func
      - fast
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 155.2
+     - 164.8
+     - 183.1
+     - 27.8
    * - ``clk``
      - shift
      - slow
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - ``clk``
-     - shift
-     - typical
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 264.5
+     - 273.4
+     - 310.7
+     - 46.2
    * - ``clk``
      - shift
      - fast
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 155.2
+     - 164.8
+     - 183.1
+     - 27.8
    * - ``cfg_clk``
      - func
      - slow
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - ``cfg_clk``
-     - func
-     - typical
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 135.1
+     - 136.0
+     - 137.1
+     - 2.0
    * - ``cfg_clk``
      - func
      - fast
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 78.3
+     - 81.1
+     - 83.3
+     - 5.0
    * - ``cfg_clk``
      - shift
      - slow
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - ``cfg_clk``
-     - shift
-     - typical
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 135.1
+     - 136.0
+     - 137.1
+     - 2.0
    * - ``cfg_clk``
      - shift
      - fast
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 78.3
+     - 81.1
+     - 83.3
+     - 5.0
 
-Until the table is filled, the limits and the project's own clock check of
-signoff_3 give the range. The limits are 350 ps of insertion and 80 ps of skew
-at every flop and SRAM clock pin, for both clocks, both modes and every
-corner. The check on the final database of signoff_3 found ``clk`` at 256.5 to
-320.2 ps (skew 63.7 ps) at the slow corner and 151.4 to 197.6 ps (skew
-46.2 ps) at the fast corner, and ``cfg_clk`` within 137.2 ps (skew 5.4 ps),
-with the same figures in both modes. Sign-off measured a spread of 33.3 ps
-among the port registers of ``clk`` at the slow corner (limit 44.45 ps) and a
-clock slew of 55.0 ps at the typical corner (limit 60 ps).
+The figures come from ``make check-clocks`` on the final database of
+signoff_4, timed on the SPEF files of ``make spef``, which equal the
+parasitics that sign-off times. Both modes give the same figures. The check
+times the slow and fast corners only,
+so the typical corner has no insertion figure. The limits are 350 ps of
+insertion and 80 ps of skew at every flop and SRAM clock pin, for both clocks,
+both modes and every corner. The eight clock gates of ``clk`` sit higher in the
+tree, at 116.6 to 221.4 ps at the slow corner and 71.0 to 136.6 ps at the fast
+one.
 
 Port budgets
 ------------
@@ -391,15 +381,15 @@ Scan
      - In, out
      - Flops
      - Data at the output
-   * - 0
-     - ``clk``
-     - ``scan_in[0]``, ``scan_out[0]``
-     - 2,583
-     - inverted
-   * - 1 to 6
+   * - 0, 1, 3, 5
      - ``clk``
      - ``scan_in[k]``, ``scan_out[k]``
-     - 2,584 each
+     - 2,591 each
+     - inverted
+   * - 2, 4, 6
+     - ``clk``
+     - ``scan_in[k]``, ``scan_out[k]``
+     - 2,592 each
      - as shifted in
    * - 7
      - ``cfg_clk``
@@ -410,11 +400,11 @@ Scan
 The ASAP7 scan flop has only an inverting output, so a chain of odd length
 delivers its data inverted. No chain crosses a clock domain. In the shift mode
 ``scan_en`` and ``test_mode`` are high and both clocks run at 10 ns (100 MHz).
-A full load takes 2,584 shift cycles. The tester's inputs and outputs are
+A full load takes 2,592 shift cycles. The tester's inputs and outputs are
 budgeted at 2,000 ps of the 10 ns cycle, from the mean clock arrival. The
-shift mode was signed off at every corner in signoff_3, and the project's
-shift simulation of its final netlist, without delays, read 0 wrong bits on
-all eight chains.
+project's shift simulation of the final netlist, without delays, read 0 wrong
+bits on all eight chains (7,797 to 7,800 bits on each chain of ``clk``, 333
+on chain 7).
 
 What ``scan_en`` and ``test_mode`` select is specified in *Interface of the
 OSEM engine*, section Test pins. In functional use the chip holds both low.
@@ -455,7 +445,6 @@ Open items
 
 The following are not signed off or rest on an estimate:
 
-- The clock insertion table above is not yet measured.
 - The margin of each port group is not measured for signoff_3.
 - Power and IR drop rest on the typical-only SRAM views. The SRAM timing also
   comes from a typical view, with a derate of 10% in place of a slow and a
