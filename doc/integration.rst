@@ -438,7 +438,67 @@ cycle.
 Building the views
 ------------------
 
-``make views`` builds the views of the block under ``build/views/``.
+``make views`` writes the hand-off views of the block under ``build/views/``
+from the final database of the flow and the SPEF files of ``make spef``.
+``make signoff`` runs it after the sign-off run, so every sign-off leaves a
+set of views beside its report. Each view is read back once, and the target
+fails on a view that does not read back. Each read-back ends its record in
+``build/views/readback/`` with a line that starts with ``readback``, and
+``make views`` prints these lines.
+
+.. list-table:: Views and their read-back
+   :header-rows: 1
+
+   * - View
+     - File under ``build/views/``
+     - Read back by
+   * - layout
+     - ``gds/osem_engine.gds``
+     - KLayout: one top cell, ``osem_engine``, whose extent is the die of the
+       DEF
+   * - abstract
+     - ``lef/osem_engine.lef``
+     - OpenROAD with the technology LEF: the size of the die, pins equal to
+       the DEF's by name, layer and side, M1 to M7 blocked over the whole
+       block, ``VDD`` and ``VSS`` on M9
+   * - netlist
+     - ``verilog/osem_engine.v``
+     - linked against the cell libraries, its instances counted against the
+       logic cells of the netlist with supplies
+   * - netlist with supplies, for LVS
+     - ``verilog/osem_engine_pg.v``
+     - linked against the cell libraries, its instances counted against the
+       DEF's components, every supply pin tied except those of the SRAMs,
+       which the linker does not see
+   * - parasitics, one file a corner
+     - ``spef/osem_engine_slow.spef``, ``spef/osem_engine_fast.spef``
+     - read by the timer with the netlist view
+   * - timing model, one file a corner
+     - ``lib/osem_engine_slow.lib``, ``lib/osem_engine_fast.lib``
+     - timed in a wrapper against the routed block with its SPEF: every port
+       present and timed through arcs, slack at every port within +2 ps and
+       -20 ps of the block's
+   * - constraints, one file a mode
+     - ``sdc/osem_engine_func.sdc``, ``sdc/osem_engine_shift.sdc``
+     - read with the netlist and SPEF views: worst setup and hold slack at
+       both corners within 0.5 ps of the project SDC's
+   * - reference model
+     - ``model/``
+     - the model's self-test, run on the copy
+   * - sign-off report
+     - ``signoff/report.json``
+     - its run name, verdict and release flag. A release set
+       (``VIEWS_RELEASE=1``) fails without the report of a passing release
+       run.
+
+The abstract blocks M1 to M8 over the whole block and leaves M9 to the supply
+pins. Each SDC view is plain SDC in which the scan controls are held by case
+analysis (``scan_en`` and ``test_mode`` low in the func mode, high in the shift
+mode). Its port delays name the reference register that the project SDC picks
+at the mean clock arrival of this netlist. The timing models are written from
+the func mode's constraints as they stand before the clock tree, so their port
+delays count from the clock edge at the clock port, and they carry no driver
+and no load, which belong to the top.
 
 Open items
 ----------
