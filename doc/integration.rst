@@ -8,8 +8,8 @@ west edge, to the slice DMA on its south edge and to the register bus on its
 north edge. Port and register behaviour is specified in *Interface of the OSEM
 engine* and is not repeated here.
 
-Figures come from run signoff_4, the sign-off of commit 5cb0238, unless
-another run is named.
+Figures come from run signoff_4, the sign-off of commit 5cb0238 (SIGNOFF
+PASS), unless another run is named.
 
 Outline
 -------
@@ -297,6 +297,35 @@ both modes and every corner. The eight clock gates of ``clk`` sit higher in the
 tree, at 116.6 to 221.4 ps at the slow corner and 71.0 to 136.6 ps at the fast
 one.
 
+Sign-off measures the arrival at the port registers alone, which is the
+balance point of each clock, at all three corners:
+
+.. list-table:: Clock arrival at the port registers in ps, func mode (signoff_4)
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - Mean, slow
+     - Mean, typical
+     - Mean, fast
+     - Worst distance from the mean (limit)
+   * - ``clk``
+     - 568
+     - 253.6
+     - 189.5
+     - 153.7
+     - 11.4 at slow (44.45)
+   * - ``cfg_clk``
+     - 48
+     - 126.3
+     - 93.8
+     - 75.6
+     - 2.6 at fast (200)
+
+The shift mode counts 1,811 port registers on ``clk`` and 55 on ``cfg_clk``,
+with the same means. The clock slew at the registers is at most 57.7 ps at the
+typical corner (limit 60 ps).
+
 Port budgets
 ------------
 
@@ -402,7 +431,8 @@ delivers its data inverted. No chain crosses a clock domain. In the shift mode
 ``scan_en`` and ``test_mode`` are high and both clocks run at 10 ns (100 MHz).
 A full load takes 2,592 shift cycles. The tester's inputs and outputs are
 budgeted at 2,000 ps of the 10 ns cycle, from the mean clock arrival. The
-project's shift simulation of the final netlist, without delays, read 0 wrong
+shift mode was signed off at every corner, with a worst setup slack of
+7,435 ps and a worst hold slack of +4.3 ps. The project's shift simulation of the final netlist, without delays, read 0 wrong
 bits on all eight chains (7,797 to 7,800 bits on each chain of ``clk``, 333
 on chain 7).
 
@@ -412,24 +442,19 @@ OSEM engine*, section Test pins. In functional use the chip holds both low.
 Power and IR drop
 -----------------
 
-.. list-table::
+.. list-table:: Power and IR drop (signoff_4)
    :header-rows: 1
 
    * - Figure
      - Value
-     - Run
    * - power, sustained workload, func mode, typical corner
-     - 93.0 mW (estimate)
-     - signoff_3
-   * - static IR drop, VDD
-     - 1.28% (limit 2%, estimate)
-     - signoff_3
-   * - static IR drop, VSS
-     - 1.40% (limit 2%, estimate)
-     - signoff_3
+     - 93.4 mW (estimate)
    * - power split: eight macros, registers, combinational cells, clock tree
-     - 50.2, 23.0, 9.7, 9.4 mW of 92.2 mW (estimate)
-     - signoff_1
+     - 50.3, 23.0, 10.0 and 10.2 mW (estimate)
+   * - static IR drop, VDD
+     - 1.28% (limit 2%, estimate), 8.97 mV at image bank 3
+   * - static IR drop, VSS
+     - 1.37% (limit 2%, estimate), 9.61 mV at image bank 1
 
 Power and IR drop are estimates, because the SRAM macros have typical views
 only. The workload is the testbench's sustained workload of four entries a
