@@ -333,48 +333,105 @@ The constraints split each cycle between the chip and the block. Outside
 delays are counted from the mean clock arrival at the block's port registers,
 with a minimum of 0 for hold. Every input is driven by ``BUFx2_ASAP7_75t_R``
 in the constraints, and every output drives 4 fF (10 fF on the slice port's
-outputs).
+outputs). The register port gives ``cfg_clk`` 100 ps of setup uncertainty,
+and ``clk`` 25 ps. Both clocks carry 8 ps of hold uncertainty and a derate of
+5% on cells and wires, 10% on the SRAM macros.
 
-.. list-table::
+.. list-table:: Port budgets and measured margin (signoff_4, func mode unless named)
    :header-rows: 1
 
    * - Port group
      - Clock
      - Outside delay, max (ps)
      - Left inside (ps)
-     - Measured margin in signoff_3
-   * - matrix stream, ``mat_*`` in and ``mat_ready`` out
+     - Setup margin (ps)
+     - Hold margin (ps)
+   * - matrix stream inputs, ``mat_*`` (210)
      - ``clk``
      - 355
      - 534
-     - not yet measured
-   * - slice port, ``sl_*``
+     - +95.2 (``mat_valid``, slow)
+     - +12.3 (``mat_vox_index[3]``, fast)
+   * - matrix stream output, ``mat_ready``
+     - ``clk``
+     - 355
+     - 534
+     - +246.3 (slow)
+     - +111.0 (fast)
+   * - slice port inputs, ``sl_in_valid``, ``sl_in_data``, ``sl_out_ready`` (66)
      - ``clk``
      - 445
      - 444
-     - not yet measured
-   * - register port and status, ``cfg_*`` and ``stat_*``
+     - +69.7 (``sl_out_ready``, slow)
+     - +4.7 (``sl_in_data[20]``, fast)
+   * - slice port outputs, ``sl_in_ready``, ``sl_out_valid``, ``sl_out_data`` (66)
+     - ``clk``
+     - 445
+     - 444
+     - +146.5 (``sl_in_ready``, slow)
+     - +53.9 (``sl_out_data[28]``, fast)
+   * - register port inputs, ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata`` (40)
      - ``cfg_clk``
      - 2,000
      - 2,000
-     - not yet measured
-   * - ``rst_n``, ``cfg_rst_n``
+     - +1,487.4 (``cfg_addr[4]``, slow)
+     - +4.7 (``cfg_wdata[9]``, fast)
+   * - register port and status outputs, ``cfg_ack``, ``cfg_rdata``, ``stat_*`` (35)
+     - ``cfg_clk``
+     - 2,000
+     - 2,000
+     - +1,679.4 (``stat_busy``, slow)
+     - +49.0 (``cfg_rdata[23]``, fast)
+   * - ``rst_n``
      - none
-     - wire to the first synchronizer stage within one period of its clock
+     - wire to the first synchronizer stage within 889 ps
      -
-     - not yet measured
-   * - ``scan_in``, ``scan_out`` in func mode
+     - +449.4 (slow)
+     - no hold relation
+   * - ``cfg_rst_n``
      - none
-     - wire within one ``clk`` period, no hold relation
+     - wire to the first synchronizer stage within 4 ns
      -
-     - not yet measured
+     - +3,751.8 (slow)
+     - no hold relation
+   * - ``scan_in`` in func mode (8)
+     - none
+     - wire within 889 ps
+     -
+     - +690.5 (``scan_in[7]``, slow)
+     - no hold relation
+   * - ``scan_out`` in func mode (8)
+     - none
+     - wire within 889 ps
+     -
+     - +627.5 (``scan_out[7]``, slow)
+     - no hold relation
+   * - ``scan_in`` in shift mode (8)
+     - ``clk``, ``cfg_clk``
+     - 2,000
+     - 8,000
+     - +7,681.7 (``scan_in[7]``, slow)
+     - +15.9 (``scan_in[1]``, fast)
+   * - ``scan_out`` in shift mode (8)
+     - ``clk``, ``cfg_clk``
+     - 2,000
+     - 8,000
+     - +7,638.9 (``scan_out[7]``, slow)
+     - +50.0 (``scan_out[1]``, fast)
 
-The sign-off report of signoff_3 gives no margin per port group. Its worst
-setup slack (+35.7 ps) and hold slack (+7.1 ps) over every endpoint, ports
-included, in both modes and at every corner, are lower bounds for each group.
-The register port gives ``cfg_clk`` 100 ps of setup uncertainty, and ``clk``
-25 ps. Both clocks carry 8 ps of hold uncertainty and a derate of 5% on cells
-and wires, 10% on the SRAM macros.
+The margin of a group is the worst slack of a path from or to any of its
+ports, over the slow and fast corners, with the port and corner where it
+occurs. It was measured on the views of signoff_4: the netlist with the SPEF
+of each corner under the SDC view of each mode, which gives the project SDC's
+slack. The figures agree with the worst port paths of the sign-off report
+within 1 ps (hold +4.3 ps from ``sl_in_data[20]`` and output hold +49.0 ps at
+``cfg_rdata[23]``, both at the fast corner, and output setup +147.5 ps at
+``sl_in_ready`` at the slow corner). The typical corner was not timed per
+port. Sign-off's worst slack over every endpoint is +40.7 ps for setup (slow
+corner) and +4.3 ps for hold (fast corner).
+
+``scan_en`` and ``test_mode`` are held constant by case analysis in both modes
+and are not timed (*Interface of the OSEM engine*, section Test pins).
 
 Resets
 ------
@@ -530,7 +587,6 @@ Open items
 
 The following are not signed off or rest on an estimate:
 
-- The margin of each port group is not measured for signoff_3.
 - Power and IR drop rest on the typical-only SRAM views. The SRAM timing also
   comes from a typical view, with a derate of 10% in place of a slow and a
   fast corner.
