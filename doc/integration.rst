@@ -582,18 +582,73 @@ the func mode's constraints as they stand before the clock tree, so their port
 delays count from the clock edge at the clock port, and they carry no driver
 and no load, which belong to the top.
 
+In signoff_4 the read-back of the GDS, the abstract and both netlists passed.
+The GDS has one top cell with the die's extent, 262.926 um x 177.120 um. The
+abstract has the 442 pins of the DEF (213 on M4 west, 18 on M4 east, 132 on M5
+south, 77 on M5 north and the two supplies on M9). The netlist has 105,122
+instances and 440 ports, and the netlist with supplies has the DEF's 249,653
+components, 144,531 of them physical cells.
+
+The read-back of the func SDC then stopped ``make views``, and with it
+``make signoff``, which exited with an error after SIGNOFF PASS. The SDC view
+gives the same slack as the project SDC (setup +40.71 ps at the slow corner and
++223.80 ps at the fast one, hold +17.41 ps and +4.67 ps), but the read-back
+also holds the func mode to the flow's final report, in which the scan
+controls are free, and that report gives +27.46 ps and +2.54 ps, more than the
+allowed 10 ps away. The remaining read-backs were then run alone on the views
+of signoff_4 with the same scripts, and all passed:
+
+.. list-table:: Read-back of the remaining views (signoff_4)
+   :header-rows: 1
+
+   * - View
+     - Result
+   * - timing model, slow
+     - 440 ports, all with arcs. Largest difference from the block: inputs
+       -14.35 ps (hold, ``mat_ray_bin[6]``) and -9.48 ps (setup, ``cfg_req``),
+       outputs -0.53 ps
+   * - timing model, fast
+     - 440 ports, all with arcs. Largest difference from the block: inputs
+       -7.11 ps (hold, ``cfg_wdata[3]``) and -5.48 ps (setup, ``cfg_req``),
+       outputs -0.31 ps
+   * - constraints, shift mode
+     - setup +7,435.35 ps at the slow corner and +7,665.64 ps at the fast one,
+       hold +17.41 ps and +6.94 ps, equal to the project SDC's
+   * - parasitics
+     - both corners read, no error
+   * - reference model
+     - self-test passes on the copy
+   * - sign-off report
+     - ``osem_engine`` PASS, not a release run, so signoff_4 gives no release
+       set
+
 Open items
 ----------
 
-The following are not signed off or rest on an estimate:
+The following are open for the chip team or rest on an estimate:
 
-- Power and IR drop rest on the typical-only SRAM views. The SRAM timing also
-  comes from a typical view, with a derate of 10% in place of a slow and a
-  fast corner.
+- The timing models are pessimistic at the inputs against the routed block,
+  by up to 14.4 ps at the slow corner and 7.1 ps at the fast one (signoff_4),
+  and the cause is not found. At the outputs they agree within 0.6 ps.
+- The timing models do not carry the 18 ports that the func mode bounds by
+  ``set_max_delay``. The top must keep these bounds itself: 889 ps from
+  ``rst_n`` and ``scan_in[7:0]`` and to ``scan_out[7:0]``, and 4 ns from
+  ``cfg_rst_n``, each without clock latency.
+- The arcs of the timing models carry no derate for on-chip variation, so the
+  top applies its own 5% to them.
+- The SDC views name reference registers of this netlist, those whose clock
+  arrives nearest the mean, and hold for this netlist only. A new layout
+  needs new SDC views.
+- ``make views`` stops at the read-back of the func SDC in signoff_4, so the
+  views of signoff_4 were read back in part by ``make views`` and in part
+  alone (see Building the views).
+- Power and IR drop are estimates, because the SRAM views are typical only.
+  The SRAM timing also comes from a typical view, with a derate of 10% in
+  place of a slow and a fast corner.
+- The insertion delay at every sink is measured at the slow and fast corners
+  only. At the typical corner only the mean arrival at the port registers is
+  known.
 - The DRC deck ran on 98 of the die's 486 windows. LVS traced the GDS's metal
   to the cells' pins, because ASAP7 has no device extraction.
-- Sign-off ran no antenna check and no fault coverage of the scan patterns
-  (both not applicable in signoff_3).
-- The project's equivalence check of the placed netlist against the RTL ends
-  undecided. Sign-off's own equivalence checks of the synthesized and final
-  netlists pass.
+- Sign-off ran no antenna check, because the kit has no antenna rules, and no
+  fault coverage of the scan patterns (both not applicable in signoff_4).
