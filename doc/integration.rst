@@ -8,10 +8,8 @@ west edge, to the slice DMA on its south edge and to the register bus on its
 north edge. Port and register behaviour is specified in *Interface of the OSEM
 engine* and is not repeated here.
 
-Figures come from run signoff_3 (commit f09e603, SIGNOFF PASS) unless another
-run is named. Where only the layout of run signoff_1 (commit e85bbdc) was
-available, the text says so. That layout has the same pins on the same edges
-and layers, but its die is 0.378 um narrower.
+Figures come from run signoff_4, the sign-off of commit 5cb0238 (SIGNOFF
+PASS), unless another run is named.
 
 Outline
 -------
@@ -31,7 +29,7 @@ Outline
    * - image banks (``fakeram_256x64``)
      - four, in a row flush with the south core edge, each below its copy
    * - standard cells
-     - 105,754, utilization 56.0% of the core
+     - 105,114, utilization 56.1% of the core
 
 The origin is the south-west corner of the die. All macros are placed in R0.
 The logic lies in the band of about 80 um between the two macro rows and in
@@ -42,20 +40,16 @@ Pins
 
 Every signal pin is a 0.024 um x 0.084 um shape on the die edge, its long side
 across the edge: M4 on the west and east edges, M5 on the south and north
-edges. The positions below are read from the final DEF of signoff_1. In
-signoff_3 the west and east pins keep their distance from the south edge. The
-south and north pins are spread between the macro columns, which move east by
-up to 0.378 um with the wider die, so the view of the signed-off layout (see
-Building the views) is the reference for their exact positions.
+edges. The positions below are pin centres in the final DEF of signoff_4.
 
-.. list-table:: Pins by edge (positions from signoff_1)
+.. list-table:: Pins by edge (signoff_4)
    :header-rows: 1
 
    * - Edge
      - Ports, in order along the edge
      - Pins
      - Layer
-     - Span (um)
+     - Centres (um)
    * - west
      - from south to north: ``mat_vox_last[3:0]``, ``mat_vox_index[47:0]``,
        ``mat_valid``, ``mat_subset_first``, ``mat_ready``, ``mat_ray_last``,
@@ -64,7 +58,7 @@ Building the views) is the reference for their exact positions.
        and ``mat_data[104]``
      - 213
      - M4
-     - y 3.564 to 173.580, pitch 0.802
+     - y 3.564 to 173.580, pitch 0.768 or 0.816
    * - west, middle
      - ``rst_n`` at y 88.572, ``clk`` at y 89.340
      - (2 of the 213)
@@ -73,25 +67,50 @@ Building the views) is the reference for their exact positions.
    * - south
      - from west to east: ``sl_in_data[0:63]``, ``sl_in_ready``,
        ``sl_in_valid``, ``sl_out_data[0:63]``, ``sl_out_ready``,
-       ``sl_out_valid``, in five groups between the image banks
+       ``sl_out_valid``, in five groups around the image banks
      - 132
      - M5
-     - x 3.804 to 258.732
+     - x 3.804 to 259.116, pitch 1.296 or 1.344 within a group
    * - north
      - from west to east: ``cfg_ack``, ``cfg_addr[0:5]``, ``cfg_clk``,
        ``cfg_rdata[0:31]``, ``cfg_req``, ``cfg_rst_n``, ``cfg_wdata[0:31]``,
        ``cfg_we``, ``stat_busy``, ``stat_irq``
      - 77
      - M5
-     - x 3.756 to 91.836, pitch 1.133, west of ratio copy 0
+     - x 3.756 to 92.172, pitch 1.152 or 1.200, west of ratio copy 0
    * - east
      - from south to north: ``scan_en``, ``test_mode``, ``scan_in[0:7]``,
        ``scan_out[0:7]``
      - 18
      - M4
-     - y 48.396 to 123.948, pitch 4.444, between the macro rows
+     - y 48.396 to 123.948, pitch 4.416 or 4.464, between the macro rows
 
 ``cfg_clk`` lies at x 11.868 on the north edge, next to the register file.
+The south pins leave the image banks (x 94.770, 138.996, 183.276 and 227.516,
+each 16.720 um wide) free:
+
+.. list-table:: Groups of the south edge (signoff_4)
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Centres (um)
+   * - west of image bank 0
+     - ``sl_in_data[0:63]``, ``sl_in_ready``, ``sl_in_valid``,
+       ``sl_out_data[0:1]``
+     - x 3.804 to 91.980
+   * - between banks 0 and 1
+     - ``sl_out_data[2:19]``
+     - x 114.012 to 136.428
+   * - between banks 1 and 2
+     - ``sl_out_data[20:37]``
+     - x 158.460 to 180.828
+   * - between banks 2 and 3
+     - ``sl_out_data[38:55]``
+     - x 202.860 to 225.228
+   * - east of image bank 3
+     - ``sl_out_data[56:63]``, ``sl_out_ready``, ``sl_out_valid``
+     - x 247.260 to 259.116
 
 Keep-outs and layers
 --------------------
@@ -124,8 +143,8 @@ The block has one supply, ``VDD``, and one ground, ``VSS``. Each pin is a set of
 twelve vertical M9 straps, 1.6 um wide, that run from y 2.151 um to
 174.969 um. The ``VSS`` straps are centred at x = 6.16 + 21.6 k um and the
 ``VDD`` straps at x = 9.36 + 21.6 k um, for k = 0 to 11. These positions follow
-from the core origin and the grid pitch, so they are the same in signoff_1 and
-signoff_3.
+from the core origin and the grid pitch, and are read from the final DEF of
+signoff_4.
 
 .. list-table:: Grid inside the block
    :header-rows: 1
@@ -180,23 +199,28 @@ Clocks
      - west, M4, y 89.340
      - 889 ps
      - 10 ns
-     - 18,087 flops, 4 image banks, 4 ratio copies
+     - 18,140 flops, 4 image banks, 4 ratio copies
    * - ``cfg_clk``
-     - north, M5, x 11.868 (signoff_1)
+     - north, M5, x 11.868
      - 4 ns
      - 10 ns
      - 103 flops
 
-Each clock has its own tree, built by the stock tree builder with leaves longer
-than 30 um split after the tree. The trunk of the plan is not built. The tree
-of ``clk`` drives the SRAM clock pins together with the registers.
+Each clock has its own tree from the stock tree builder. The trunk of the plan
+is not built. The SRAM clock pins join the nearest register leaf of their
+clock, so the tree of ``clk`` drives them together with the registers. A leaf
+that spans more than 30 um is split in two after the tree, and its second half
+is driven by a copy of the leaf's own driver on the same input net, so a split
+leaf adds no stage (10 leaves in signoff_4). The buffers on the port nets (114
+in signoff_4) are held before the timing repair that follows the tree, so every
+such port keeps its own buffer.
 
 The chip's tree must balance the engine's insertion delay against the
 geometry unit and the slice DMA. The port budgets below are counted from the
 mean arrival at the block's port registers, which therefore sets the balance
 point of ``clk``.
 
-.. list-table:: Insertion delay from the clock port in ps, to be filled from the routed clock measurement
+.. list-table:: Insertion delay from the clock port to the flop and SRAM clock pins, in ps (signoff_4)
    :header-rows: 1
 
    * - Clock
@@ -205,88 +229,102 @@ point of ``clk``.
      - Min
      - Mean
      - Max
+     - Skew
    * - ``clk``
      - func
      - slow
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - ``clk``
-     - func
-     - typical
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 264.5
+     - 273.4
+     - 310.7
+     - 46.2
    * - ``clk``
      - func
      - fast
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 155.2
+     - 164.8
+     - 183.1
+     - 27.8
    * - ``clk``
      - shift
      - slow
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - ``clk``
-     - shift
-     - typical
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 264.5
+     - 273.4
+     - 310.7
+     - 46.2
    * - ``clk``
      - shift
      - fast
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 155.2
+     - 164.8
+     - 183.1
+     - 27.8
    * - ``cfg_clk``
      - func
      - slow
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - ``cfg_clk``
-     - func
-     - typical
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 135.1
+     - 136.0
+     - 137.1
+     - 2.0
    * - ``cfg_clk``
      - func
      - fast
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 78.3
+     - 81.1
+     - 83.3
+     - 5.0
    * - ``cfg_clk``
      - shift
      - slow
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - ``cfg_clk``
-     - shift
-     - typical
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 135.1
+     - 136.0
+     - 137.1
+     - 2.0
    * - ``cfg_clk``
      - shift
      - fast
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 78.3
+     - 81.1
+     - 83.3
+     - 5.0
 
-Until the table is filled, the limits and the project's own clock check of
-signoff_3 give the range. The limits are 350 ps of insertion and 80 ps of skew
-at every flop and SRAM clock pin, for both clocks, both modes and every
-corner. The check on the final database of signoff_3 found ``clk`` at 256.5 to
-320.2 ps (skew 63.7 ps) at the slow corner and 151.4 to 197.6 ps (skew
-46.2 ps) at the fast corner, and ``cfg_clk`` within 137.2 ps (skew 5.4 ps),
-with the same figures in both modes. Sign-off measured a spread of 33.3 ps
-among the port registers of ``clk`` at the slow corner (limit 44.45 ps) and a
-clock slew of 55.0 ps at the typical corner (limit 60 ps).
+The figures come from ``make check-clocks`` on the final database of
+signoff_4, timed on the SPEF files of ``make spef``, which equal the
+parasitics that sign-off times. Both modes give the same figures. The check
+times the slow and fast corners only,
+so the typical corner has no insertion figure. The limits are 350 ps of
+insertion and 80 ps of skew at every flop and SRAM clock pin, for both clocks,
+both modes and every corner. The eight clock gates of ``clk`` sit higher in the
+tree, at 116.6 to 221.4 ps at the slow corner and 71.0 to 136.6 ps at the fast
+one.
+
+Sign-off measures the arrival at the port registers alone, which is the
+balance point of each clock, at all three corners:
+
+.. list-table:: Clock arrival at the port registers in ps, func mode (signoff_4)
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - Mean, slow
+     - Mean, typical
+     - Mean, fast
+     - Worst distance from the mean (limit)
+   * - ``clk``
+     - 568
+     - 253.6
+     - 189.5
+     - 153.7
+     - 11.4 at slow (44.45)
+   * - ``cfg_clk``
+     - 48
+     - 126.3
+     - 93.8
+     - 75.6
+     - 2.6 at fast (200)
+
+The shift mode counts 1,811 port registers on ``clk`` and 55 on ``cfg_clk``,
+with the same means. The clock slew at the registers is at most 57.7 ps at the
+typical corner (limit 60 ps).
 
 Port budgets
 ------------
@@ -295,48 +333,105 @@ The constraints split each cycle between the chip and the block. Outside
 delays are counted from the mean clock arrival at the block's port registers,
 with a minimum of 0 for hold. Every input is driven by ``BUFx2_ASAP7_75t_R``
 in the constraints, and every output drives 4 fF (10 fF on the slice port's
-outputs).
+outputs). The register port gives ``cfg_clk`` 100 ps of setup uncertainty,
+and ``clk`` 25 ps. Both clocks carry 8 ps of hold uncertainty and a derate of
+5% on cells and wires, 10% on the SRAM macros.
 
-.. list-table::
+.. list-table:: Port budgets and measured margin (signoff_4, func mode unless named)
    :header-rows: 1
 
    * - Port group
      - Clock
      - Outside delay, max (ps)
      - Left inside (ps)
-     - Measured margin in signoff_3
-   * - matrix stream, ``mat_*`` in and ``mat_ready`` out
+     - Setup margin (ps)
+     - Hold margin (ps)
+   * - matrix stream inputs, ``mat_*`` (210)
      - ``clk``
      - 355
      - 534
-     - not yet measured
-   * - slice port, ``sl_*``
+     - +95.2 (``mat_valid``, slow)
+     - +12.3 (``mat_vox_index[3]``, fast)
+   * - matrix stream output, ``mat_ready``
+     - ``clk``
+     - 355
+     - 534
+     - +246.3 (slow)
+     - +111.0 (fast)
+   * - slice port inputs, ``sl_in_valid``, ``sl_in_data``, ``sl_out_ready`` (66)
      - ``clk``
      - 445
      - 444
-     - not yet measured
-   * - register port and status, ``cfg_*`` and ``stat_*``
+     - +69.7 (``sl_out_ready``, slow)
+     - +4.7 (``sl_in_data[20]``, fast)
+   * - slice port outputs, ``sl_in_ready``, ``sl_out_valid``, ``sl_out_data`` (66)
+     - ``clk``
+     - 445
+     - 444
+     - +146.5 (``sl_in_ready``, slow)
+     - +53.9 (``sl_out_data[28]``, fast)
+   * - register port inputs, ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata`` (40)
      - ``cfg_clk``
      - 2,000
      - 2,000
-     - not yet measured
-   * - ``rst_n``, ``cfg_rst_n``
+     - +1,487.4 (``cfg_addr[4]``, slow)
+     - +4.7 (``cfg_wdata[9]``, fast)
+   * - register port and status outputs, ``cfg_ack``, ``cfg_rdata``, ``stat_*`` (35)
+     - ``cfg_clk``
+     - 2,000
+     - 2,000
+     - +1,679.4 (``stat_busy``, slow)
+     - +49.0 (``cfg_rdata[23]``, fast)
+   * - ``rst_n``
      - none
-     - wire to the first synchronizer stage within one period of its clock
+     - wire to the first synchronizer stage within 889 ps
      -
-     - not yet measured
-   * - ``scan_in``, ``scan_out`` in func mode
+     - +449.4 (slow)
+     - no hold relation
+   * - ``cfg_rst_n``
      - none
-     - wire within one ``clk`` period, no hold relation
+     - wire to the first synchronizer stage within 4 ns
      -
-     - not yet measured
+     - +3,751.8 (slow)
+     - no hold relation
+   * - ``scan_in`` in func mode (8)
+     - none
+     - wire within 889 ps
+     -
+     - +690.5 (``scan_in[7]``, slow)
+     - no hold relation
+   * - ``scan_out`` in func mode (8)
+     - none
+     - wire within 889 ps
+     -
+     - +627.5 (``scan_out[7]``, slow)
+     - no hold relation
+   * - ``scan_in`` in shift mode (8)
+     - ``clk``, ``cfg_clk``
+     - 2,000
+     - 8,000
+     - +7,681.7 (``scan_in[7]``, slow)
+     - +15.9 (``scan_in[1]``, fast)
+   * - ``scan_out`` in shift mode (8)
+     - ``clk``, ``cfg_clk``
+     - 2,000
+     - 8,000
+     - +7,638.9 (``scan_out[7]``, slow)
+     - +50.0 (``scan_out[1]``, fast)
 
-The sign-off report of signoff_3 gives no margin per port group. Its worst
-setup slack (+35.7 ps) and hold slack (+7.1 ps) over every endpoint, ports
-included, in both modes and at every corner, are lower bounds for each group.
-The register port gives ``cfg_clk`` 100 ps of setup uncertainty, and ``clk``
-25 ps. Both clocks carry 8 ps of hold uncertainty and a derate of 5% on cells
-and wires, 10% on the SRAM macros.
+The margin of a group is the worst slack of a path from or to any of its
+ports, over the slow and fast corners, with the port and corner where it
+occurs. It was measured on the views of signoff_4: the netlist with the SPEF
+of each corner under the SDC view of each mode, which gives the project SDC's
+slack. The figures agree with the worst port paths of the sign-off report
+within 1 ps (hold +4.3 ps from ``sl_in_data[20]`` and output hold +49.0 ps at
+``cfg_rdata[23]``, both at the fast corner, and output setup +147.5 ps at
+``sl_in_ready`` at the slow corner). The typical corner was not timed per
+port. Sign-off's worst slack over every endpoint is +40.7 ps for setup (slow
+corner) and +4.3 ps for hold (fast corner).
+
+``scan_en`` and ``test_mode`` are held constant by case analysis in both modes
+and are not timed (*Interface of the OSEM engine*, section Test pins).
 
 Resets
 ------
@@ -372,15 +467,15 @@ Scan
      - In, out
      - Flops
      - Data at the output
-   * - 0
-     - ``clk``
-     - ``scan_in[0]``, ``scan_out[0]``
-     - 2,583
-     - inverted
-   * - 1 to 6
+   * - 0, 1, 3, 5
      - ``clk``
      - ``scan_in[k]``, ``scan_out[k]``
-     - 2,584 each
+     - 2,591 each
+     - inverted
+   * - 2, 4, 6
+     - ``clk``
+     - ``scan_in[k]``, ``scan_out[k]``
+     - 2,592 each
      - as shifted in
    * - 7
      - ``cfg_clk``
@@ -391,11 +486,12 @@ Scan
 The ASAP7 scan flop has only an inverting output, so a chain of odd length
 delivers its data inverted. No chain crosses a clock domain. In the shift mode
 ``scan_en`` and ``test_mode`` are high and both clocks run at 10 ns (100 MHz).
-A full load takes 2,584 shift cycles. The tester's inputs and outputs are
+A full load takes 2,592 shift cycles. The tester's inputs and outputs are
 budgeted at 2,000 ps of the 10 ns cycle, from the mean clock arrival. The
-shift mode was signed off at every corner in signoff_3, and the project's
-shift simulation of its final netlist, without delays, read 0 wrong bits on
-all eight chains.
+shift mode was signed off at every corner, with a worst setup slack of
+7,435 ps and a worst hold slack of +4.3 ps. The project's shift simulation of the final netlist, without delays, read 0 wrong
+bits on all eight chains (7,797 to 7,800 bits on each chain of ``clk``, 333
+on chain 7).
 
 What ``scan_en`` and ``test_mode`` select is specified in *Interface of the
 OSEM engine*, section Test pins. In functional use the chip holds both low.
@@ -403,24 +499,19 @@ OSEM engine*, section Test pins. In functional use the chip holds both low.
 Power and IR drop
 -----------------
 
-.. list-table::
+.. list-table:: Power and IR drop (signoff_4)
    :header-rows: 1
 
    * - Figure
      - Value
-     - Run
    * - power, sustained workload, func mode, typical corner
-     - 93.0 mW (estimate)
-     - signoff_3
-   * - static IR drop, VDD
-     - 1.28% (limit 2%, estimate)
-     - signoff_3
-   * - static IR drop, VSS
-     - 1.40% (limit 2%, estimate)
-     - signoff_3
+     - 93.4 mW (estimate)
    * - power split: eight macros, registers, combinational cells, clock tree
-     - 50.2, 23.0, 9.7, 9.4 mW of 92.2 mW (estimate)
-     - signoff_1
+     - 50.3, 23.0, 10.0 and 10.2 mW (estimate)
+   * - static IR drop, VDD
+     - 1.28% (limit 2%, estimate), 8.97 mV at image bank 3
+   * - static IR drop, VSS
+     - 1.37% (limit 2%, estimate), 9.61 mV at image bank 1
 
 Power and IR drop are estimates, because the SRAM macros have typical views
 only. The workload is the testbench's sustained workload of four entries a
@@ -429,23 +520,135 @@ cycle.
 Building the views
 ------------------
 
-``make views`` builds the views of the block under ``build/views/``.
+``make views`` writes the hand-off views of the block under ``build/views/``
+from the final database of the flow and the SPEF files of ``make spef``.
+``make signoff`` runs it after the sign-off run, so every sign-off leaves a
+set of views beside its report. Each view is read back once, and the target
+fails on a view that does not read back. Each read-back ends its record in
+``build/views/readback/`` with a line that starts with ``readback``, and
+``make views`` prints these lines.
+
+.. list-table:: Views and their read-back
+   :header-rows: 1
+
+   * - View
+     - File under ``build/views/``
+     - Read back by
+   * - layout
+     - ``gds/osem_engine.gds``
+     - KLayout: one top cell, ``osem_engine``, whose extent is the die of the
+       DEF
+   * - abstract
+     - ``lef/osem_engine.lef``
+     - OpenROAD with the technology LEF: the size of the die, pins equal to
+       the DEF's by name, layer and side, M1 to M7 blocked over the whole
+       block, ``VDD`` and ``VSS`` on M9
+   * - netlist
+     - ``verilog/osem_engine.v``
+     - linked against the cell libraries, its instances counted against the
+       logic cells of the netlist with supplies
+   * - netlist with supplies, for LVS
+     - ``verilog/osem_engine_pg.v``
+     - linked against the cell libraries, its instances counted against the
+       DEF's components, every supply pin tied except those of the SRAMs,
+       which the linker does not see
+   * - parasitics, one file a corner
+     - ``spef/osem_engine_slow.spef``, ``spef/osem_engine_fast.spef``
+     - read by the timer with the netlist view
+   * - timing model, one file a corner
+     - ``lib/osem_engine_slow.lib``, ``lib/osem_engine_fast.lib``
+     - timed in a wrapper against the routed block with its SPEF: every port
+       present and timed through arcs, slack at every port within +2 ps and
+       -20 ps of the block's
+   * - constraints, one file a mode
+     - ``sdc/osem_engine_func.sdc``, ``sdc/osem_engine_shift.sdc``
+     - read with the netlist and SPEF views: worst setup and hold slack at
+       both corners within 0.5 ps of the project SDC's
+   * - reference model
+     - ``model/``
+     - the model's self-test, run on the copy
+   * - sign-off report
+     - ``signoff/report.json``
+     - its run name, verdict and release flag. A release set
+       (``VIEWS_RELEASE=1``) fails without the report of a passing release
+       run.
+
+The abstract blocks M1 to M8 over the whole block and leaves M9 to the supply
+pins. Each SDC view is plain SDC in which the scan controls are held by case
+analysis (``scan_en`` and ``test_mode`` low in the func mode, high in the shift
+mode). Its port delays name the reference register that the project SDC picks
+at the mean clock arrival of this netlist. The timing models are written from
+the func mode's constraints as they stand before the clock tree, so their port
+delays count from the clock edge at the clock port, and they carry no driver
+and no load, which belong to the top.
+
+In signoff_4 the read-back of the GDS, the abstract and both netlists passed.
+The GDS has one top cell with the die's extent, 262.926 um x 177.120 um. The
+abstract has the 442 pins of the DEF (213 on M4 west, 18 on M4 east, 132 on M5
+south, 77 on M5 north and the two supplies on M9). The netlist has 105,122
+instances and 440 ports, and the netlist with supplies has the DEF's 249,653
+components, 144,531 of them physical cells.
+
+The read-back of the func SDC then stopped ``make views``, and with it
+``make signoff``, which exited with an error after SIGNOFF PASS. The SDC view
+gives the same slack as the project SDC (setup +40.71 ps at the slow corner and
++223.80 ps at the fast one, hold +17.41 ps and +4.67 ps), but the read-back
+also holds the func mode to the flow's final report, in which the scan
+controls are free, and that report gives +27.46 ps and +2.54 ps, more than the
+allowed 10 ps away. The remaining read-backs were then run alone on the views
+of signoff_4 with the same scripts, and all passed:
+
+.. list-table:: Read-back of the remaining views (signoff_4)
+   :header-rows: 1
+
+   * - View
+     - Result
+   * - timing model, slow
+     - 440 ports, all with arcs. Largest difference from the block: inputs
+       -14.35 ps (hold, ``mat_ray_bin[6]``) and -9.48 ps (setup, ``cfg_req``),
+       outputs -0.53 ps
+   * - timing model, fast
+     - 440 ports, all with arcs. Largest difference from the block: inputs
+       -7.11 ps (hold, ``cfg_wdata[3]``) and -5.48 ps (setup, ``cfg_req``),
+       outputs -0.31 ps
+   * - constraints, shift mode
+     - setup +7,435.35 ps at the slow corner and +7,665.64 ps at the fast one,
+       hold +17.41 ps and +6.94 ps, equal to the project SDC's
+   * - parasitics
+     - both corners read, no error
+   * - reference model
+     - self-test passes on the copy
+   * - sign-off report
+     - ``osem_engine`` PASS, not a release run, so signoff_4 gives no release
+       set
 
 Open items
 ----------
 
-The following are not signed off or rest on an estimate:
+The following are open for the chip team or rest on an estimate:
 
-- The clock insertion table above is not yet measured.
-- The margin of each port group is not measured for signoff_3.
-- The pin positions along the south and north edges are those of signoff_1.
-- Power and IR drop rest on the typical-only SRAM views. The SRAM timing also
-  comes from a typical view, with a derate of 10% in place of a slow and a
-  fast corner.
+- The timing models are pessimistic at the inputs against the routed block,
+  by up to 14.4 ps at the slow corner and 7.1 ps at the fast one (signoff_4),
+  and the cause is not found. At the outputs they agree within 0.6 ps.
+- The timing models do not carry the 18 ports that the func mode bounds by
+  ``set_max_delay``. The top must keep these bounds itself: 889 ps from
+  ``rst_n`` and ``scan_in[7:0]`` and to ``scan_out[7:0]``, and 4 ns from
+  ``cfg_rst_n``, each without clock latency.
+- The arcs of the timing models carry no derate for on-chip variation, so the
+  top applies its own 5% to them.
+- The SDC views name reference registers of this netlist, those whose clock
+  arrives nearest the mean, and hold for this netlist only. A new layout
+  needs new SDC views.
+- ``make views`` stops at the read-back of the func SDC in signoff_4, so the
+  views of signoff_4 were read back in part by ``make views`` and in part
+  alone (see Building the views).
+- Power and IR drop are estimates, because the SRAM views are typical only.
+  The SRAM timing also comes from a typical view, with a derate of 10% in
+  place of a slow and a fast corner.
+- The insertion delay at every sink is measured at the slow and fast corners
+  only. At the typical corner only the mean arrival at the port registers is
+  known.
 - The DRC deck ran on 98 of the die's 486 windows. LVS traced the GDS's metal
   to the cells' pins, because ASAP7 has no device extraction.
-- Sign-off ran no antenna check and no fault coverage of the scan patterns
-  (both not applicable in signoff_3).
-- The project's equivalence check of the placed netlist against the RTL ends
-  undecided. Sign-off's own equivalence checks of the synthesized and final
-  netlists pass.
+- Sign-off ran no antenna check, because the kit has no antenna rules, and no
+  fault coverage of the scan patterns (both not applicable in signoff_4).
