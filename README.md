@@ -123,8 +123,8 @@ Verilator, OpenROAD and KLayout. `build/` is made by the commands and is never c
   the complement of their data (`runs/eq_real_2.rst`).
 - The clock trunk of the plan was built and measured (`runs/cts_trunk_1.rst`) and is switched
   off, because the stock tree gave less skew and insertion delay.
-- The Liberty models of the hand-off views time the inputs up to about 17 ps more pessimistically
-  than the block itself; the cause is not found. They do not carry the 18 scan and reset ports
+- The Liberty models of the hand-off views time the inputs up to 14.4 ps (slow) and 7.1 ps (fast)
+  more pessimistically than the block itself in signoff_4; the cause is not found. They do not carry the 18 scan and reset ports
   that only `set_max_delay` bounds, and their arcs carry no OCV derate, so the chip applies its
   own. The SDC of each mode names reference registers of this netlist.
 - The sign-off DRC deck checks 98 of the die's 486 windows in a run, drawn by seed. On the final layout the default draw and four further seeds (2 to 5) found no marker; how many distinct windows the five draws cover was not counted. LVS traces the GDS's metal to the cells' pins, with no device extraction for ASAP7.
