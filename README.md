@@ -105,6 +105,21 @@ The sign-off command `signoff` (installed on the machine) is the project's sign-
 SIGNOFF PASS counts. Besides it, the project needs the tools listed in `tools/README.rst`,
 Verilator, OpenROAD and KLayout. `build/` is made by the commands and is never committed.
 
+## Closed since signoff_3
+
+- The outline's die area is a goal of the locked limits, and the floorplan holds the frozen outline.
+- The placed netlist is proven equal to the RTL in CI, and a netlist with one gate changed fails.
+- Every ratio and voxel update of every bench run is timed against its bound, and the bank
+  accesses that meet an update are counted. Two RTL patches, each with its failing test, brought
+  updates from 22 to 20 cycles and made a mid-phase load or unload complete the beats already
+  taken before its transfer (`runs/rtl_patches_1.rst`).
+- Clock insertion and skew are measured on the extracted final layout, whose SPEF equals the
+  sign-off extraction; the latest clk pin at slow is 39.3 ps under the 350 ps cap.
+- The run table's overflow column counts gcell edges short of tracks, which is 0 in every final run.
+- The plan derives its size from the measured units; the stages are keyed on content; the
+  four-state testbench shares the main testbench's port declarations; the sign-off DRC passed
+  four further seeds; the hand-off views are built and read back by `make views`.
+
 ## Open items
 
 - The update latency meets its bound of 20 cycles with no cycle to spare (ratios take at most 17
