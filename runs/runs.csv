@@ -17,3 +17,4 @@ clocks_routed_1,2026-12-22,c32cd5e,final,,,,,,,current final layout (DEF 09a2748
 eq_real_2,2026-12-22,e55b805,place,,,,,,,real RTL; flop views turned to the true value, registers free from power-up, x of the ratio queue as don't-care: placed netlist equal in 16 s on 4 threads; one gate changed gives exit 1; paired job unpaired all 18148 registers at 4 threads; RTL unchanged
 signoff_4,2026-12-23,5cb0238,final,40.7,0.0,4.3,0,0,15860.6,"SIGNOFF PASS: 27 checks pass in a clean clone; own checks pass on the final layout; frozen outline; clk 310.7 ps latest, 46.2 ps skew at slow (extracted); clock slew 57.7 ps at TT; IR 1.37%; 1 gcell edge 1 track above the adjusted capacity, with free tracks"
 drc_seeds_1,2026-12-23,5cb0238,final,,,,,0,,"sign-off DRC on the layout of signoff_4 with --seed 2, 3, 4 and 5: 98 of 486 windows each, no marker"
+release_1_0,2026-12-23,9be51d4,final,40.7,0.0,4.3,0,0,15860.6,"v1.0: make signoff SIGNOFF_ARGS=--release VIEWS_RELEASE=1 in a clean clone; SIGNOFF PASS under the release bars, 28 checks; figures and final DEF equal to signoff_4; 10 of 10 view read-backs pass"

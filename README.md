@@ -18,7 +18,9 @@ the north edge, the four image banks along the south edge, and the logic in the 
 The sign-off command gives **SIGNOFF PASS** on commit 5cb0238 (run signoff_4,
 `runs/signoff_4.rst`), with every applicable check passed, and the project's own checks pass on
 the same final layout and netlist. All figures below come from that run, which `make signoff
-SIGNOFF_ARGS=--record` made in a clean clone, unless another run is named.
+SIGNOFF_ARGS=--record` made in a clean clone, unless another run is named. Release 1.0 is the tag
+`v1.0` on commit 9be51d4; its release run (`runs/release_1_0.rst`) gave SIGNOFF PASS under the
+release bars with every figure below unchanged, and `doc/release_notes.rst` sums it up.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
