@@ -375,6 +375,12 @@ addresses read 0 and ignore writes.
      - 15:0
      - RO
      - subsets started since the core reset, wrapping
+   * - 0x05
+     - SATURATION_COUNT
+     - 15:0
+     - RO
+     - rays whose ratio was clipped to 0xFFFF since the core reset, saturating
+       at 0xFFFF (added in release 1.1)
 
 All RW bits read back as written and are 0 after a configuration reset, as are
 COMMAND and the STATUS flags. ``stat_busy`` is COMMAND bit 0 OR bit 1.
@@ -383,8 +389,22 @@ COMMAND and the STATUS flags. ``stat_busy`` is COMMAND bit 0 OR bit 1.
 
 CONTROL reaches the core within 16 ``clk`` cycles plus 4 ``cfg_clk`` cycles of
 the write, and a change of count_scale takes effect at the next subset's first
-beat. ERROR_COUNT, SUBSET_COUNT and the flags follow the core within the same
-time, so a read can show a count that is up to that much old.
+beat. ERROR_COUNT, SUBSET_COUNT, SATURATION_COUNT and the flags follow the core
+within the same time, so a read can show a count that is up to that much old.
+In release 1.0, address 0x05 is unused and reads 0.
+
+SATURATION_COUNT (added in release 1.1) counts the rays of forward projection
+whose ratio is clipped: the ratio's saturation at 0xFFFF (see Forward
+projection) changes it. In the reference model's terms, the shift
+p - 4 - k (p the exponent of S) is 0 or less, or the rounded product shifted
+down by it exceeds 0xFFFF; either way the ratio becomes 0xFFFF. A ray with S = 0 or count 0 (ratio 0) is not counted, nor is a ray whose
+rounded ratio is exactly 0xFFFF. The core counts a ray in the ``clk`` cycle in
+which its ratio leaves the ratio unit, which is before the ratio is written to
+the ratio copies; a ray whose ratio has not left the ratio unit when a core reset
+starts is not counted. The count holds at 0xFFFF, restarts from 0 at a core
+reset, and, like ERROR_COUNT, is read again from the core after a configuration
+reset. Software can use it to choose count_scale: a clipped ratio biases the
+update and shows nowhere else at the ports.
 
 Commands
 ~~~~~~~~
@@ -411,7 +431,8 @@ The subset in flight is aborted, and the image banks and ratio copies keep their
 contents, with the voxel updates that were written before the reset. A running
 load or unload is cancelled: the register file clears its COMMAND bit and sets
 STATUS.command_abort, and software must restart the DMA and write the command
-again. STATUS.core_abort is set. ERROR_COUNT and SUBSET_COUNT restart from 0.
+again. STATUS.core_abort is set. ERROR_COUNT, SUBSET_COUNT and SATURATION_COUNT
+(release 1.1) restart from 0.
 
 After the reset, ``mat_ready`` stays low until the core has a fresh copy of
 CONTROL. The engine then takes stream beats and drops them, with no memory or
@@ -426,8 +447,8 @@ The register file returns to its reset values (count_scale 0, no command, flags
 clear), and the core runs on: the subset in flight completes with its own count
 scale, and a running load or unload completes, although its completion is not
 reported. From the next subset on, the core uses the new CONTROL value. The core
-resends its counts, so ERROR_COUNT and SUBSET_COUNT read the core's values again
-after the reset.
+resends its counts, so ERROR_COUNT, SUBSET_COUNT and SATURATION_COUNT (release
+1.1) read the core's values again after the reset.
 
 Both halves of each crossing between the domains leave reset together, so a
 reset of one side neither repeats nor loses a register write: a write
