@@ -291,3 +291,4 @@ test:
 	$(MAKE) --no-print-directory check-slvt check-scan check-xprop check-latency
 	signoff run signoff/osem_engine.toml --early $(FLOW_WORK)/place/$(DESIGN).def -j $(THREADS)
 include flow/views.mk
+include flow/eco.mk

@@ -1,0 +1,14 @@
+include = ["signoff/osem_engine.limits.toml", "signoff/osem_engine.common.toml"]
+name = "osem_engine-eco1"
+design = "build/eco/src/design.json"
+patience = 3
+
+[files]
+synth = "build/eco/flow/synth/osem_engine.v"
+def = "build/eco/flow/final/osem_engine.def"
+gds = "build/eco/flow/final/osem_engine.gds"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_status_link.held"]
+reason = "error_count, subset_count, saturation_count, core_ready and the done events, held from the request toggle until the acknowledge returns; taken into the register file only in a cycle where u_regs.u_status_link.u_request_sync differs from the acknowledge, which also opens the register file's clock gate"
