@@ -792,3 +792,142 @@ Two such patches followed, each with the failing test as its reason:
      - the mid-phase command test: the last two beats taken before a load or
        unload were processed after its transfer
      - ``osem_sequencer.sv``
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds SATURATION_COUNT (*Interface of the OSEM engine*, register
+port) as a functional ECO on the routed layout of release 1.0. The outline,
+pins, macros, power grid and clock tree of 1.0 stay, and so does nearly every
+cell and wire. The RTL of 1.0 stays as it is, so ``make`` still rebuilds the
+1.0 database; the change is the patch ``eco/rtl.patch``, and ``make eco``
+applies it to a copy.
+
+Change
+~~~~~~
+
+The ratio unit registers a clipped flag beside each ratio, set where the
+saturation step takes the ratio to 0xFFFF (``saturate_7 | overflow``, not for
+a zero sum or count). The register file counts the flags that leave the unit
+with ``out_valid`` in a 16-bit counter on ``clk``, reset by the core reset and
+held at 0xFFFF.
+
+The counter travels to ``cfg_clk`` as a new field of the status crossing. The
+status copy grows from 35 to 51 bits, with the count in bits 50:35 above the
+existing fields, whose bits keep their place. The count joins the comparison
+that starts a new copy, so a change of the count alone sends the copy as a
+change of ERROR_COUNT does. On ``cfg_clk`` the count is taken into
+``saturation_copy`` with the other fields in the cycle of ``status_take``,
+behind the register file's clock gate, and the copy is cleared by the
+configuration side's link reset as ERROR_COUNT's copy is. Address 0x05 reads
+it. The handshake, its synchronizers, the age bound and the reset behaviour
+are those of the existing fields.
+
+Cells and places
+~~~~~~~~~~~~~~~~
+
+The patch is found by ``flow/eco_patch.py``. It simulates the 1.0 netlist and
+the synthesized patched RTL on the same 65,536 random words, with registers,
+ports and macro pins matched by name. Every register, clock gate enable, macro
+input and output port whose input differs is a target, and so is every new
+register. The fan-in cone of each target is copied from the new netlist until
+it reaches a net whose words equal those of a 1.0 net, which is used in its
+place. A 1.0 cell that then drives nothing is removed. Equivalence of the
+result with the patched RTL is proved afterwards, so a false match of the
+words would fail there.
+
+On the 1.0 netlist of signoff_4 and the patched RTL at the commit of this
+section, the patch has these parts (``build/eco/flow/eco/patch.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Registers
+     - Other cells
+     - Clock
+   * - clipped flag in the ratio unit
+     - 1
+     - 
+     - the ratio unit's gate
+   * - counter
+     - 16
+     - 
+     - ``clk``
+   * - status copy, bits 50:35
+     - 16
+     - 
+     - ``clk``
+   * - copy in the register file
+     - 16
+     - 
+     - the register file's gate
+   * - read data bits 15:0, copy request, done bits of the copy
+     - 19 changed
+     - 
+     - 
+   * - all parts
+     - 49 new
+     - 245 added, 44 removed
+     - 
+
+The new cells join the status link and the register file at the west end of
+the north edge, and the ratio unit's flag sits by the ratio unit. They are
+placed at the centre of the cells they join and legalised into free sites
+with every start cell locked. The fill is removed before and placed again
+after routing. Fill cells are named by row and site, so only the gaps that new
+cells take get other fill.
+
+ECO stage
+~~~~~~~~~
+
+``flow/eco.tcl`` runs on the routed 1.0 database in OpenROAD's commands:
+
+#. the patch is applied, dead cells and nets are removed;
+#. each new flop takes the leaf clock net and the scan enable net of the
+   nearest 1.0 flop on the same clock root (port or clock gate), so it sits on
+   the existing tree;
+#. each new flop joins the chain of its clock after the nearest 1.0 flop of
+   that clock, taking over the next flop's scan input with the hold buffers
+   that it has, and driving that input itself;
+#. fill is removed, start cells are locked, the new cells are legalised;
+#. start cells and the nets that keep their pins are held, and design,
+   setup and hold repair run on the new logic;
+#. the wires of every net whose pins changed are removed, the global router
+   routes them incrementally and the detailed router finishes them;
+#. fill is placed again, the supplies are joined, and the stock flow's final
+   report, extraction and GDS merge run on the result.
+
+The chains on ``clk`` gain 33 flops and the chain on ``cfg_clk`` 16.
+
+Estimate and goals
+~~~~~~~~~~~~~~~~~~
+
+The goals of ``signoff/osem_engine_eco1.toml`` follow from the patch and are
+set before the first ECO run. The estimate allows up to 120 cells of repair
+(about one hold buffer for each new scan hop and new flop, and buffers for
+new loads on 1.0 nets), and up to four fill cells removed and five added for
+each cell placed into a gap of the fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Goal
+   * - cells_added
+     - 294 patch + 120 repair + 2,070 fill
+     - at most 2,600
+   * - cells_removed
+     - 44 patch + 1,660 fill
+     - at most 1,800
+   * - cells_moved
+     - 0 (start cells locked)
+     - 0
+   * - nets_rerouted
+     - about 1,000 (new nets, 1.0 nets with new loads, moved inputs, clock
+       leaves, scan links, nets of removed cells)
+     - at most 1,500
+
+The layout keeps ports, pins, pin order and outline, which the sign-off
+configuration's frozen check compares with the 1.0 database.

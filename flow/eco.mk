@@ -13,3 +13,51 @@ eco-src:
 
 eco-synth: eco-src
 	$(MAKE) --no-print-directory synth RTL_LIST=$(ECO_RTL_LIST) FLOW_WORK=$(ECO_FLOW)
+
+# the ECO stage on the routed 1.0 database; the patch is computed from the
+# 1.0 netlist and the synthesized copy, applied by flow/eco.tcl and finished
+# by the stock flow's final report and GDS merge in the ECO's own folder
+ECO_RESULTS = $(ECO_FLOW)/results/$(PLATFORM)/$(DESIGN)/base
+ECO_PREFIX = eco1_
+ECO_PATCH = $(ECO_FLOW)/eco/patch.tcl
+ECO_PATCH_REPORT = $(ECO_FLOW)/eco/patch.txt
+ECO_SCAN_TWINS = $(foreach size,1 2 3,--scan-twin DFFHQNx$(size)_ASAP7_75t_L=SDFHx$(size)_ASAP7_75t_L \
+  --scan-twin DFFHQNx$(size)_ASAP7_75t_SL=SDFHx$(size)_ASAP7_75t_SL)
+ECO_DEF = $(ECO_FLOW)/final/$(DESIGN).def
+
+.PHONY: eco eco-patch eco-stage
+eco: final eco-synth $(ECO_RESULTS)/eco.stamp
+	$(MAKE) --no-print-directory $(ECO_DEF)
+
+$(ECO_RESULTS)/eco.stamp: $(FLOW_RESULTS)/final.stamp FORCE
+	$(call update-stamp,--value ECO_PREFIX=$(ECO_PREFIX) $(ECO_FLOW)/synth/$(DESIGN).v flow/eco_patch.py flow/eco.tcl flow/eco.mk,$(ECO_PATCH) $(ECO_RESULTS)/eco_start.* $(ECO_RESULTS)/6_* $(ECO_DEF))
+
+$(ECO_PATCH): $(ECO_RESULTS)/eco.stamp
+	mkdir -p $(dir $@)
+	python3 flow/eco_patch.py --base $(FLOW_WORK)/final/$(DESIGN).v --new $(ECO_FLOW)/synth/$(DESIGN).v \
+	  --lib $(SLOW_LIBS) --constant scan_en=0 --ignore-port 'scan_out\[\d+\]' $(ECO_SCAN_TWINS) \
+	  --prefix $(ECO_PREFIX) --tcl $@.new --report $(ECO_PATCH_REPORT) > $(ECO_FLOW)/eco/patch.log 2>&1 \
+	  || { tail -20 $(ECO_FLOW)/eco/patch.log; exit 1; }
+	mv $@.new $@
+	grep -v '^  ' $(ECO_PATCH_REPORT)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH)
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
+	ECO_PATCH=$(ECO_PATCH) ECO_PREFIX=$(ECO_PREFIX) \
+	  $(MAKE) --no-print-directory eco-stage FLOW_WORK=$(ECO_FLOW)
+
+eco-stage:
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+
+$(ECO_DEF): $(ECO_RESULTS)/6_1_fill.odb
+	$(MAKE) --no-print-directory eco-finish FLOW_WORK=$(ECO_FLOW)
+	mkdir -p $(dir $@)
+	cp $(ECO_RESULTS)/6_final.def $@
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FLOW)/final/$(DESIGN).gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FLOW)/final/$(DESIGN).v
+
+.PHONY: eco-finish
+eco-finish:
+	$(FLOW) do-6_report do-gds
