@@ -195,3 +195,109 @@ through it again and found four more faults.
 The review also noted that the flow's stock list of cells not to use bars the
 scan flops, the clock gates and the small hold buffers, so the project sets its
 own list.
+
+Release 1.1 ECO
+---------------
+
+The plan's section *Release 1.1 ECO*, the register SATURATION_COUNT of the
+interface and the RTL patch were reviewed against the requirements by a reading
+that had no part in the change. It worked the cases cycle by cycle, and ran a
+bench of the register file and its crossings with the patch (``clk`` at
+888.9 ps, ``cfg_clk`` at 4 ns with a drifting phase, clipped bursts of 1% to
+100% of ``clk`` cycles, each reset alone), the patched ratio unit against the
+model on 20,600 operands with the rounding edges at 0xFFFF and 0x10000, and the
+1.0 testbench on the patched copy. Findings with severity none record a case
+that was worked and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The count changes while a status copy is in flight, in the cycle of the
+       launch, and in bursts. All 51 bits are held in one register and taken in
+       one cycle, so no copy mixes two counts. The worst age seen was 20 ns
+       against the bound of 30.2 ns, with no torn copy in 4,856 launches that
+       met a change.
+     - none
+     - 
+     - ECO-BENCH-1
+   * - E2
+     - With each synchronizer pass one cycle late, the value is 28 ns old when
+       the request is sampled and 32 ns old at ``cfg_ack``, over the bound if it
+       is counted to ``cfg_ack``. Release 1.0 has the same property.
+     - low
+     - The interface counts the age to the cycle in which the request is
+       sampled.
+     - interface text; ECO-BENCH-1
+   * - E3
+     - Core reset alone in mid-traffic: the count restarts from 0, a ratio in
+       flight is not counted, the old copy shows for up to 3 ``cfg_clk`` cycles
+       and no earlier count appears after the reset.
+     - none
+     - 
+     - ECO-BENCH-2
+   * - E4
+     - A copy may leave in the first ``clk`` cycle of a core reset, before
+       ``link_reset`` rises. If its request crosses a cycle ahead of the
+       reset's own synchronizer, the register file takes the cleared copy with
+       core_ready still 1, and STATUS.format_error is set by the reset. Present
+       in 1.0; clipped bursts make copies frequent, about one core reset in 13.
+     - low
+     - ``status_launch`` is also held off by ``rst``.
+     - ECO-BENCH-4
+   * - E5
+     - Configuration reset alone: the copy is cleared, and the core sends a new
+       copy although nothing changed, because the cleared copy differs from
+       config_valid.
+     - none
+     - 
+     - ECO-BENCH-3
+   * - E6
+     - A read in the first cycles after a configuration reset returns 0 for
+       about 5 ``cfg_clk`` cycles while the core's count is not 0, which the
+       interface did not say.
+     - medium
+     - The interface says that the counts read 0 until core_ready returns, in
+       the same copy as the counts.
+     - interface text; ECO-BENCH-3
+   * - E7
+     - The counted event: the RTL's ``!zero_7 && (saturate_7 || overflow)``
+       equals the model's clipping branches, with no mismatch on 20,599
+       operands, exact 0xFFFF and 0x10000 among them.
+     - none
+     - 
+     - ECO-BENCH-1
+   * - E8
+     - The model, testbench and cases had no change for 1.1, so a counter that
+       never counts passed every run, and the bench still read 0x05 as an
+       unused address.
+     - high
+     - Model, testbench and case patches in ``eco/``.
+     - ECO-BENCH-1 to ECO-BENCH-3, the ECO configuration's mutants
+   * - E9
+     - Neither ``make signoff`` nor CI built or checked the ECO, and the new
+       chain lengths change the scan shift's expected output.
+     - medium
+     - ``make signoff`` builds and signs off the ECO with its own checks, CI
+       runs the ECO configuration's lock, design and bench checks.
+     - ``make signoff``, ``make test``
+   * - E10
+     - The estimate leaves out fill for the sites of the 44 removed cells, up
+       to 220 more fill cells, which could take cells_added over its goal.
+     - low
+     - None to the goals, which were set before the first ECO run; the run
+       record gives the figure.
+     - the ECO run record
+   * - E11
+     - Clocks, clock gates and scan of the 49 new flops, and the crossing's
+       declaration, are consistent. The new path from the clipped flag to the
+       counter is like ERROR_COUNT's path with a 16-bit increment.
+     - none
+     - 
+     - the ECO run's timing and clock checks

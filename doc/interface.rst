@@ -391,7 +391,9 @@ CONTROL reaches the core within 16 ``clk`` cycles plus 4 ``cfg_clk`` cycles of
 the write, and a change of count_scale takes effect at the next subset's first
 beat. ERROR_COUNT, SUBSET_COUNT, SATURATION_COUNT and the flags follow the core
 within the same time, so a read can show a count that is up to that much old.
-In release 1.0, address 0x05 is unused and reads 0.
+The age is counted to the ``cfg_clk`` cycle in which the read request is
+sampled, the cycle before ``cfg_ack``. In release 1.0, address 0x05 is unused
+and reads 0.
 
 SATURATION_COUNT (added in release 1.1) counts the rays of forward projection
 whose ratio is clipped: the ratio's saturation at 0xFFFF (see Forward
@@ -448,7 +450,9 @@ clear), and the core runs on: the subset in flight completes with its own count
 scale, and a running load or unload completes, although its completion is not
 reported. From the next subset on, the core uses the new CONTROL value. The core
 resends its counts, so ERROR_COUNT, SUBSET_COUNT and SATURATION_COUNT (release
-1.1) read the core's values again after the reset.
+1.1) read the core's values again after the reset. Until STATUS.core_ready is 1
+again, the three counts read 0. The counts and core_ready arrive in one copy, and
+from then on the counts follow the core within the age bound above.
 
 Both halves of each crossing between the domains leave reset together, so a
 reset of one side neither repeats nor loses a register write: a write

@@ -63,7 +63,7 @@ index 4fef4f3..093d9d5 100644
  
  endmodule
 diff --git a/rtl/osem_regs.sv b/rtl/osem_regs.sv
-index 3fe1159..d4c23a3 100644
+index 3fe1159..879da26 100644
 --- a/rtl/osem_regs.sv
 +++ b/rtl/osem_regs.sv
 @@ -22,7 +22,9 @@ module osem_regs (
@@ -137,7 +137,7 @@ index 3fe1159..d4c23a3 100644
      end
    end
  
-@@ -310,10 +320,18 @@ module osem_regs (
+@@ -310,11 +320,22 @@ module osem_regs (
    assign command_load = load_requested != load_finished && !command_done_load;
    assign command_unload = unload_requested != unload_finished && !command_done_unload;
  
@@ -153,11 +153,16 @@ index 3fe1159..d4c23a3 100644
    assign done_load_event = done_load_waiting || command_done_load;
    assign done_unload_event = done_unload_waiting || command_done_unload;
 -  assign status_changed = {config_valid, subset_count, error_count} != status_held[34:2];
+-  assign status_launch = (status_changed || done_load_event || done_unload_event) && status_idle && !link_reset;
 +  assign status_changed = {saturation_count, config_valid, subset_count, error_count} != status_held[50:2];
-   assign status_launch = (status_changed || done_load_event || done_unload_event) && status_idle && !link_reset;
++  // no copy leaves in the first cycle of a core reset: link_reset follows a cycle
++  // later, and a copy taken on the other side before its half of the reset
++  // arrives would be the cleared one
++  assign status_launch = (status_changed || done_load_event || done_unload_event) && status_idle && !link_reset && !rst;
  
    always_ff @(posedge clk) begin
-@@ -327,12 +345,12 @@ module osem_regs (
+     if (link_reset || status_launch) begin
+@@ -327,12 +348,12 @@ module osem_regs (
    end
  
    osem_handshake #(

@@ -24,6 +24,7 @@ ECO_PATCH_REPORT = $(ECO_FLOW)/eco/patch.txt
 ECO_SCAN_TWINS = $(foreach size,1 2 3,--scan-twin DFFHQNx$(size)_ASAP7_75t_L=SDFHx$(size)_ASAP7_75t_L \
   --scan-twin DFFHQNx$(size)_ASAP7_75t_SL=SDFHx$(size)_ASAP7_75t_SL)
 ECO_DEF = $(ECO_FLOW)/final/$(DESIGN).def
+ECO_NEW_CELLS = $(ECO_FLOW)/eco/new_cells.txt
 
 .PHONY: eco eco-patch eco-stage
 eco: final eco-synth $(ECO_RESULTS)/eco.stamp
@@ -45,7 +46,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH)
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
-	ECO_PATCH=$(ECO_PATCH) ECO_PREFIX=$(ECO_PREFIX) \
+	ECO_PATCH=$(ECO_PATCH) ECO_PREFIX=$(ECO_PREFIX) ECO_NEW_CELLS=$(ECO_NEW_CELLS) \
 	  $(MAKE) --no-print-directory eco-stage FLOW_WORK=$(ECO_FLOW)
 
 eco-stage:
@@ -57,7 +58,30 @@ $(ECO_DEF): $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_final.def $@
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_FLOW)/final/$(DESIGN).gds
 	cp $(ECO_RESULTS)/6_final.v $(ECO_FLOW)/final/$(DESIGN).v
+	$(MAKE) --no-print-directory eco-picture
+
+# the ECO layout with its cells marked
+.PHONY: eco-picture
+eco-picture: $(ECO_DEF)
+	LAYOUT_DEF=$< PICTURE=$(CURDIR)/doc/osem_engine_eco1_layout.png PICTURE_MARK=$(ECO_NEW_CELLS) \
+	TECH_LEF=$(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+	CELL_LEFS="$(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)" \
+	$(VIEWER) flow/picture.tcl
 
 .PHONY: eco-finish
 eco-finish:
 	$(FLOW) do-6_report do-gds
+
+# the project's own checks on the ECO layout: floorplan and SLVT share, clock
+# insertion and skew on its extraction, and scan shift with the new chain
+# lengths
+.PHONY: eco-checks eco-views
+eco-checks: $(ECO_DEF)
+	$(MAKE) --no-print-directory check-floorplan check-slvt CHECK_DEF=$(ECO_DEF)
+	$(MAKE) --no-print-directory check-clocks FLOW_WORK=$(ECO_FLOW) CLOCK_DATABASE=$(ECO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory check-scan SCAN_DATABASE=$(ECO_RESULTS)/6_final.odb SCAN_WORK=build/eco/scan
+
+# hand-off views of the ECO, in a folder of their own
+eco-views: $(ECO_DEF)
+	$(MAKE) --no-print-directory views FLOW_WORK=$(ECO_FLOW) VIEWS=$(CURDIR)/build/views_eco1 \
+	  VIEW_SIGNOFF_REPORT=build/signoff/osem_engine-eco1/report.json VIEW_MODEL_DIR=$(ECO_SRC)/model

@@ -264,6 +264,11 @@ foreach entry $::eco_flops {
 # room: the fill goes and comes back after routing. The fill cells are named
 # by row and site, so every gap that no new cell takes gets its old fill again.
 remove_fillers
+set live [dict create]
+foreach inst [$block getInsts] { dict set live $inst 1 }
+foreach inst [dict keys $::eco_start] {
+  if {![dict exists $live $inst]} { dict unset ::eco_start $inst }
+}
 
 # start cells stay where they are
 foreach inst [$block getInsts] {
@@ -328,6 +333,15 @@ filler_placement $::env(FILL_CELLS)
 dict for {inst state} $::eco_start { $inst setPlacementStatus [lindex $state 0] }
 global_connect
 check_placement -verbose
+
+# cells of the ECO, fill aside, for the records and the picture
+set list [open $::env(ECO_NEW_CELLS) w]
+foreach inst [$block getInsts] {
+  if {![dict exists $::eco_start $inst] && ![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    puts $list [$inst getName]
+  }
+}
+close $list
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

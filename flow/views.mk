@@ -10,6 +10,7 @@ VIEW_DEF = $(FLOW_WORK)/final/$(DESIGN).def
 VIEW_SLOW_SPEF = $(FLOW_WORK)/final/$(DESIGN)_slow.spef
 VIEW_FAST_SPEF = $(FLOW_WORK)/final/$(DESIGN)_fast.spef
 VIEW_SIGNOFF_REPORT = build/signoff/$(DESIGN)/report.json
+VIEW_MODEL_DIR = model
 VIEW_TECH_LEF = $(ASAP7_LEF)/asap7_tech_1x_201209.lef
 VIEW_CELL_LEFS = $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)
 VIEW_MODES = func shift
@@ -89,10 +90,10 @@ $(VIEWS)/lib/$(DESIGN)_%.lib: $(VIEW_DATABASE) $(VIEWS_WORK)/model.sdc $(FLOW_WO
 	  $(VIEW_WRITER) flow/views_timing.tcl > $(VIEWS_WORK)/lib_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/lib_$*.log; exit 1; }
 
 # reference model and sign-off report
-$(VIEWS)/model/osem_model.py: $(wildcard model/*.py)
+$(VIEWS)/model/osem_model.py: $(wildcard $(VIEW_MODEL_DIR)/*.py)
 	rm -rf $(VIEWS)/model
 	mkdir -p $(VIEWS)/model
-	cp model/*.py $(VIEWS)/model/
+	cp $(VIEW_MODEL_DIR)/*.py $(VIEWS)/model/
 
 .PHONY: $(VIEWS)/signoff/report.json
 $(VIEWS)/signoff/report.json:
