@@ -63,7 +63,7 @@ index 4fef4f3..093d9d5 100644
  
  endmodule
 diff --git a/rtl/osem_regs.sv b/rtl/osem_regs.sv
-index 3fe1159..879da26 100644
+index 3fe1159..0ac469d 100644
 --- a/rtl/osem_regs.sv
 +++ b/rtl/osem_regs.sv
 @@ -22,7 +22,9 @@ module osem_regs (
@@ -117,14 +117,31 @@ index 3fe1159..879da26 100644
        default: read_value = '0;
      endcase
    end
-@@ -234,16 +241,19 @@ module osem_regs (
+@@ -219,8 +226,11 @@ module osem_regs (
+       status_command_abort <= 1'b0;
+     end else begin
+       status_done <= (status_done && !(write_status && cfg_wdata[0])) || finish_load || finish_unload;
+-      status_format_error <= (status_format_error && !(write_status && cfg_wdata[1])) || (status_take && core_ready && arrived_error_count != error_copy);
+-      status_core_abort <= (status_core_abort && !(write_status && cfg_wdata[2])) || (cfg_core_in_reset && core_ready);
++      // A core reset clears the status copy at its source while a copy may still be
++      // on its way, so a copy that says the core is not ready stands for the reset
++      // and never for a format error.
++      status_format_error <= (status_format_error && !(write_status && cfg_wdata[1])) || (status_take && core_ready && arrived_ready && arrived_error_count != error_copy);
++      status_core_abort <= (status_core_abort && !(write_status && cfg_wdata[2])) || (cfg_core_in_reset && core_ready) || (status_take && core_ready && !arrived_ready);
+       status_command_abort <= (status_command_abort && !(write_status && cfg_wdata[3])) || refuse || (cfg_core_in_reset && (pending_load || pending_unload));
+     end
+   end
+@@ -234,16 +244,21 @@ module osem_regs (
    assign arrived_error_count = status_held[17:2];
    assign arrived_subset_count = status_held[33:18];
    assign arrived_ready = status_held[34];
 +  assign arrived_saturation_count = status_held[50:35];
  
++  // cleared as soon as the core's reset is seen, so that no count from before it
++  // is read after it
    always_ff @(posedge register_clk) begin
-     if (cfg_link_reset) begin
+-    if (cfg_link_reset) begin
++    if (cfg_link_reset || cfg_core_in_reset) begin
        core_ready <= 1'b0;
        error_copy <= '0;
        subset_copy <= '0;
@@ -137,7 +154,7 @@ index 3fe1159..879da26 100644
      end
    end
  
-@@ -310,11 +320,22 @@ module osem_regs (
+@@ -310,10 +325,18 @@ module osem_regs (
    assign command_load = load_requested != load_finished && !command_done_load;
    assign command_unload = unload_requested != unload_finished && !command_done_unload;
  
@@ -153,16 +170,11 @@ index 3fe1159..879da26 100644
    assign done_load_event = done_load_waiting || command_done_load;
    assign done_unload_event = done_unload_waiting || command_done_unload;
 -  assign status_changed = {config_valid, subset_count, error_count} != status_held[34:2];
--  assign status_launch = (status_changed || done_load_event || done_unload_event) && status_idle && !link_reset;
 +  assign status_changed = {saturation_count, config_valid, subset_count, error_count} != status_held[50:2];
-+  // no copy leaves in the first cycle of a core reset: link_reset follows a cycle
-+  // later, and a copy taken on the other side before its half of the reset
-+  // arrives would be the cleared one
-+  assign status_launch = (status_changed || done_load_event || done_unload_event) && status_idle && !link_reset && !rst;
+   assign status_launch = (status_changed || done_load_event || done_unload_event) && status_idle && !link_reset;
  
    always_ff @(posedge clk) begin
-     if (link_reset || status_launch) begin
-@@ -327,12 +348,12 @@ module osem_regs (
+@@ -327,12 +350,12 @@ module osem_regs (
    end
  
    osem_handshake #(
