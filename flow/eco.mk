@@ -85,3 +85,47 @@ eco-checks: $(ECO_DEF)
 eco-views: $(ECO_DEF)
 	$(MAKE) --no-print-directory views FLOW_WORK=$(ECO_FLOW) VIEWS=$(CURDIR)/build/views_eco1 \
 	  VIEW_SIGNOFF_REPORT=build/signoff/osem_engine-eco1/report.json VIEW_MODEL_DIR=$(ECO_SRC)/model
+
+# the status crossing of the ECO copy on its own: the register file with its
+# handshakes and reset join, each synchronizer free to resolve a cycle late,
+# under clipped bursts and both resets alone, one run a seed.
+# CROSSING_RTL names another copy of the RTL, CROSSING_WORK its logs.
+CROSSING_RTL ?= $(ECO_SRC)/rtl
+CROSSING_WORK ?= build/eco/crossing/eco1
+CROSSING_SEEDS ?= 1 2 3
+CROSSING_ARGS ?=
+CROSSING_FILES = $(ECO_SRC)/tb/models/osem_sync_jitter.sv $(ECO_SRC)/tb/models/ICGx2_ASAP7_75t_L.sv \
+  $(addprefix $(CROSSING_RTL)/,osem_clock_gate.sv osem_handshake.sv osem_reset_join.sv osem_regs.sv) \
+  $(ECO_SRC)/tb/crossing_tb.sv
+
+.PHONY: eco-check-crossing eco-check-crossing-faults
+eco-check-crossing: eco-src
+	mkdir -p $(CROSSING_WORK)
+	@status=0; for seed in $(CROSSING_SEEDS); do \
+	  log=$(CROSSING_WORK)/seed_$$seed.log; \
+	  timeout $(SIM_TIMEOUT) $(call simulate,crossing_tb,$(CROSSING_FILES),$(CROSSING_ARGS),$$seed) > $$log 2>&1; run=$$?; \
+	  echo "seed $$seed:"; grep -e '^crossing: \(reads\|worst\|core resets\|configuration\|failures\|pass\)' $$log; \
+	  [ $$run -eq 0 ] && grep -q '^crossing: pass' $$log || { grep -v '^crossing' $$log | tail -3; status=1; }; \
+	done; [ $$status -eq 0 ] || { echo "eco-check-crossing: failed, see $(CROSSING_WORK)"; exit 1; }
+
+# the same check on two scratch copies of the ECO RTL with one fault each,
+# which passes only where every seed fails with the fault's own kind: the
+# status copy no longer held off in the first cycle of a core reset, and a
+# counter that wraps past 0xFFFF
+CROSSING_FAULT_WORK = build/eco/crossing
+
+eco-check-crossing-faults: eco-src
+	@status=0; for fault in no_reset_hold wrapping; do \
+	  copy=$(CROSSING_FAULT_WORK)/$$fault; rm -rf $$copy; mkdir -p $$copy; cp -r $(ECO_SRC)/rtl $$copy/rtl; \
+	  case $$fault in \
+	    no_reset_hold) edit='s/ \&\& !link_reset \&\& !rst;/ \&\& !link_reset;/'; kind='format_error, copy due in the first cycle';; \
+	    wrapping) edit="s/else if (ratio_clipped \&\& saturation_count != 16'hffff)/else if (ratio_clipped)/"; kind=saturation;; \
+	  esac; \
+	  sed -i "$$edit" $$copy/rtl/osem_regs.sv; \
+	  if cmp -s $(ECO_SRC)/rtl/osem_regs.sv $$copy/rtl/osem_regs.sv; then echo "$$fault: the fault did not apply"; status=1; continue; fi; \
+	  $(MAKE) --no-print-directory eco-check-crossing CROSSING_RTL=$$copy/rtl CROSSING_WORK=$$copy > $$copy/check.log 2>&1; \
+	  for seed in $(CROSSING_SEEDS); do \
+	    line=$$(grep -h "^crossing: failures of kind $$kind:" $$copy/seed_$$seed.log); \
+	    if [ -n "$$line" ]; then echo "$$fault seed $$seed: $$line"; else echo "$$fault seed $$seed: no failure of kind $$kind"; status=1; fi; \
+	  done; \
+	done; [ $$status -eq 0 ] || { echo "eco-check-crossing-faults: a fault went unseen"; exit 1; }
