@@ -1,6 +1,6 @@
 diff --git a/tb/crossing_tb.sv b/tb/crossing_tb.sv
 new file mode 100644
-index 0000000..d76909f
+index 0000000..7f0f1dc
 --- /dev/null
 +++ b/tb/crossing_tb.sv
 @@ -0,0 +1,751 @@
@@ -95,7 +95,7 @@ index 0000000..d76909f
 +    if (!failures_by_kind.exists(kind))
 +      failures_by_kind[kind] = 0;
 +    failures_by_kind[kind]++;
-+    if (failures <= REPORT_LIMIT)
++    if (failures <= REPORT_LIMIT || failures_by_kind[kind] == 1)
 +      $error("crossing: %s at %0.3f ns", message, $realtime);
 +  endfunction
 +
