@@ -1,9 +1,9 @@
 diff --git a/tb/crossing_tb.sv b/tb/crossing_tb.sv
 new file mode 100644
-index 0000000..7f0f1dc
+index 0000000..5054847
 --- /dev/null
 +++ b/tb/crossing_tb.sv
-@@ -0,0 +1,751 @@
+@@ -0,0 +1,754 @@
 +`timescale 1ns/1ps
 +
 +module crossing_tb;
@@ -414,6 +414,7 @@ index 0000000..7f0f1dc
 +  function automatic void check_count(string register, count_history history, logic [31:0] data, realtime sampled, realtime oldest);
 +    logic [15:0] value = data[15:0];
 +    string result;
++    realtime last;
 +    if (data[31:16] !== 16'd0) begin
 +      fail("read", $sformatf("%s read %h, upper half not 0", register, data));
 +      return;
@@ -426,8 +427,10 @@ index 0000000..7f0f1dc
 +    if (result == "age" && history == saturation_history && history.window(sampled, oldest) == " ffff")
 +      result = "saturation";
 +    if (result != "") begin
-+      fail(result, $sformatf("%s read %h, sampled at %0.3f ns, %0.3f ns after the count last held it; it held%s from %0.3f ns on",
-+                     register, value, sampled, sampled - history.last_held(value, sampled), history.window(sampled, oldest), oldest));
++      last = history.last_held(value, sampled);
++      fail(result, $sformatf("%s read %h, sampled at %0.3f ns, %s; it held%s from %0.3f ns on", register, value, sampled,
++                     last < 0.0 ? "a value the count did not hold recently" : $sformatf("%0.3f ns after the count last held it", sampled - last),
++                     history.window(sampled, oldest), oldest));
 +      return;
 +    end
 +    if (recovering)
