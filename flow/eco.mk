@@ -109,16 +109,16 @@ eco-check-crossing: eco-src
 	done; [ $$status -eq 0 ] || { echo "eco-check-crossing: failed, see $(CROSSING_WORK)"; exit 1; }
 
 # the same check on two scratch copies of the ECO RTL with one fault each,
-# which passes only where every seed fails with the fault's own kind: the
-# status copy no longer held off in the first cycle of a core reset, and a
-# counter that wraps past 0xFFFF
+# which passes only where every seed fails with the fault's own kind: a
+# format error taken from any copy, also the cleared one of a core reset, and
+# a counter that wraps past 0xFFFF
 CROSSING_FAULT_WORK = build/eco/crossing
 
 eco-check-crossing-faults: eco-src
-	@status=0; for fault in no_reset_hold wrapping; do \
+	@status=0; for fault in any_copy_counts wrapping; do \
 	  copy=$(CROSSING_FAULT_WORK)/$$fault; rm -rf $$copy; mkdir -p $$copy; cp -r $(ECO_SRC)/rtl $$copy/rtl; \
 	  case $$fault in \
-	    no_reset_hold) edit='s/ \&\& !link_reset \&\& !rst;/ \&\& !link_reset;/'; kind='format_error, copy due in the first cycle';; \
+	    any_copy_counts) edit='s/ \&\& core_ready \&\& arrived_ready \&\& arrived_error_count/ \&\& core_ready \&\& arrived_error_count/'; kind='format_error, copy in flight';; \
 	    wrapping) edit="s/else if (ratio_clipped \&\& saturation_count != 16'hffff)/else if (ratio_clipped)/"; kind=saturation;; \
 	  esac; \
 	  sed -i "$$edit" $$copy/rtl/osem_regs.sv; \
