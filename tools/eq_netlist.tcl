@@ -14,38 +14,75 @@ foreach bterm [$block getBTerms] {
 }
 
 # one gate changed, for the run that must fail
-# the first gate behind the register's data pin that has a twin of the
-# other function with the same pins (AND and OR, AO and OA) is swapped
-if {[info exists ::env(EQ_FAULT_REGISTER)] && $::env(EQ_FAULT_REGISTER) ne ""} {
+# The gate is the first one named by EQ_FAULT_INSTANCE that has a twin of the
+# other function with the same pins (AND and OR, AO and OA). With
+# EQ_FAULT_REGISTER the search walks back from that register's data pin,
+# otherwise it goes through the instances in database order.
+proc env_value {name} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return ""
+}
+
+# the database keeps bus brackets escaped in instance names, so names are
+# matched without the escapes, with only * and ? as wildcards
+proc name_matches {pattern inst} {
+  set pattern [string map {\[ \\[ \] \\]} $pattern]
+  return [string match $pattern [string map {\\ ""} [$inst getName]]]
+}
+
+proc is_register {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match {*DFF*} $master] || [string match {SDF*} $master]}]
+}
+
+proc swap_twin {gate pattern} {
   set db [ord::get_db]
+  set twins {NAND NOR NOR NAND AND OR OR AND AOI OAI OAI AOI AO OA OA AO}
+  if {[is_register $gate] || ![name_matches $pattern $gate]} {
+    return ""
+  }
+  set master [[$gate getMaster] getName]
+  set twin [$db findMaster [string map $twins $master]]
+  if {$twin eq "NULL" || [$twin getName] eq $master} {
+    return ""
+  }
+  $gate swapMaster $twin
+  return "[$gate getName] $master -> [$twin getName]"
+}
+
+set fault_register [env_value EQ_FAULT_REGISTER]
+set fault_instance [env_value EQ_FAULT_INSTANCE]
+if {$fault_instance eq ""} {
+  set fault_instance *
+}
+set swapped ""
+
+if {$fault_register ne ""} {
   set register ""
   foreach inst [$block getInsts] {
-    if {[string match $::env(EQ_FAULT_REGISTER) [$inst getName]]} {
+    if {[name_matches $fault_register $inst]} {
       set register $inst
       break
     }
   }
   if {$register eq ""} {
-    puts "no register $::env(EQ_FAULT_REGISTER)"
+    puts "no register $fault_register"
     exit 1
   }
-  set twins {NAND NOR NOR NAND AND OR OR AND AOI OAI OAI AOI AO OA OA AO}
   set nets [list [[$register findITerm D] getNet]]
-  set swapped ""
+  set seen {}
   while {$swapped eq "" && [llength $nets] > 0} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set gate [$driver getInst]
-    set master [[$gate getMaster] getName]
-    set twin [$db findMaster [string map $twins $master]]
-    if {[string match {*DFF*} $master] || [string match {SDF*} $master]} continue
-    if {$twin ne "NULL" && [$twin getName] ne $master} {
-      $gate swapMaster $twin
-      set swapped "[$gate getName] $master -> [$twin getName]"
-      break
-    }
+    if {[is_register $gate]} continue
+    set swapped [swap_twin $gate $fault_instance]
     foreach iterm [$gate getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
         lappend nets [$iterm getNet]
@@ -53,9 +90,21 @@ if {[info exists ::env(EQ_FAULT_REGISTER)] && $::env(EQ_FAULT_REGISTER) ne ""} {
     }
   }
   if {$swapped eq ""} {
-    puts "no gate to change before $::env(EQ_FAULT_REGISTER)"
+    puts "no gate $fault_instance to change before $fault_register"
     exit 1
   }
+} elseif {[env_value EQ_FAULT_INSTANCE] ne ""} {
+  foreach inst [$block getInsts] {
+    set swapped [swap_twin $inst $fault_instance]
+    if {$swapped ne ""} break
+  }
+  if {$swapped eq ""} {
+    puts "no gate $fault_instance to change"
+    exit 1
+  }
+}
+
+if {$swapped ne ""} {
   puts "fault: $swapped"
 }
 

@@ -17,6 +17,7 @@ EQ_LIBS = $(filter-out $(EQ_SEQ_LIBS),$(EQ_STOCK_LIBS)) $(addprefix $(EQ_WORK)/i
 # passes on exit 1 alone, a difference found
 EQ_EXPECT = 0
 EQ_FAULT_REGISTER =
+EQ_FAULT_INSTANCE =
 EQ_FAULT_WORK = $(CURDIR)/build/eq_fault
 
 .PHONY: eqcheck eqcheck-fault eqcheck-run
@@ -28,16 +29,35 @@ eqcheck-fault: floorplan
 	$(FLOW) place
 	$(MAKE) --no-print-directory eqcheck-run EQ_WORK=$(EQ_FAULT_WORK) EQ_FAULT_REGISTER='u_regs.cfg_ack*' EQ_EXPECT=1
 
+# the ECO's final database against the patched RTL, by the same job
+# The changed gate is the ECO gate nearest to the read data register. A gate
+# in the counter's own cone is seen at the ports only after the status
+# crossing, and the checker gave no answer on one within its budget.
+ECO_EQ_DATABASE = $(ECO_FLOW)/eco/$(DESIGN).odb
+ECO_EQ_FAULT_INSTANCE = eco1_*
+ECO_EQ_FAULT_REGISTER = u_regs.cfg_rdata[0]*
+ECO_EQ = $(MAKE) --no-print-directory eqcheck-run RTL_LIST=$(ECO_RTL_LIST) EQ_DATABASE=$(abspath $(ECO_EQ_DATABASE))
+
+.PHONY: eqcheck-eco eqcheck-eco-fault
+eqcheck-eco: eco-src
+	$(ECO_EQ) EQ_WORK=$(CURDIR)/build/eq_eco
+
+eqcheck-eco-fault: eco-src
+	$(ECO_EQ) EQ_WORK=$(CURDIR)/build/eq_eco_fault EQ_EXPECT=1 \
+	  EQ_FAULT_INSTANCE='$(ECO_EQ_FAULT_INSTANCE)' EQ_FAULT_REGISTER='$(ECO_EQ_FAULT_REGISTER)'
+
 # eqcheck refuses inputs in its working folder and paths through links, so
 # it runs in the real folder with its inputs one level below
 eqcheck-run:
+	@[ -f $(EQ_DATABASE) ] || { echo "eqcheck: no database $(EQ_DATABASE)"; exit 1; }
+	@[ -n "$(RTL_FILES)" ] || { echo "eqcheck: no RTL files in $(RTL_LIST)"; exit 1; }
 	rm -rf $(EQ_WORK)
 	mkdir -p $(EQ_WORK)/in
 	python3 $(CURDIR)/tools/liberty_state.py $(EQ_WORK)/in/lib $(EQ_SEQ_LIBS) > $(EQ_WORK)/liberty.log 2>&1 || (cat $(EQ_WORK)/liberty.log; exit 1)
 	$(SYNTH_EXE) ref --top $(DESIGN) $(addprefix -G ,$(PARAMETERS)) $(addprefix --lib ,$(EQ_STOCK_LIBS)) \
 	  --remove-port scan_out -o $(EQ_WORK)/in/reference.v --findings $(EQ_WORK)/in/findings.txt \
 	  $(RTL_FILES) > $(EQ_WORK)/reference.log 2>&1 || (cat $(EQ_WORK)/reference.log; exit 1)
-	EQ_FAULT_REGISTER="$(EQ_FAULT_REGISTER)" EQ_DATABASE=$(EQ_DATABASE) EQ_NETLIST=$(EQ_WORK)/in/placed.v EQ_NETLIST_UNSCANNED=$(EQ_WORK)/in/netlist.v \
+	EQ_FAULT_REGISTER='$(EQ_FAULT_REGISTER)' EQ_FAULT_INSTANCE='$(EQ_FAULT_INSTANCE)' EQ_DATABASE=$(EQ_DATABASE) EQ_NETLIST=$(EQ_WORK)/in/placed.v EQ_NETLIST_UNSCANNED=$(EQ_WORK)/in/netlist.v \
 	  $(PNR_EXE) -exit -no_splash $(CURDIR)/tools/eq_netlist.tcl > $(EQ_WORK)/netlist.log 2>&1 || (cat $(EQ_WORK)/netlist.log; exit 1)
 	grep '^fault:' $(EQ_WORK)/netlist.log || true
 	printf '%s\n' \
