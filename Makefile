@@ -152,14 +152,21 @@ check-slvt: $(CHECK_DEF)
 SIM_SEED ?= 1
 SIM_THREADS = 4
 SIM_TIMEOUT = 900
-SIM_INCLUDE = tb
-MACRO_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv
+
+# TESTBENCH names another testbench folder, TEST_CASES and DESIGN_JSON the
+# cases and the bench runs that go with it
+TESTBENCH = tb
+TEST_CASES = tests/cases
+DESIGN_JSON = design.json
+SIM_INCLUDE = $(TESTBENCH)
+MACRO_MODELS = $(TESTBENCH)/models/fakeram_256x64.sv $(TESTBENCH)/models/fakeram7_64x256.sv
 
 # control outputs known in every cycle after reset, on the RTL
 XPROP_WORK = build/xprop
 check-xprop:
+	@[ -n "$(RTL_FILES)" ] || { echo "check-xprop: no RTL files in $(RTL_LIST)"; exit 1; }
 	mkdir -p $(XPROP_WORK)
-	timeout $(SIM_TIMEOUT) $(call simulate,xprop_tb,$(RTL_FILES) $(MACRO_MODELS) tb/models/ICGx2_ASAP7_75t_L.sv tb/xprop_tb.sv,,$(SIM_SEED)) \
+	timeout $(SIM_TIMEOUT) $(call simulate,xprop_tb,$(RTL_FILES) $(MACRO_MODELS) $(TESTBENCH)/models/ICGx2_ASAP7_75t_L.sv $(TESTBENCH)/xprop_tb.sv,,$(SIM_SEED)) \
 	  > $(XPROP_WORK)/sim.log 2>&1; status=$$?; grep '^xprop' $(XPROP_WORK)/sim.log; \
 	  [ $$status -eq 0 ] && grep -q '^xprop: pass' $(XPROP_WORK)/sim.log || \
 	  { grep -v '^xprop' $(XPROP_WORK)/sim.log | tail -5; echo "check-xprop: failed (exit $$status)"; exit 1; }
