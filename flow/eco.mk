@@ -13,3 +13,12 @@ eco-src:
 
 eco-synth: eco-src
 	$(MAKE) --no-print-directory synth RTL_LIST=$(ECO_RTL_LIST) FLOW_WORK=$(ECO_FLOW)
+
+# the own RTL checks on the patched copy, with the copy's testbench, cases and
+# bench runs
+ECO_RTL_CHECKS = RTL_LIST=$(ECO_RTL_LIST) TESTBENCH=$(ECO_SRC)/tb TEST_CASES=$(ECO_SRC)/tests/cases \
+  DESIGN_JSON=$(ECO_SRC)/design.json XPROP_WORK=$(ECO_WORK)/xprop LATENCY_WORK=$(ECO_WORK)/latency
+
+.PHONY: eco-check-rtl
+eco-check-rtl: eco-src
+	$(MAKE) --no-print-directory check-xprop check-latency $(ECO_RTL_CHECKS)
