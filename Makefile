@@ -285,14 +285,18 @@ clean:
 include tools/equivalence.mk
 
 # continuous integration: the model's self-test; the sign-off command's lock,
-# design, testbench, coverage and mutation checks on the RTL; the flow through
-# placement with its own checks; equivalence of the placed netlist, and a
-# difference found in a copy with one gate changed; and the sign-off
-# command's early run on the placed layout
+# design, testbench, coverage and mutation checks on the RTL; its lock, design
+# and testbench checks on the patched copy of release 1.1, with the own RTL
+# checks of the copy; the flow through placement with its own checks;
+# equivalence of the placed netlist, and a difference found in a copy with
+# one gate changed; and the sign-off command's early run on the placed layout
 .PHONY: test
 test:
 	python3 model/selftest.py
 	signoff run signoff/osem_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j $(THREADS)
+	$(MAKE) --no-print-directory eco-src
+	signoff run signoff/osem_engine_eco1.toml --only lock,design,bench --out build/signoff/ci_eco -j $(THREADS)
+	$(MAKE) --no-print-directory eco-check-rtl
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory eqcheck eqcheck-fault
 	$(MAKE) --no-print-directory check-slvt check-scan check-xprop check-latency

@@ -73,7 +73,7 @@ and two patches with a failing test each followed (`runs/rtl_patches_1.rst`).
 
 | Command | What it does |
 | --- | --- |
-| `make test` | what CI runs: the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the equivalence check and its run with one gate changed, the own SLVT, scan, four-state and latency checks, and `signoff run --early` on the placed DEF |
+| `make test` | what CI runs: the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`, the patched copy of release 1.1 with `signoff run --only lock,design,bench` and its four-state and latency checks, the flow through placement with its checks, the equivalence check and its run with one gate changed, the own SLVT, scan, four-state and latency checks, and `signoff run --early` on the placed DEF |
 | `make signoff` | the flow from RTL to GDS, the own checks on the final layout, the whole sign-off run, then the hand-off views (`SIGNOFF_ARGS` is added to the sign-off command, for example `--record` or `--release`) |
 | `make views` | the hand-off views under `build/views/` (GDS, LEF, Liberty at the slow and fast corners, netlists, SPEF, SDC of each mode, the model, the sign-off report), each read back once; `VIEWS_RELEASE=1` requires the report of a passing release run |
 | `make synth`, `make floorplan`, `make place` | synthesis and the flow through detailed placement, under `build/` |
@@ -86,9 +86,13 @@ and two patches with a failing test each followed (`runs/rtl_patches_1.rst`).
 | `make check-xprop` | four-state simulation of the RTL from power-up, in which every control output must be known after its reset |
 | `make check-scan` | shifts patterns through the eight scan chains of the placed netlist and compares `scan_out` |
 | `make check-latency` | every bench run with probes inside the design: ratio and update latency against their bounds, the update queue's issue order, and the bank accesses that meet an update |
+| `make eco-src`, `make eco-synth` | the copy of the sources with the patches of `eco/series` under `build/eco/src`, and its synthesis under `build/eco/flow` |
+| `make eco-check-rtl` | the four-state and latency checks on the patched copy, with the copy's testbench |
+| `make eqcheck-eco` | equivalence of the ECO database (`build/eco/flow/eco/osem_engine.odb`, or `ECO_EQ_DATABASE`) and the patched RTL; `make eqcheck-eco-fault` changes one ECO gate and passes on a difference found |
 | `python3 model/make_cases.py` | regenerates the test cases |
 
 `CHECK_DEF` names another layout for `check-floorplan` and `check-slvt`, `RTL_LIST` another file list
+and `TESTBENCH`, `TEST_CASES` and `DESIGN_JSON` another testbench folder, its cases and its bench runs
 for `check-xprop` and `check-latency`, `SCAN_DATABASE` or `SCAN_NETLIST` another layout or netlist for
 `check-scan`, and `CLOCK_DATABASE` another layout for `check-clocks`.
 
