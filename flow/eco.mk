@@ -129,3 +129,12 @@ eco-check-crossing-faults: eco-src
 	    if [ -n "$$line" ]; then echo "$$fault seed $$seed: $$line"; else echo "$$fault seed $$seed: no failure of kind $$kind"; status=1; fi; \
 	  done; \
 	done; [ $$status -eq 0 ] || { echo "eco-check-crossing-faults: a fault went unseen"; exit 1; }
+
+# the own RTL checks on the patched copy, with the copy's testbench, cases and
+# bench runs
+ECO_RTL_CHECKS = RTL_LIST=$(ECO_RTL_LIST) TESTBENCH=$(ECO_SRC)/tb TEST_CASES=$(ECO_SRC)/tests/cases \
+  DESIGN_JSON=$(ECO_SRC)/design.json XPROP_WORK=$(ECO_WORK)/xprop LATENCY_WORK=$(ECO_WORK)/latency
+
+.PHONY: eco-check-rtl
+eco-check-rtl: eco-src
+	$(MAKE) --no-print-directory check-xprop check-latency $(ECO_RTL_CHECKS)
