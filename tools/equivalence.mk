@@ -33,7 +33,7 @@ eqcheck-fault: floorplan
 # The changed gate is the ECO gate nearest to the read data register. A gate
 # in the counter's own cone is seen at the ports only after the status
 # crossing, and the checker gave no answer on one within its budget.
-ECO_EQ_DATABASE = $(ECO_FLOW)/eco/$(DESIGN).odb
+ECO_EQ_DATABASE = $(ECO_FLOW)/results/$(PLATFORM)/$(DESIGN)/base/6_final.odb
 ECO_EQ_FAULT_INSTANCE = eco1_*
 ECO_EQ_FAULT_REGISTER = u_regs.cfg_rdata[0]*
 ECO_EQ = $(MAKE) --no-print-directory eqcheck-run RTL_LIST=$(ECO_RTL_LIST) EQ_DATABASE=$(abspath $(ECO_EQ_DATABASE))
