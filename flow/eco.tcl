@@ -113,7 +113,8 @@ proc centre {inst} {
 }
 
 # new cells start at the centre of the placed pins they join, a few rounds
-# so that cells joined only to new cells follow
+# so that cells joined only to new cells follow; a net of more than 40 pins
+# counts only from the fifth round, by its driver
 set placed [dict create]
 for {set round 0} {$round < 8} {incr round} {
   foreach inst $::eco_new {
@@ -123,8 +124,12 @@ for {set round 0} {$round < 8} {incr round} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      if {[llength [$net getITerms]] > 40} continue
-      foreach other [$net getITerms] {
+      set others [$net getITerms]
+      if {[llength $others] > 40} {
+        if {$round < 4} continue
+        set others [lmap other $others { expr {[$other isOutputSignal] ? $other : [continue]} }]
+      }
+      foreach other $others {
         set neighbour [$other getInst]
         if {$neighbour eq $inst} continue
         if {![dict exists $placed $neighbour] && ![dict exists $::eco_start $neighbour]} continue
