@@ -268,17 +268,20 @@ layout-picture: $(FLOW_WORK)/final/$(DESIGN).def
 	$(VIEWER) flow/picture.tcl
 
 # the whole sign-off: the flow from the RTL to GDS, the project's own checks
-# on the final layout and netlist, then the sign-off command
+# on the final layout and netlist, the sign-off command and the views, then
+# the same for the ECO of release 1.1 on that layout
 FINAL_DEF = $(FLOW_WORK)/final/$(DESIGN).def
 SIGNOFF_ARGS =
+SIGNOFF_JOBS = 4
 .PHONY: signoff
 signoff: final
 	$(MAKE) --no-print-directory check-floorplan check-slvt CHECK_DEF=$(FINAL_DEF)
 	$(MAKE) --no-print-directory check-clocks CLOCK_DATABASE=$(FLOW_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory check-scan SCAN_DATABASE=$(FLOW_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory check-xprop check-latency
-	signoff run signoff/osem_engine.toml -j 4 $(SIGNOFF_ARGS)
+	signoff run signoff/osem_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory eco-signoff
 
 clean:
 	rm -rf $(FLOW_WORK)
@@ -296,7 +299,7 @@ test:
 	signoff run signoff/osem_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j $(THREADS)
 	$(MAKE) --no-print-directory eco-src
 	signoff run signoff/osem_engine_eco1.toml --only lock,design,bench --out build/signoff/ci_eco -j $(THREADS)
-	$(MAKE) --no-print-directory eco-check-rtl
+	$(MAKE) --no-print-directory eco-check-rtl eco-check-crossing eco-check-crossing-faults
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory eqcheck eqcheck-fault
 	$(MAKE) --no-print-directory check-slvt check-scan check-xprop check-latency

@@ -3,6 +3,8 @@
 # change made on the 1.0 database
 
 ECO_WORK = $(CURDIR)/build/eco
+BASE_FLOW = $(CURDIR)/build/flow
+BASE_RESULTS = $(BASE_FLOW)/results/$(PLATFORM)/$(DESIGN)/base
 ECO_SRC = build/eco/src
 ECO_FLOW = $(ECO_WORK)/flow
 ECO_RTL_LIST = $(ECO_SRC)/rtl/files.f
@@ -30,12 +32,14 @@ ECO_NEW_CELLS = $(ECO_FLOW)/eco/new_cells.txt
 eco: final eco-synth $(ECO_RESULTS)/eco.stamp
 	$(MAKE) --no-print-directory $(ECO_DEF)
 
-$(ECO_RESULTS)/eco.stamp: $(FLOW_RESULTS)/final.stamp FORCE
+# the 1.0 database is named by its own path, so that a make call with FLOW_WORK
+# set to the ECO's folder never reaches the stamps of the 1.0 stages
+$(ECO_RESULTS)/eco.stamp: $(BASE_RESULTS)/final.stamp FORCE
 	$(call update-stamp,--value ECO_PREFIX=$(ECO_PREFIX) $(ECO_FLOW)/synth/$(DESIGN).v flow/eco_patch.py flow/eco.tcl flow/eco.mk,$(ECO_PATCH) $(ECO_RESULTS)/eco_start.* $(ECO_RESULTS)/6_* $(ECO_DEF))
 
 $(ECO_PATCH): $(ECO_RESULTS)/eco.stamp
 	mkdir -p $(dir $@)
-	python3 flow/eco_patch.py --base $(FLOW_WORK)/final/$(DESIGN).v --new $(ECO_FLOW)/synth/$(DESIGN).v \
+	python3 flow/eco_patch.py --base $(BASE_FLOW)/final/$(DESIGN).v --new $(ECO_FLOW)/synth/$(DESIGN).v \
 	  --lib $(SLOW_LIBS) --constant scan_en=0 --ignore-port 'scan_out\[\d+\]' $(ECO_SCAN_TWINS) \
 	  --prefix $(ECO_PREFIX) --tcl $@.new --report $(ECO_PATCH_REPORT) > $(ECO_FLOW)/eco/patch.log 2>&1 \
 	  || { tail -20 $(ECO_FLOW)/eco/patch.log; exit 1; }
@@ -44,8 +48,8 @@ $(ECO_PATCH): $(ECO_RESULTS)/eco.stamp
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH)
 	mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
+	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
 	ECO_PATCH=$(ECO_PATCH) ECO_PREFIX=$(ECO_PREFIX) ECO_NEW_CELLS=$(ECO_NEW_CELLS) \
 	  $(MAKE) --no-print-directory eco-stage FLOW_WORK=$(ECO_FLOW)
 
@@ -138,3 +142,13 @@ ECO_RTL_CHECKS = RTL_LIST=$(ECO_RTL_LIST) TESTBENCH=$(ECO_SRC)/tb TEST_CASES=$(E
 .PHONY: eco-check-rtl
 eco-check-rtl: eco-src
 	$(MAKE) --no-print-directory check-xprop check-latency $(ECO_RTL_CHECKS)
+
+# the ECO's sign-off: its layout, its own checks on that layout, on the
+# patched RTL and on the crossing, equivalence, the sign-off command and the
+# views
+.PHONY: eco-signoff
+eco-signoff: eco
+	$(MAKE) --no-print-directory eco-checks eco-check-rtl eco-check-crossing eco-check-crossing-faults
+	$(MAKE) --no-print-directory eqcheck-eco eqcheck-eco-fault
+	signoff run signoff/osem_engine_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory eco-views
