@@ -1,2 +1,3 @@
 rtl.patch
 model.patch
+cases.patch
