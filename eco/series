@@ -1,3 +1,4 @@
 rtl.patch
 model.patch
 cases.patch
+tb.patch
