@@ -12,9 +12,12 @@ simulate_netlist = $(SIM_EXE) sim -nospecify --threads $(SIM_THREADS) --top $(1)
 
 # ratio and update latency against their bounds, and bank accesses that meet
 # an update in flight, in every run of the bench,
-# through the probes inside the design
+# through the probes inside the design; LATENCY_BENCH names another folder of
+# the testbench, LATENCY_DESIGN the design file that lists its runs
 LATENCY_WORK = build/latency
-LATENCY_RUNS = $(shell python3 -c "import json; [print(run.replace(' ', ',')) for run in json.load(open('design.json'))['bench']['plusargs']]")
+LATENCY_BENCH ?= tb
+LATENCY_DESIGN ?= design.json
+LATENCY_RUNS = $(shell python3 -c "import json; [print(run.replace(' ', ',')) for run in json.load(open('$(LATENCY_DESIGN)'))['bench']['plusargs']]")
 .PHONY: check-latency
 check-latency:
 	mkdir -p $(LATENCY_WORK)
@@ -22,7 +25,7 @@ check-latency:
 	  args=$$(echo $$run | tr ',' ' '); seed=$$(echo $$run | sed -n 's/.*+seed=\([0-9]*\).*/\1/p'); \
 	  log=$(LATENCY_WORK)/$$(echo $$run | tr -d '+' | tr ',=' '_-').log; \
 	  timeout $(SIM_TIMEOUT) $(SIM_EXE) sim --threads $(SIM_THREADS) $(addprefix +incdir+,$(SIM_INCLUDE)) --top osem_engine_tb --seed $${seed:-1} \
-	    -DOSEM_PROBES -DOSEM_LATENCY_BOUNDS $$args $(RTL_FILES) $(MACRO_MODELS) tb/models/ICGx2_ASAP7_75t_L.sv tb/osem_engine_tb.sv \
+	    -DOSEM_PROBES -DOSEM_LATENCY_BOUNDS $$args $(RTL_FILES) $(MACRO_MODELS) $(LATENCY_BENCH)/models/ICGx2_ASAP7_75t_L.sv $(LATENCY_BENCH)/osem_engine_tb.sv \
 	    > $$log 2>&1 || status=1; \
 	  echo "$$args: $$(grep -h -e '^FIGURE .*latency' -e '^FIGURE bank_' $$log | tr '\n' ' ')$$(tail -1 $$log)"; \
 	done; [ $$status -eq 0 ] || { echo "check-latency: a run failed, see $(LATENCY_WORK)"; exit 1; }
