@@ -18,3 +18,4 @@ eq_real_2,2026-12-22,e55b805,place,,,,,,,real RTL; flop views turned to the true
 signoff_4,2026-12-23,5cb0238,final,40.7,0.0,4.3,0,0,15860.6,"SIGNOFF PASS: 27 checks pass in a clean clone; own checks pass on the final layout; frozen outline; clk 310.7 ps latest, 46.2 ps skew at slow (extracted); clock slew 57.7 ps at TT; IR 1.37%; 1 gcell edge 1 track above the adjusted capacity, with free tracks"
 drc_seeds_1,2026-12-23,5cb0238,final,,,,,0,,"sign-off DRC on the layout of signoff_4 with --seed 2, 3, 4 and 5: 98 of 486 windows each, no marker"
 release_1_0,2026-12-23,9be51d4,final,40.7,0.0,4.3,0,0,15860.6,"v1.0: make signoff SIGNOFF_ARGS=--release VIEWS_RELEASE=1 in a clean clone; SIGNOFF PASS under the release bars, 28 checks; figures and final DEF equal to signoff_4; 10 of 10 view read-backs pass"
+eco_bench_1,2026-12-23,6fbe473,rtl,,,,,,,"release 1.1 ECO bench (SATURATION_COUNT): 12 of 12 runs pass in 12.3 s of simulation, count saturated at 0xffff in the errors run; base bench 12 of 12 unchanged; five faulty copies of the patched RTL each fail 1 to 4 runs; coverage passes, mutants 30 of 30 and 19 of 20"
