@@ -1,2 +1,5 @@
 rtl.patch
+model.patch
+cases.patch
+tb.patch
 crossing.patch
