@@ -820,8 +820,18 @@ change of ERROR_COUNT does. On ``cfg_clk`` the count is taken into
 ``saturation_copy`` with the other fields in the cycle of ``status_take``,
 behind the register file's clock gate, and the copy is cleared by the
 configuration side's link reset as ERROR_COUNT's copy is. Address 0x05 reads
-it. The handshake, its synchronizers, the age bound and the reset behaviour
-are those of the existing fields.
+it. The handshake, its synchronizers and the age bound are those of the
+existing fields.
+
+A core reset clears the status copy at its source in its second cycle, while a
+copy launched just before may still be on its way to ``cfg_clk``. The register
+file can then take the cleared copy while core_ready is still 1. Release 1.0
+took a format error from such a copy and left STATUS.core_abort clear, and the
+new field makes copies frequent during clipped bursts. In 1.1 a copy that says
+the core is not ready stands for the core's reset: it sets STATUS.core_abort
+and never STATUS.format_error, and the copies and core_ready are cleared as
+soon as ``cfg_core_in_reset`` is seen, so that no count from before the reset
+is read after it.
 
 Cells and places
 ~~~~~~~~~~~~~~~~
@@ -836,8 +846,10 @@ place. A 1.0 cell that then drives nothing is removed. Equivalence of the
 result with the patched RTL is proved afterwards, so a false match of the
 words would fail there.
 
-On the 1.0 netlist of signoff_4 and the patched RTL at the commit of this
-section, the patch has these parts (``build/eco/flow/eco/patch.txt``):
+On the 1.0 netlist of signoff_4, the patch of the commit that set the goals
+(eb70476) had 294 cells added and 44 removed. The patch of release 1.1, with
+the change of the register file's reset handling above, has these parts
+(``build/eco/flow/eco/patch.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -866,9 +878,13 @@ section, the patch has these parts (``build/eco/flow/eco/patch.txt``):
      - 19 changed
      - 
      - 
+   * - core_ready, the error and subset copies, core_abort, format_error
+     - 35 changed
+     - 
+     - 
    * - all parts
-     - 49 new
-     - 245 added, 44 removed
+     - 49 new, 54 changed
+     - 300 added, 99 removed
      - 
 
 The new cells join the status link and the register file at the west end of
@@ -898,7 +914,9 @@ ECO stage
 #. fill is placed again, the supplies are joined, and the stock flow's final
    report, extraction and GDS merge run on the result.
 
-The chains on ``clk`` gain 33 flops and the chain on ``cfg_clk`` 16.
+The 33 new flops on ``clk`` sit by the register file, whose nearest flops
+are in chain 0, so that chain grows from 2,591 to 2,624 flops. Chain 7 on
+``cfg_clk`` grows from 103 to 119.
 
 Estimate and goals
 ~~~~~~~~~~~~~~~~~~
