@@ -39,7 +39,10 @@ proc eco_cell {name master} {
   lappend ::eco_new $inst
 }
 
+# a register keeps the synthesized name, with its brackets escaped as the
+# netlist reader stores them, so that timing and parasitics find it by name
 proc eco_flop {name master root_kind root} {
+  set name [string map {[ \\[ ] \\]} $name]
   eco_cell $name $master
   lappend ::eco_flops [list [lindex $::eco_new end] $root_kind $root]
 }
@@ -56,7 +59,7 @@ proc eco_find_net {name} {
 }
 
 proc eco_pin {inst_name pin} {
-  set inst [[ord::get_db_block] findInst $inst_name]
+  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
   if {$inst eq "NULL"} { error "eco: no cell $inst_name" }
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} { error "eco: no pin $inst_name/$pin" }
@@ -84,7 +87,7 @@ proc eco_port {port net_name} {
 }
 
 proc eco_remove {inst_name} {
-  set inst [[ord::get_db_block] findInst $inst_name]
+  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
   if {$inst eq "NULL"} { error "eco: no cell $inst_name to remove" }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
