@@ -269,19 +269,21 @@ layout-picture: $(FLOW_WORK)/final/$(DESIGN).def
 
 # the whole sign-off: the flow from the RTL to GDS, the project's own checks
 # on the final layout and netlist, the sign-off command and the views, then
-# the same for the ECO of release 1.1 on that layout
+# the same for the ECO of release 1.1 on that layout. The two need only the
+# final layout, so make -j 2 signoff runs them side by side.
 FINAL_DEF = $(FLOW_WORK)/final/$(DESIGN).def
 SIGNOFF_ARGS =
 SIGNOFF_JOBS = 4
-.PHONY: signoff
-signoff: final
+.PHONY: signoff signoff-base
+signoff: signoff-base eco-signoff
+
+signoff-base: final
 	$(MAKE) --no-print-directory check-floorplan check-slvt CHECK_DEF=$(FINAL_DEF)
 	$(MAKE) --no-print-directory check-clocks CLOCK_DATABASE=$(FLOW_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory check-scan SCAN_DATABASE=$(FLOW_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory check-xprop check-latency
 	signoff run signoff/osem_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory eco-signoff
 
 clean:
 	rm -rf $(FLOW_WORK)

@@ -4,7 +4,7 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 of ``osem_engine`` is commit 9be51d4, tagged ``v1.0``. The block
+Release 1.0 of ``osem_engine`` is commit 9be51d4 on the main branch. The block
 is the OSEM projection and update engine of a SPECT reconstruction
 accelerator, delivered as one flat ASAP7 hard macro of 262.926 um by 177.120 um
 with eight SRAM macros, a 1.125 GHz core clock and a 250 MHz register clock.

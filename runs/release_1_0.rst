@@ -1,5 +1,5 @@
-Release run of commit 9be51d4 (v1.0)
-====================================
+Release run of commit 9be51d4
+=============================
 
 A clean clone of commit 9be51d4 with an empty build folder ran
 
@@ -68,5 +68,6 @@ apply to this layout unchanged.
 The clone has no lock folder beside it, so the lock check was not applicable
 there. The lock was compared in the working tree at the same commit and
 passed. The release found nothing that the README does not say, so the README
-and the pending list were left as they were, and the tag ``v1.0`` is on the
-commit that was run.
+and the pending list were left as they were. Release 1.0 is the commit that
+was run, 9be51d4; a tag made in the working repository did not reach the
+project's history, so no claim rests on one.

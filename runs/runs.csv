@@ -17,6 +17,6 @@ clocks_routed_1,2026-12-22,c32cd5e,final,,,,,,,current final layout (DEF 09a2748
 eq_real_2,2026-12-22,e55b805,place,,,,,,,real RTL; flop views turned to the true value, registers free from power-up, x of the ratio queue as don't-care: placed netlist equal in 16 s on 4 threads; one gate changed gives exit 1; paired job unpaired all 18148 registers at 4 threads; RTL unchanged
 signoff_4,2026-12-23,5cb0238,final,40.7,0.0,4.3,0,0,15860.6,"SIGNOFF PASS: 27 checks pass in a clean clone; own checks pass on the final layout; frozen outline; clk 310.7 ps latest, 46.2 ps skew at slow (extracted); clock slew 57.7 ps at TT; IR 1.37%; 1 gcell edge 1 track above the adjusted capacity, with free tracks"
 drc_seeds_1,2026-12-23,5cb0238,final,,,,,0,,"sign-off DRC on the layout of signoff_4 with --seed 2, 3, 4 and 5: 98 of 486 windows each, no marker"
-release_1_0,2026-12-23,9be51d4,final,40.7,0.0,4.3,0,0,15860.6,"v1.0: make signoff SIGNOFF_ARGS=--release VIEWS_RELEASE=1 in a clean clone; SIGNOFF PASS under the release bars, 28 checks; figures and final DEF equal to signoff_4; 10 of 10 view read-backs pass"
+release_1_0,2026-12-23,9be51d4,final,40.7,0.0,4.3,0,0,15860.6,"release 1.0: make signoff SIGNOFF_ARGS=--release VIEWS_RELEASE=1 in a clean clone; SIGNOFF PASS under the release bars, 28 checks; figures and final DEF equal to signoff_4; 10 of 10 view read-backs pass"
 eco_crossing_1,2026-12-23,1b5078b,rtl,,,,,,,"status crossing of the ECO copy under late-resolving synchronizers, seeds 1 to 3: fail; 14, 16 and 24 of 200 core resets with a copy in flight set format_error and left core_abort clear (also with no late resolution); one read a seed 31.0 to 32.6 ns old against 30.24 ns; both faults seen in every seed; a scratch copy with three register file changes passes 40 seeds"
 eco_bench_1,2026-12-23,6fbe473,rtl,,,,,,,"release 1.1 ECO bench (SATURATION_COUNT): 12 of 12 runs pass in 12.3 s of simulation, count saturated at 0xffff in the errors run; base bench 12 of 12 unchanged; five faulty copies of the patched RTL each fail 1 to 4 runs; coverage passes, mutants 30 of 30 and 19 of 20"
