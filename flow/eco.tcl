@@ -211,19 +211,53 @@ proc nearest {inst candidates} {
   return $best
 }
 
-set scan_enable [[$block findBTerm scan_en] getNet]
-set chain_after [dict create]
+# The new flops of one leaf get a copy of that leaf's driver on the driver's
+# own input net, so the leaf keeps its load and the start flops on it keep
+# their clock arrival; a leaf with 16 more flops came 4 ps later and took the
+# hold slack of start paths below that of release 1.0.
+set leaf_groups [dict create]
 foreach entry $::eco_flops {
   lassign $entry inst kind root
   if {![dict exists $flops_by_root "$kind $root"]} { error "eco: no flop on the clock of $kind $root" }
   set neighbour [nearest $inst [dict get $flops_by_root "$kind $root"]]
   set leaf [[$neighbour findITerm CLK] getNet]
-  [$inst findITerm CLK] connect $leaf
+  dict lappend leaf_groups $leaf $inst
   [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
-  dict set ::eco_touched [$leaf getName] 1
   dict set ::eco_touched [[[$neighbour findITerm SE] getNet] getName] 1
   dict set domain_of $inst [dict get $domain_of $neighbour]
-  puts "eco: [$inst getName] clocked on [$leaf getName] beside [$neighbour getName]"
+}
+
+set clock_copies 0
+dict for {leaf group} $leaf_groups {
+  set driver [driver_inst $leaf]
+  if {$driver eq "NULL"} { error "eco: leaf [$leaf getName] has no driver" }
+  incr clock_copies
+  set copy [odb::dbInst_create $block [$driver getMaster] "${prefix}clock_buffer$clock_copies"]
+  set net [odb::dbNet_create $block "${prefix}clock_net$clock_copies"]
+  $net setSigType CLOCK
+  foreach iterm [$driver getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    if {[$iterm isOutputSignal]} {
+      [$copy findITerm $pin] connect $net
+    } else {
+      [$copy findITerm $pin] connect [$iterm getNet]
+      dict set ::eco_touched [[$iterm getNet] getName] 1
+    }
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach inst $group {
+    [$inst findITerm CLK] connect $net
+    lassign [centre $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  $copy setPlacementStatus PLACED
+  lappend ::eco_new $copy
+  dict set ::eco_touched [$net getName] 1
+  puts "eco: [llength $group] flops on [$net getName], a copy of [$driver getName] ([[$driver getMaster] getName]) beside leaf [$leaf getName]"
 }
 
 # scan: each new flop goes into its clock's chain after the nearest start
@@ -249,6 +283,7 @@ proc chain_successor {flop} {
   error "eco: no chain successor after [$flop getName]"
 }
 
+set chain_after [dict create]
 set domain_flops [dict create]
 dict for {inst domain} $domain_of {
   if {[dict exists $::eco_start $inst]} { dict lappend domain_flops $domain $inst }
@@ -297,8 +332,11 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+# new paths are held to a wider margin than the flow's, because sign-off read
+# hold 1.4 ps below the estimate here
 repair_design_helper
 repair_timing_helper -setup
+set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
