@@ -22,6 +22,7 @@ eco-synth: eco-src
 ECO_RESULTS = $(ECO_FLOW)/results/$(PLATFORM)/$(DESIGN)/base
 ECO_PREFIX = eco1_
 ECO_HOLD_MARGIN = 12
+ECO_START_HOLD_MARGIN = 8
 ECO_PATCH = $(ECO_FLOW)/eco/patch.tcl
 ECO_PATCH_REPORT = $(ECO_FLOW)/eco/patch.txt
 ECO_SCAN_TWINS = $(foreach size,1 2 3,--scan-twin DFFHQNx$(size)_ASAP7_75t_L=SDFHx$(size)_ASAP7_75t_L \
@@ -36,7 +37,7 @@ eco: final eco-synth $(ECO_RESULTS)/eco.stamp
 # the 1.0 database is named by its own path, so that a make call with FLOW_WORK
 # set to the ECO's folder never reaches the stamps of the 1.0 stages
 $(ECO_RESULTS)/eco.stamp: $(BASE_RESULTS)/final.stamp FORCE
-	$(call update-stamp,--value ECO_PREFIX=$(ECO_PREFIX) --value ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(ECO_FLOW)/synth/$(DESIGN).v flow/eco_patch.py flow/eco.tcl flow/eco.mk,$(ECO_PATCH) $(ECO_RESULTS)/eco_start.* $(ECO_RESULTS)/6_* $(ECO_DEF))
+	$(call update-stamp,--value ECO_PREFIX=$(ECO_PREFIX) --value ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) --value ECO_START_HOLD_MARGIN=$(ECO_START_HOLD_MARGIN) $(ECO_FLOW)/synth/$(DESIGN).v flow/eco_patch.py flow/eco.tcl flow/eco.mk,$(ECO_PATCH) $(ECO_RESULTS)/eco_start.* $(ECO_RESULTS)/6_* $(ECO_DEF))
 
 $(ECO_PATCH): $(ECO_RESULTS)/eco.stamp
 	mkdir -p $(dir $@)
@@ -51,7 +52,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH)
 	mkdir -p $(ECO_RESULTS)
 	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
 	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
-	ECO_PATCH=$(ECO_PATCH) ECO_PREFIX=$(ECO_PREFIX) ECO_NEW_CELLS=$(ECO_NEW_CELLS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_PATCH=$(ECO_PATCH) ECO_PREFIX=$(ECO_PREFIX) ECO_NEW_CELLS=$(ECO_NEW_CELLS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_START_HOLD_MARGIN=$(ECO_START_HOLD_MARGIN) \
 	  $(MAKE) --no-print-directory eco-stage FLOW_WORK=$(ECO_FLOW)
 
 eco-stage:

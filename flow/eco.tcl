@@ -228,6 +228,7 @@ foreach entry $::eco_flops {
 }
 
 set clock_copies 0
+set clock_parents [dict create]
 dict for {leaf group} $leaf_groups {
   set driver [driver_inst $leaf]
   if {$driver eq "NULL"} { error "eco: leaf [$leaf getName] has no driver" }
@@ -243,6 +244,9 @@ dict for {leaf group} $leaf_groups {
     } else {
       [$copy findITerm $pin] connect [$iterm getNet]
       dict set ::eco_touched [[$iterm getNet] getName] 1
+      if {[[$iterm getNet] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {A CLK}} {
+        dict set clock_parents [$iterm getNet] 1
+      }
     }
   }
   set sum_x 0
@@ -337,6 +341,37 @@ report_tns
 repair_design_helper
 repair_timing_helper -setup
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
+repair_timing_helper -hold
+
+# The copies load the nets above the leaves, so the start flops below them
+# clock a little later. Their data nets are freed for a second hold repair,
+# to a margin that keeps their paths above the worst hold of release 1.0.
+set later_flops [dict create]
+set queue [dict keys $clock_parents]
+set seen [dict create]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {[dict exists $seen $net]} continue
+  dict set seen $net 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      if {[dict exists $::eco_start $inst]} { dict set later_flops $inst 1 }
+    } elseif {[regexp {^(BUF|INV|ICG)} $master] && [[$iterm getMTerm] getName] in {A CLK}} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+      }
+    }
+  }
+}
+foreach inst [dict keys $later_flops] {
+  set net [[$inst findITerm D] getNet]
+  if {$net ne "NULL"} { $net setDoNotTouch 0 }
+}
+puts "eco: [dict size $later_flops] start flops below the nets that feed the clock copies"
+set ::env(HOLD_SLACK_MARGIN) $::env(ECO_START_HOLD_MARGIN)
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
