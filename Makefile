@@ -12,6 +12,12 @@ SDC = constraints/osem_engine.sdc
 PARAMETERS = UPDATERS=2
 
 FLOW_WORK = $(CURDIR)/build/flow
+
+# VIEWS_OF=eco1 points the hand-off views at the ECO of release 1.1; it is
+# set here, ahead of the rules, whose targets are expanded as they are read
+ifeq ($(VIEWS_OF),eco1)
+FLOW_WORK = $(CURDIR)/build/eco/flow
+endif
 FLOW_RESULTS = $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN)/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN)/base
 SYNTH_NETLIST = $(FLOW_RESULTS)/1_2_yosys.v

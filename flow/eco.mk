@@ -87,14 +87,7 @@ eco-checks: $(ECO_DEF)
 	$(MAKE) --no-print-directory check-clocks FLOW_WORK=$(ECO_FLOW) CLOCK_DATABASE=$(ECO_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory check-scan SCAN_DATABASE=$(ECO_RESULTS)/6_final.odb SCAN_WORK=build/eco/scan
 
-# hand-off views of the ECO, in a folder of their own: make views VIEWS_OF=eco1
-ifeq ($(VIEWS_OF),eco1)
-override FLOW_WORK = $(ECO_FLOW)
-override VIEWS = $(CURDIR)/build/views_eco1
-override VIEW_SIGNOFF_REPORT = build/signoff/osem_engine-eco1/report.json
-override VIEW_MODEL_DIR = $(ECO_SRC)/model
-endif
-
+# hand-off views of the ECO, in a folder of their own (Makefile, views.mk)
 eco-views: $(ECO_DEF)
 	$(MAKE) --no-print-directory views VIEWS_OF=eco1
 

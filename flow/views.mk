@@ -1,7 +1,7 @@
 # hand-off views of the routed block, each read back once; included at the
 # end of the Makefile
 
-VIEWS = $(CURDIR)/build/views
+VIEWS = $(CURDIR)/build/views$(if $(VIEWS_OF),_$(VIEWS_OF))
 VIEWS_WORK = $(VIEWS)/work
 READBACK = $(VIEWS)/readback
 VIEW_THREADS = 4
@@ -9,8 +9,8 @@ VIEW_DATABASE = $(FLOW_RESULTS)/6_final.odb
 VIEW_DEF = $(FLOW_WORK)/final/$(DESIGN).def
 VIEW_SLOW_SPEF = $(FLOW_WORK)/final/$(DESIGN)_slow.spef
 VIEW_FAST_SPEF = $(FLOW_WORK)/final/$(DESIGN)_fast.spef
-VIEW_SIGNOFF_REPORT = build/signoff/$(DESIGN)/report.json
-VIEW_MODEL_DIR = model
+VIEW_SIGNOFF_REPORT = build/signoff/$(DESIGN)$(if $(VIEWS_OF),-$(VIEWS_OF))/report.json
+VIEW_MODEL_DIR = $(if $(VIEWS_OF),build/eco/src/model,model)
 VIEW_TECH_LEF = $(ASAP7_LEF)/asap7_tech_1x_201209.lef
 VIEW_CELL_LEFS = $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)
 VIEW_MODES = func shift
