@@ -622,6 +622,66 @@ fast one, hold +17.41 ps and +4.67 ps in the func mode).
      - ``osem_engine`` PASS, not a release run, so signoff_4 gives no release
        set
 
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register SATURATION_COUNT at address 0x05
+(*Interface of the OSEM engine*, section Register port). It is made as a
+functional ECO on the routed layout of release 1.0, so the outline, the pins
+and their order, the macros, the power grid and the clock tree are those of
+1.0, and the abstract's pins and keep-outs are unchanged. No port is added and
+no port's function changes. Figures of this section come from ``make
+eco-checks`` on the ECO of commit c7ae0cd and from run signoff_6 at cd056b5
+(SIGNOFF PASS). They are to be measured again on the release run of 1.1, as
+are the port margins, which were not measured on the ECO.
+
+The register file handles a core reset differently from 1.0. A status copy
+that says the core is not ready stands for the core's reset: it sets
+STATUS.core_abort, never STATUS.format_error, and the counts read 0 from the
+moment the reset is seen. In 1.0 a copy on its way when the core's reset
+started could set STATUS.format_error and leave STATUS.core_abort clear.
+
+.. list-table:: What changed for the chip in 1.1
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - cells in the final layout
+     - 105,114
+     - 105,399 (384 cells added by the ECO and its repair, 99 removed)
+   * - scan chain 0
+     - 2,591 flops, data inverted at ``scan_out[0]``
+     - 2,624 flops, data as shifted in
+   * - scan chain 7 (``cfg_clk``)
+     - 103 flops, inverted
+     - 119 flops, inverted
+   * - shift cycles for a full load
+     - 2,592
+     - 2,624
+   * - clk insertion at the slow corner, min/mean/max, skew
+     - 264.5/273.4/310.7 ps, 46.2 ps
+     - 255.6/273.6/310.7 ps, 55.1 ps
+   * - clk insertion at the fast corner
+     - 155.2/164.8/183.1 ps, 27.8 ps
+     - 150.8/164.9/183.1 ps, 32.2 ps
+   * - cfg_clk insertion at the slow corner
+     - 135.1/136.0/137.1 ps, 2.0 ps
+     - 135.1/138.7/141.8 ps, 6.6 ps
+   * - cfg_clk insertion at the fast corner
+     - 78.3/81.1/83.3 ps, 5.0 ps
+     - 78.4/82.8/85.9 ps, 7.5 ps
+
+The chains 1 to 6 keep their length and polarity. The new flops of ``clk`` sit
+by the register file, whose nearest flops are in chain 0, so only that chain
+grows. Clock insertion and skew come from ``make check-clocks`` on the ECO's
+final database and its extraction (both modes give the same figures).
+
+The hand-off views of 1.1 are built by ``make views VIEWS_OF=eco1`` into
+``build/views_eco1`` and read back there as those of 1.0 are. The SDC views
+name reference registers of this netlist, so the views of 1.0 do not serve
+1.1.
+
 Open items
 ----------
 

@@ -68,3 +68,14 @@ check-latency`` catch it), the equivalence check lets registers power up
 freely instead of pairing them by name, the timing models are up to 14.4 ps
 pessimistic at the inputs, power and IR drop rest on typical SRAM views, and
 the DRC deck samples windows. The README lists each with its reason.
+
+Release 1.1 (not yet released)
+------------------------------
+
+Release 1.1 adds SATURATION_COUNT at 0x05 and changes how the register file
+takes a status copy cleared by a core reset (*Interface of the OSEM engine*,
+*Plan of the OSEM engine*, section Release 1.1 ECO). It is an ECO on the routed
+layout of 1.0. At commit cd056b5 the ECO signs off (run signoff_6, SIGNOFF
+PASS, 30 checks, in the working tree), but the release run of both
+configurations from a clean clone has not been made, so release 1.1 is not
+released.

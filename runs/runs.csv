@@ -20,3 +20,5 @@ drc_seeds_1,2026-12-23,5cb0238,final,,,,,0,,"sign-off DRC on the layout of signo
 release_1_0,2026-12-23,9be51d4,final,40.7,0.0,4.3,0,0,15860.6,"release 1.0: make signoff SIGNOFF_ARGS=--release VIEWS_RELEASE=1 in a clean clone; SIGNOFF PASS under the release bars, 28 checks; figures and final DEF equal to signoff_4; 10 of 10 view read-backs pass"
 eco_crossing_1,2026-12-23,1b5078b,rtl,,,,,,,"status crossing of the ECO copy under late-resolving synchronizers, seeds 1 to 3: fail; 14, 16 and 24 of 200 core resets with a copy in flight set format_error and left core_abort clear (also with no late resolution); one read a seed 31.0 to 32.6 ns old against 30.24 ns; both faults seen in every seed; a scratch copy with three register file changes passes 40 seeds"
 eco_bench_1,2026-12-23,6fbe473,rtl,,,,,,,"release 1.1 ECO bench (SATURATION_COUNT): 12 of 12 runs pass in 12.3 s of simulation, count saturated at 0xffff in the errors run; base bench 12 of 12 unchanged; five faulty copies of the patched RTL each fail 1 to 4 runs; coverage passes, mutants 30 of 30 and 19 of 20"
+signoff_5,2026-12-23,a7a9cf9,final,40.7,0.0,4.3,0,0,15860.6,"make signoff --record in a clean clone beside the lock: SIGNOFF PASS osem_engine (28, lock included) and osem_engine-eco1 (29); ECO hold +2.8 ps, below 1.0; ECO views stopped at the netlist read-back (make fault)"
+signoff_6,2026-12-23,cd056b5,eco,40.7,0.0,4.8,0,0,15898,"signoff run osem_engine_eco1 in the working tree after make eco: SIGNOFF PASS, 30 checks, lock, frozen (384 added, 99 removed, 0 moved, 787 nets), goals and record included"

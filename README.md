@@ -7,75 +7,98 @@ port loads and unloads the image, and a register port on a 250 MHz configuration
 The core clock is 1.125 GHz. The image lives in four 256x64 SRAM banks and the ratios in four
 64x256 copies.
 
-<img src="doc/osem_engine_layout.png" alt="Routed layout" width="420">
+<img src="doc/osem_engine_layout.png" alt="Routed layout of release 1.0" width="420"> <img src="doc/osem_engine_eco1_layout.png" alt="Release 1.1 ECO cells marked" width="420">
 
-The picture shows the routed layout of run signoff_4 (commit 5cb0238): the four ratio copies along
-the north edge, the four image banks along the south edge, and the logic in the band between them.
-`doc/osem_engine_placed.png` shows the same run after placement.
+The left picture shows the routed layout of release 1.0 (run signoff_4, the same layout as
+signoff_5): the four ratio copies along the north edge, the four image banks along the south edge,
+and the logic in the band between them. The right picture shows the layout of release 1.1 with its
+fill and wires left out and the cells of the ECO marked in green, most of them by the register file
+at the west end of the north edge. `doc/osem_engine_placed.png` shows release 1.0 after placement.
+
+## Releases
+
+| Release | Commit | What it is | Release run |
+| --- | --- | --- | --- |
+| 1.0 | 9be51d4 | the block as specified, from the frozen RTL and two patches | `runs/release_1_0.rst` |
+| 1.1 | not yet released | 1.0 with the register SATURATION_COUNT, made as a functional ECO on the routed layout of 1.0; candidate commit cd056b5 | no release run yet |
+
+A release is named by its commit on the main branch. Release 1.1 keeps the RTL, scripts and
+settings of 1.0, so `make` still rebuilds the 1.0 database, and carries its change as the patches
+in `eco/` (`eco/series`), which `make eco` applies to a copy and builds on the 1.0 database. Its
+sign-off configuration is `signoff/osem_engine_eco1.toml` (`osem_engine-eco1`), which includes
+the locked limits unchanged and holds the layout's ports, pins, pin order and outline to 1.0's.
+`doc/release_notes.rst` sums up both releases.
 
 ## Targets and measured results
 
-The sign-off command gives **SIGNOFF PASS** on commit 5cb0238 (run signoff_4,
-`runs/signoff_4.rst`), with every applicable check passed, and the project's own checks pass on
-the same final layout and netlist. All figures below come from that run, which `make signoff
-SIGNOFF_ARGS=--record` made in a clean clone, unless another run is named. Release 1.0 is the tag
-`v1.0` on commit 9be51d4; its release run (`runs/release_1_0.rst`) gave SIGNOFF PASS under the
-release bars with every figure below unchanged, and `doc/release_notes.rst` sums it up.
+Release 1.0: the sign-off command gives **SIGNOFF PASS** (28 checks, lock included) in run
+signoff_5 (`runs/signoff_5.rst`), a `make signoff SIGNOFF_ARGS=--record` of a clean clone of
+commit a7a9cf9 placed beside the lock folder, with every figure equal to signoff_4 and to the
+release run of 1.0. Release 1.1 (ECO): the sign-off command gives **SIGNOFF PASS** (30 checks,
+lock, frozen, goals and record included) in run signoff_6, `signoff run
+signoff/osem_engine_eco1.toml -j 6` in the working tree at commit cd056b5 after `make eco` there
+(`runs/eco1_1.rst`). **Release 1.1 is not yet released:** the release run of both configurations
+from one `make signoff SIGNOFF_ARGS=--release` of a clean clone was started at 14c02d4, stopped
+for a fault in the ECO's views and not made again in the session.
 
-| Target | Limit | Measured | Source |
-| --- | --- | --- | --- |
-| entries per cycle, sustained workload | at least 4.0 | 4.000 | testbench run workload, sign-off `bench` |
-| drain cycles per subset | at most 59 | 39 | same run |
-| ratio latency, full-rate phases | at most 18 cycles | 17 | `make check-latency`, every bench run |
-| update latency, full-rate phases | at most 20 cycles | 20 | same |
-| testbench runs | all pass | 12 of 12, on the RTL and both netlists | sign-off `bench`, `gatesim` |
-| line and branch coverage of the RTL | at least 90% each | 100%, 100% (the updater's quotient saturation excluded, with its reason) | sign-off `coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | sign-off `mutants` |
-| synthesized cells | at most 100,000 | 91,845 | sign-off `size` |
-| die area | at most 46,570 um2 | 46,569.5 um2 (262.926 x 177.120 um) | sign-off `goals` |
-| setup slack at 889 ps, both modes, all corners, 5% OCV | at least 0 | +40.7 ps | sign-off `slack` |
-| hold slack | at least 0 | +4.3 ps | sign-off `slack` |
-| insertion delay, skew at every flop and SRAM | 350 ps, 80 ps | 310.7 ps, 46.2 ps (clk, slow); 183.1 ps, 27.8 ps (clk, fast) | `make check-clocks` on the extracted final layout |
-| clock slew at registers, typical corner | at most 60 ps | 57.7 ps | sign-off `clocks` |
-| port register skew, clk | at most 44.45 ps | 11.4 ps | sign-off `clocks` |
-| SLVT share | at most 28% of cells | 1.12% of 105,114 | `make check-slvt` |
-| utilization | 53% at the floorplan | 53.1% at the floorplan, 54.7% final | `make check-floorplan`, `make check-slvt` |
-| static IR drop | 2% per rail | 1.28% VDD, 1.37% VSS | sign-off `ir` |
-| power, workload | estimate | 93.4 mW (SRAM views typical only) | sign-off `power` |
-| DRC, LVS | clean | pass (LVS traces metal to cell pins; ASAP7 has no device extraction) | sign-off `drc`, `lvs` |
-| scan shift through all 8 chains | no wrong bit | 0 wrong bits | `make check-scan` on the final netlist |
-| four-state control outputs after reset | none unknown | none unknown | `make check-xprop` |
-| equivalence, placed netlist to RTL | proven | proven (exit 0), one changed gate found (exit 1) | `make eqcheck`, `make eqcheck-fault`, in CI |
-| hand-off views | each read back | all ten read-backs pass (with the read-back fix of commit 89b330c, see `runs/signoff_4.rst`) | `make views` |
+| Target | Limit | Release 1.0 | Release 1.1 (ECO) | Source |
+| --- | --- | --- | --- | --- |
+| entries per cycle, sustained workload | at least 4.0 | 4.000 | 4.000 | testbench run workload, sign-off `bench` |
+| drain cycles per subset | at most 59 | 39 | 39 | same run |
+| ratio latency, full-rate phases | at most 18 cycles | 17 | 17 | `make check-latency`, `make eco-check-rtl` |
+| update latency, full-rate phases | at most 20 cycles | 20 | 20 | same |
+| testbench runs | all pass | 12 of 12, on the RTL and both netlists | 12 of 12, on the patched RTL and both netlists | sign-off `bench`, `gatesim` |
+| line and branch coverage of the RTL | at least 90% each | 100%, 100% | 100%, 100% | sign-off `coverage` (the updater's quotient saturation excluded, with its reason) |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | 30 of 30, 18 of 20 | sign-off `mutants` |
+| synthesized cells | at most 100,000 | 91,845 | 92,341 | sign-off `size` |
+| die area | at most 46,570 um2 | 46,569.5 um2 | 46,569.5 um2, outline held | sign-off `goals`, `frozen` |
+| ECO: cells added, removed, moved, nets rerouted | at most 2,600, 1,800, 0, 1,500 | | 384, 99, 0, 787 | sign-off `frozen`, `goals` |
+| setup slack at 889 ps, both modes, all corners, 5% OCV | at least 0 | +40.7 ps | +40.7 ps | sign-off `slack` |
+| hold slack | at least 0, and 1.1 not below 1.0 | +4.3 ps (`sl_in_data[20]`, fast) | +4.8 ps (`sl_in_data[20]`, fast) | sign-off `slack` |
+| insertion delay, skew at every flop and SRAM | 350 ps, 80 ps | 310.7 ps, 46.2 ps (clk, slow); 183.1 ps, 27.8 ps (clk, fast) | 310.7 ps, 55.1 ps (clk, slow); 183.1 ps, 32.2 ps (clk, fast), at the ECO of cd056b5 before its last three hold buffers (same tree) | `make check-clocks`, `make eco-checks`, on the extracted final layouts |
+| clock slew at registers, typical corner | at most 60 ps | 57.7 ps | 57.7 ps | sign-off `clocks` |
+| port register skew, clk | at most 44.45 ps | 11.4 ps | 11.3 ps | sign-off `clocks` |
+| SLVT share | at most 28% of cells | 1.12% of 105,114 | 1.10% of 105,399 | `make check-slvt` |
+| static IR drop | 2% per rail | 1.37% (worst rail) | 1.37% (worst rail) | sign-off `ir` |
+| power, workload | estimate | 93.4 mW (SRAM views typical only) | 93.5 mW (SRAM views typical only) | sign-off `power` |
+| DRC, LVS | clean | pass (LVS traces metal to cell pins; ASAP7 has no device extraction) | pass | sign-off `drc`, `lvs` |
+| scan shift through all 8 chains | no wrong bit | 0 wrong bits | 0 wrong bits, chain 0 of 2,624 and chain 7 of 119 flops | `make check-scan` on the final netlists |
+| four-state control outputs after reset | none unknown | none unknown | none unknown | `make check-xprop`, `make eco-check-rtl` |
+| status crossing under late synchronizers | all reads in bound | | pass, 3 seeds; both faults seen | `make eco-check-crossing`, `eco-check-crossing-faults` |
+| equivalence, netlist to RTL | proven | placed netlist proven (exit 0), one changed gate found (exit 1) | ECO final netlist proven against the patched RTL, one changed ECO gate found | `make eqcheck`, `make eqcheck-eco`, and their fault runs |
+| hand-off views | each read back | all ten read-backs pass | not run on the final ECO; on the ECO of signoff_5 all read-backs up to the netlist passed, which then failed on a make fault fixed in cd056b5 | `make views`, `make views VIEWS_OF=eco1` |
 
 The outline is 262.926 um by 177.120 um (46,569.5 um2), with a core of 258.606 um by 172.800 um,
 frozen with the RTL; the plan's Floorplan section gives its derivation. The update queues and the
 bank ports' line registers, sized for the credit loops at four entries a cycle, hold nearly half of
 the cells; the plan's Units section gives the counts by unit. The RTL was frozen at commit 83a6316,
-and two patches with a failing test each followed (`runs/rtl_patches_1.rst`).
+and two patches with a failing test each followed (`runs/rtl_patches_1.rst`). The plan's section
+Release 1.1 ECO describes the change, the ECO stage and its estimate, and `runs/eco1_1.rst` records
+the ECO of release 1.1 against release 1.0.
 
 ## Layout of the repository
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | the plan (specification), the interface, the model's arithmetic, the review table of the plan, the integration notes for the chip team |
-| `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them in order |
+| `doc/` | the plan (specification), the interface, the model's arithmetic, the review table of the plan and of the ECO, the integration notes for the chip team, the release notes |
+| `rtl/` | SystemVerilog of release 1.0, one module per file; `rtl/files.f` lists them in order |
+| `eco/` | the patches of release 1.1 (RTL, model, cases, testbench, crossing bench), `eco/series` and `eco/copy.py`, which applies them to a copy under `build/eco/src` |
 | `model/` | bit-exact reference model, its self-test, the case generator and the seed table generator |
 | `tests/cases/` | test inputs generated by `model/make_cases.py` |
 | `tb/` | the self-checking testbench, its shared port declarations, and the project's own macro and clock gate models |
 | `constraints/` | the SDC of both modes (`func`, `shift`) |
-| `flow/` | floorplan, power grid, scan, clock tree, extraction and hand-off view scripts and settings |
+| `flow/` | floorplan, power grid, scan, clock tree, extraction, ECO and hand-off view scripts and settings |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `signoff/` | the locked limits and the sign-off configuration |
+| `signoff/` | the locked limits and the sign-off configurations of both releases, with their common part |
 | `runs/` | the run table and records |
 
 ## Commands
 
 | Command | What it does |
 | --- | --- |
-| `make test` | what CI runs: the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`, the patched copy of release 1.1 with `signoff run --only lock,design,bench` and its four-state and latency checks, the flow through placement with its checks, the equivalence check and its run with one gate changed, the own SLVT, scan, four-state and latency checks, and `signoff run --early` on the placed DEF |
-| `make signoff` | the flow from RTL to GDS, the own checks on the final layout, the whole sign-off run, then the hand-off views (`SIGNOFF_ARGS` is added to the sign-off command, for example `--record` or `--release`) |
-| `make views` | the hand-off views under `build/views/` (GDS, LEF, Liberty at the slow and fast corners, netlists, SPEF, SDC of each mode, the model, the sign-off report), each read back once; `VIEWS_RELEASE=1` requires the report of a passing release run |
+| `make test` | what CI runs: the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`, the patched copy of release 1.1 with `signoff run --only lock,design,bench`, its four-state, latency and crossing checks, the flow through placement with its checks, the equivalence check and its run with one gate changed, the own SLVT, scan, four-state and latency checks, and `signoff run --early` on the placed DEF |
+| `make signoff` | release 1.0: the flow from RTL to GDS, the own checks on the final layout, the whole sign-off run and the hand-off views; then release 1.1: the ECO, its own checks, equivalence, its sign-off run and its views (`SIGNOFF_ARGS` is added to both sign-off commands, for example `--record` or `--release`; `make -j 2 signoff` runs the two releases side by side) |
+| `make views` | the hand-off views under `build/views/` (GDS, LEF, Liberty at the slow and fast corners, netlists, SPEF, SDC of each mode, the model, the sign-off report), each read back once; `VIEWS_OF=eco1` builds those of release 1.1 under `build/views_eco1/`; `VIEWS_RELEASE=1` requires the report of a passing release run |
 | `make synth`, `make floorplan`, `make place` | synthesis and the flow through detailed placement, under `build/` |
 | `make cts`, `make route`, `make final` | the clock tree (with `make check-clocks`), routing, and the GDS with the layout picture |
 | `make spef` | the SPEF of each corner of the final layout, in `build/flow/final/`, extracted as sign-off extracts it |
@@ -87,8 +110,11 @@ and two patches with a failing test each followed (`runs/rtl_patches_1.rst`).
 | `make check-scan` | shifts patterns through the eight scan chains of the placed netlist and compares `scan_out` |
 | `make check-latency` | every bench run with probes inside the design: ratio and update latency against their bounds, the update queue's issue order, and the bank accesses that meet an update |
 | `make eco-src`, `make eco-synth` | the copy of the sources with the patches of `eco/series` under `build/eco/src`, and its synthesis under `build/eco/flow` |
+| `make eco` | release 1.1: the patch found between the 1.0 netlist and the patched synthesis (`flow/eco_patch.py`), applied to the routed 1.0 database by `flow/eco.tcl`, with final report, GDS and `doc/osem_engine_eco1_layout.png`, under `build/eco/flow` |
+| `make eco-checks` | the floorplan, SLVT, clock and scan checks on the ECO layout |
 | `make eco-check-rtl` | the four-state and latency checks on the patched copy, with the copy's testbench |
-| `make eqcheck-eco` | equivalence of the ECO database (`build/eco/flow/eco/osem_engine.odb`, or `ECO_EQ_DATABASE`) and the patched RTL; `make eqcheck-eco-fault` changes one ECO gate and passes on a difference found |
+| `make eco-check-crossing` | the register file and its crossings of the patched copy under synchronizers that may resolve a cycle late, with clipped bursts and both resets; `eco-check-crossing-faults` runs it on two faulty copies and passes when each fails |
+| `make eqcheck-eco` | equivalence of the ECO's final database (or `ECO_EQ_DATABASE`) and the patched RTL; `make eqcheck-eco-fault` changes one ECO gate and passes on a difference found |
 | `python3 model/make_cases.py` | regenerates the test cases |
 
 `CHECK_DEF` names another layout for `check-floorplan` and `check-slvt`, `RTL_LIST` another file list
@@ -111,45 +137,65 @@ The sign-off command `signoff` (installed on the machine) is the project's sign-
 SIGNOFF PASS counts. Besides it, the project needs the tools listed in `tools/README.rst`,
 Verilator, OpenROAD and KLayout. `build/` is made by the commands and is never committed.
 
-## Closed since signoff_3
+## Closed in release 1.1
 
-- The outline's die area is a goal of the locked limits, and the floorplan holds the frozen outline.
-- The placed netlist is proven equal to the RTL in CI, and a netlist with one gate changed fails.
-- Every ratio and voxel update of every bench run is timed against its bound, and the bank
-  accesses that meet an update are counted. Two RTL patches, each with its failing test, brought
-  updates from 22 to 20 cycles and made a mid-phase load or unload complete the beats already
-  taken before its transfer (`runs/rtl_patches_1.rst`).
-- Clock insertion and skew are measured on the extracted final layout, whose SPEF equals the
-  sign-off extraction; the latest clk pin at slow is 39.3 ps under the 350 ps cap.
-- The run table's overflow column counts gcell edges short of tracks, which is 0 in every final run.
-- The plan derives its size from the measured units; the stages are keyed on content; the
-  four-state testbench shares the main testbench's port declarations; the sign-off DRC passed
-  four further seeds; the hand-off views are built and read back by `make views`.
+- SATURATION_COUNT at 0x05 counts the rays whose ratio is clipped, holds at 0xFFFF, restarts at a
+  core reset and is read again from the core after a configuration reset; the interface names the
+  event that counts and the behaviour after each reset.
+- The change is an ECO on the routed 1.0 database, with the layout's ports, pins, pin order and
+  outline held by the frozen check (384 cells added, 99 removed, none moved, 787 nets rerouted,
+  against goals set before the first ECO run), and hold not below 1.0's (+4.8 ps against +4.3 ps).
+- The review of the ECO's crossing found that a core reset could clear a status copy on its way,
+  which in release 1.0 set STATUS.format_error and left STATUS.core_abort clear. In 1.1 a copy
+  that says the core is not ready stands for the reset (`doc/design_review.rst`, E4, and
+  `runs/eco_crossing_1.rst`). Release 1.0 keeps the fault.
+- Release 1.0 is named by its commit; no claim rests on a tag.
 
 ## Open items
+
+- Release 1.1 has no release run: `make signoff SIGNOFF_ARGS=--release VIEWS_RELEASE=1` of a
+  clean clone beside the lock folder, for both configurations, is still to be made, with its
+  record, and the ECO's views (`make views VIEWS_OF=eco1`) have not been read back on the final
+  ECO layout. The clock figures of the final ECO and the port margins of 1.1 in the integration
+  notes are still to be measured again on that run.
 
 - The update latency meets its bound of 20 cycles with no cycle to spare (ratios take at most 17
   of 18). The last cycle is a voxel's wait for an updater when more than two lanes push in one
   cycle; issuing straight from a push into an empty queue would save it, at a cost in the issue
   registers' setup slack (`runs/rtl_patches_1.rst`).
-- One mutant of the sign-off draw survives, a constant bit in the update queue's lane pick. The
-  same entries leave the queues in every cycle with either pick, and under the full-rate rules no
-  entry waits more than one cycle, so no test at the ports can tell the two apart; beyond the
-  rules the interface leaves the stall pattern open. The probes of `make check-latency` check
-  every issue against the round-robin order, and 9 of its 12 runs fail on a copy of the RTL with
-  this change.
-- The equivalence check lets the registers power up freely instead of pairing them by name, takes
-  the ratio queue's reads past its last entry as don't-care, and does not look for glitches on
+- One mutant of the sign-off draw survives in both releases, a constant bit in the update queue's
+  lane pick. The same entries leave the queues in every cycle with either pick, and under the
+  full-rate rules no entry waits more than one cycle, so no test at the ports can tell the two
+  apart; beyond the rules the interface leaves the stall pattern open. The probes of `make
+  check-latency` check every issue against the round-robin order, and 9 of its 12 runs fail on a
+  copy of the RTL with this change.
+- In release 1.1 a second mutant survives: the status link's take without its gate by the
+  destination's reset. The register file of 1.1 clears every copy and core_ready on the same
+  condition that blocks the take (the configuration link reset or the core's reset seen), and no
+  other use of the take changes state while it holds, so the mutant is equivalent as far as the
+  reasoning goes; the crossing bench passes it on six seeds. No proof of that equivalence was run.
+- The equivalence checks let the registers power up freely instead of pairing them by name, take
+  the ratio queue's reads past its last entry as don't-care, and do not look for glitches on
   clocks and resets. A comparison register by register fails on the library's flops, which store
   the complement of their data (`runs/eq_real_2.rst`).
+- The status age bound is counted to the cycle in which a read request is sampled. The crossing
+  bench with synchronizers that resolve a change a cycle late only within the crossing's 889 ps
+  bound reads at most 28.9 ns against 30.24 ns; with a change late by a whole cycle it reads up
+  to 32.0 ns. Release 1.0 has the same bound.
+- The 33 new flops of `clk` all joined chain 0, which grew from 2,591 to 2,624 flops, so a full
+  scan load takes 32 more shift cycles than in 1.0.
 - The clock trunk of the plan was built and measured (`runs/cts_trunk_1.rst`) and is switched
   off, because the stock tree gave less skew and insertion delay.
 - The Liberty models of the hand-off views time the inputs up to 14.4 ps (slow) and 7.1 ps (fast)
-  more pessimistically than the block itself in signoff_4; the cause is not found. They do not carry the 18 scan and reset ports
-  that only `set_max_delay` bounds, and their arcs carry no OCV derate, so the chip applies its
-  own. The SDC of each mode names reference registers of this netlist.
-- The sign-off DRC deck checks 98 of the die's 486 windows in a run, drawn by seed. On the final layout the default draw and four further seeds (2 to 5) found no marker; how many distinct windows the five draws cover was not counted. LVS traces the GDS's metal to the cells' pins, with no device extraction for ASAP7.
-  Power and IR drop are estimates, because the SRAM views are typical only.
+  more pessimistically than the block itself (signoff_4); the cause is not found. They do not
+  carry the 18 scan and reset ports that only `set_max_delay` bounds, and their arcs carry no OCV
+  derate, so the chip applies its own. The SDC of each mode names reference registers of its
+  netlist, so each release needs its own views.
+- The sign-off DRC deck checks 98 of the die's 486 windows in a run, drawn by seed. On the 1.0
+  layout the default draw and four further seeds (2 to 5) found no marker; how many distinct
+  windows the five draws cover was not counted, and on the 1.1 layout only the default draw ran.
+  LVS traces the GDS's metal to the cells' pins, with no device extraction for ASAP7. Power and IR
+  drop are estimates, because the SRAM views are typical only.
 
 ## Noticed and left alone
 
