@@ -33,8 +33,9 @@ SYNTH_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wil
 # the flow stages; the stage stamps below decide when the synthesis results
 # and the project's scripts have changed, so the stock flow takes them as
 # they are. Its check-klayout target is phony and would redo the GDS merge on
-# every call.
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# every call. Its rules make some results as side files of others, so it
+# runs one job at a time whatever -j this make has.
+FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" NUM_CORES=$(THREADS) $(FLOW_TOOL_ARGS) \
   $(addprefix -o ,$(SYNTH_NETLIST) $(SYNTH_CONSTRAINTS) $(abspath $(LAYOUT_SCRIPTS))) -o check-klayout
@@ -275,8 +276,10 @@ layout-picture: $(FLOW_WORK)/final/$(DESIGN).def
 
 # the whole sign-off: the flow from the RTL to GDS, the project's own checks
 # on the final layout and netlist, the sign-off command and the views, then
-# the same for the ECO of release 1.1 on that layout. The two need only the
-# final layout, so make -j 2 signoff runs them side by side.
+# the same for the ECO of release 1.1 on that layout, one after the other.
+# make -j 2 signoff from a clean checkout stopped in the stock flow's
+# floorplan (a side file made in parallel, run rel11 of 2026-12-23), which
+# the -j 1 of FLOW answers; make -j 2 signoff has not run since.
 FINAL_DEF = $(FLOW_WORK)/final/$(DESIGN).def
 SIGNOFF_ARGS =
 SIGNOFF_JOBS = 4

@@ -97,7 +97,7 @@ the ECO of release 1.1 against release 1.0.
 | Command | What it does |
 | --- | --- |
 | `make test` | what CI runs: the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`, the patched copy of release 1.1 with `signoff run --only lock,design,bench`, its four-state, latency and crossing checks, the flow through placement with its checks, the equivalence check and its run with one gate changed, the own SLVT, scan, four-state and latency checks, and `signoff run --early` on the placed DEF |
-| `make signoff` | release 1.0: the flow from RTL to GDS, the own checks on the final layout, the whole sign-off run and the hand-off views; then release 1.1: the ECO, its own checks, equivalence, its sign-off run and its views (`SIGNOFF_ARGS` is added to both sign-off commands, for example `--record` or `--release`; `make -j 2 signoff` runs the two releases side by side) |
+| `make signoff` | release 1.0: the flow from RTL to GDS, the own checks on the final layout, the whole sign-off run and the hand-off views; then release 1.1: the ECO, its own checks, equivalence, its sign-off run and its views (`SIGNOFF_ARGS` is added to both sign-off commands, for example `--record` or `--release`; the two run one after the other: `make -j 2 signoff` stopped in the stock flow's floorplan from a clean checkout, and has not run since the fix) |
 | `make views` | the hand-off views under `build/views/` (GDS, LEF, Liberty at the slow and fast corners, netlists, SPEF, SDC of each mode, the model, the sign-off report), each read back once; `VIEWS_OF=eco1` builds those of release 1.1 under `build/views_eco1/`; `VIEWS_RELEASE=1` requires the report of a passing release run |
 | `make synth`, `make floorplan`, `make place` | synthesis and the flow through detailed placement, under `build/` |
 | `make cts`, `make route`, `make final` | the clock tree (with `make check-clocks`), routing, and the GDS with the layout picture |
