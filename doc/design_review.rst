@@ -249,8 +249,12 @@ that was worked and passes.
        core_ready still 1, and STATUS.format_error is set by the reset. Present
        in 1.0; clipped bursts make copies frequent, about one core reset in 13.
      - low
-     - ``status_launch`` is also held off by ``rst``.
-     - ECO-BENCH-4
+     - A copy that says the core is not ready stands for the reset: taken
+       with core_ready at 1, it sets STATUS.core_abort and never
+       STATUS.format_error, and the copies and core_ready are cleared while
+       the core's reset is seen as well as at a configuration reset.
+     - ECO-BENCH-4; the crossing bench of make eco-check-crossing (run
+       eco_crossing_1)
    * - E5
      - Configuration reset alone: the copy is cleared, and the core sends a new
        copy although nothing changed, because the cleared copy differs from

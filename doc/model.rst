@@ -414,3 +414,33 @@ against the model again from the written files, checks the expected error count
 against the errors that it placed, and checks ``sustained`` against the
 full-rate rule. ``python3 model/run_case.py NAME`` prints the phases, entries,
 statistics and these checks for one case.
+
+Release 1.1 cases
+-----------------
+
+The release 1.0 files above stay as they are. The patches ``model.patch`` and
+``cases.patch`` of ``eco/`` change the model and the cases of the release 1.1
+copy, which ``make eco-src`` writes under ``build/eco/src``:
+
+- The model counts SATURATION_COUNT as the interface defines it: a ray whose
+  ratio the clip at 0xFFFF changes (a shift of 0 or less, or a rounded ratio
+  over 0xFFFF) adds one, up to 0xFFFF; a zero sum or count and a rounded ratio
+  of exactly 0xFFFF do not. ``clipped_ratio`` gives the ratio and whether the
+  clip changed it.
+- Each case gets a fifth file, ``clipped.hex``: one line of 8 digits for each
+  beat that ends a ray with a clipped ratio (beat index x 16 + 1) or with a
+  ratio of exactly 0xFFFF that was not clipped (beat index x 16 + 2). The
+  bench reads it, checks each line against the stream and the totals against
+  ``meta.hex``, and gives the expected count at any beat from it.
+- ``meta.hex`` holds SATURATION_COUNT after the stream on its sixth line and
+  the number of unclipped ratios of exactly 0xFFFF on its seventh, where
+  release 1.0 has zeros.
+- ``extremes`` gets two rays at the clip's edge on voxel (0, 0, 0), found by
+  ``saturation_edge_rays``: one that ends at exactly 0xFFFF unclipped, and one
+  whose truncated ratio is 0xFFFF, so that rounding alone clips it. It then
+  has 462 beats, 11 clipped ratios and 1 unclipped ratio of 0xFFFF. In the
+  other seven cases no ratio clips, and their stream and meta files are
+  unchanged.
+
+``python3 model/make_cases.py``, run in the copy, checks that the count of
+kind-1 lines equals the model's count and the sixth line of ``meta.hex``.
