@@ -1,6 +1,7 @@
 # worst setup and hold slack at every port, from the routed block with its
 # parasitics (READBACK_NETLIST) or from its Liberty model in a wrapper
-# (READBACK_LIBERTY), at one corner, written to READBACK_PORTS
+# (READBACK_LIBERTY), at one corner, written to READBACK_PORTS; READBACK_LOADS
+# adds a second SDC
 set_thread_count $::env(VIEW_THREADS)
 set started [clock seconds]
 read_lef $::env(TECH_LEF)
@@ -19,7 +20,7 @@ if {[info exists ::env(READBACK_LIBERTY)]} {
 puts "loaded after [expr {[clock seconds] - $started}] s"
 
 read_sdc $::env(VIEW_MODEL_SDC)
-read_sdc $::env(READBACK_LOADS)
+if {[info exists ::env(READBACK_LOADS)]} { read_sdc $::env(READBACK_LOADS) }
 set_propagated_clock [all_clocks]
 
 proc worst {side args} {

@@ -199,3 +199,22 @@ $(READBACK)/signoff.txt: $(VIEWS)/signoff/report.json
 .SECONDARY: $(VIEW_SLOW_SPEF) $(VIEW_FAST_SPEF) $(VIEWS_WORK)/model.sdc $(VIEWS_WORK)/model_loads.sdc \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/ports_block_$(corner).txt) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/sdc_project_$(mode).log)
+
+# margin at each port under each mode's SDC view, the netlist view and one
+# corner's parasitics, a session for each corner; make port-margins prints
+# the worst of each port group (integration notes, port budgets)
+VIEW_PORT_TABLES = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/ports_sdc_$(mode)_$(corner).txt))
+port_mode = $(word 1,$(subst _, ,$(1)))
+port_corner = $(word 2,$(subst _, ,$(1)))
+
+$(VIEWS_WORK)/ports_sdc_%.txt: $(VIEWS)/verilog/$(DESIGN).v $(VIEWS)/spef/$(DESIGN)_slow.spef $(VIEWS)/spef/$(DESIGN)_fast.spef \
+    $(foreach mode,$(VIEW_MODES),$(VIEWS)/sdc/$(DESIGN)_$(mode).sdc) flow/readback_ports.tcl
+	$(view_env) VIEW_LIBS="$(call corner_libs_of,$(call port_corner,$*))" READBACK_NETLIST=$(VIEWS)/verilog/$(DESIGN).v \
+	  VIEW_SPEF=$(VIEWS)/spef/$(DESIGN)_$(call port_corner,$*).spef VIEW_MODEL_SDC=$(VIEWS)/sdc/$(DESIGN)_$(call port_mode,$*).sdc \
+	  READBACK_PORTS=$@.part \
+	  $(CHECKER) flow/readback_ports.tcl > $(VIEWS_WORK)/ports_sdc_$*.log 2>&1 || { tail -5 $(VIEWS_WORK)/ports_sdc_$*.log; exit 1; }
+	mv $@.part $@
+
+.PHONY: port-margins
+port-margins: $(VIEW_PORT_TABLES) flow/port_margins.py
+	python3 flow/port_margins.py $(VIEWS) | tee $(VIEWS)/port_margins.txt
