@@ -630,10 +630,11 @@ Release 1.1 adds the read-only register SATURATION_COUNT at address 0x05
 functional ECO on the routed layout of release 1.0, so the outline, the pins
 and their order, the macros, the power grid and the clock tree are those of
 1.0, and the abstract's pins and keep-outs are unchanged. No port is added and
-no port's function changes. Figures of this section come from ``make
-eco-checks`` on the ECO of commit c7ae0cd and from run signoff_6 at cd056b5
-(SIGNOFF PASS). They are to be measured again on the release run of 1.1, as
-are the port margins, which were not measured on the ECO.
+no port's function changes. Figures of this section come from the release run
+of 1.1 (``runs/release_1_1.rst``, a clean clone of commit 3679d4a, SIGNOFF
+PASS for both configurations): clock insertion from ``make check-clocks`` on
+each final database and its extraction, and port margins from ``make
+port-margins`` (commit 0f56051) on the views of that run.
 
 The register file handles a core reset differently from 1.0. A status copy
 that says the core is not ready stands for the core's reset: it sets
@@ -667,10 +668,10 @@ started could set STATUS.format_error and leave STATUS.core_abort clear.
      - 150.8/164.9/183.1 ps, 32.2 ps
    * - cfg_clk insertion at the slow corner
      - 135.1/136.0/137.1 ps, 2.0 ps
-     - 135.1/138.7/141.8 ps, 6.6 ps
+     - 135.3/138.9/142.3 ps, 7.0 ps
    * - cfg_clk insertion at the fast corner
      - 78.3/81.1/83.3 ps, 5.0 ps
-     - 78.4/82.8/85.9 ps, 7.5 ps
+     - 78.4/82.9/86.4 ps, 8.0 ps
 
 The chains 1 to 6 keep their length and polarity. The new flops of ``clk`` sit
 by the register file, whose nearest flops are in chain 0, so only that chain
@@ -681,6 +682,51 @@ The hand-off views of 1.1 are built by ``make views VIEWS_OF=eco1`` into
 ``build/views_eco1`` and read back there as those of 1.0 are. The SDC views
 name reference registers of this netlist, so the views of 1.0 do not serve
 1.1.
+In the release run all ten read-backs of each view set passed.
+
+Port margins were measured again on the views of both releases. ``make
+port-margins`` times every port under each mode's SDC view, with the netlist
+view and one corner's SPEF a session, and gives each group's worst margin over
+both corners; on the 1.0 views it reproduces the table of section Port budgets
+within 0.1 ps.
+
+.. list-table:: Worst port margins, release 1.0 against 1.1 (release run of 1.1)
+   :header-rows: 1
+
+   * - Port group
+     - 1.0 setup, hold (ps)
+     - 1.1 setup, hold (ps)
+   * - matrix stream inputs (210)
+     - +95.2, +12.2
+     - +94.7, +12.2
+   * - ``mat_ready``
+     - +246.2, +111.0
+     - +248.1, +110.5
+   * - slice port inputs (66)
+     - +69.7, +4.7
+     - +69.2, +4.6
+   * - slice port outputs (66)
+     - +146.5, +53.9
+     - +147.1, +54.0
+   * - register port inputs (40)
+     - +1,487.4, +4.7
+     - +1,415.1 (``cfg_addr[2]``), +11.2 (``cfg_wdata[8]``)
+   * - register port and status outputs (35)
+     - +1,679.4, +49.0
+     - +1,677.2, +47.7
+   * - ``rst_n``; ``cfg_rst_n`` (``set_max_delay``)
+     - +449.4; +3,751.8
+     - +448.8; +3,748.4
+   * - ``scan_in``; ``scan_out`` in func mode (``set_max_delay``)
+     - +690.5; +627.5
+     - +690.5; +626.5
+   * - ``scan_in``; ``scan_out`` in shift mode
+     - +7,681.7, +15.9; +7,638.9, +50.0
+     - +7,681.7, +16.4; +7,637.8, +49.5
+
+The register port inputs lose 72 ps of setup, through the read multiplexer
+that the ECO widened for address 0x05, and keep 1.4 ns to spare. Every other
+group moves by less than 3 ps. The budgets of the chip apply unchanged.
 
 Open items
 ----------

@@ -69,13 +69,60 @@ freely instead of pairing them by name, the timing models are up to 14.4 ps
 pessimistic at the inputs, power and IR drop rest on typical SRAM views, and
 the DRC deck samples windows. The README lists each with its reason.
 
-Release 1.1 (not yet released)
-------------------------------
+Release 1.1
+-----------
 
-Release 1.1 adds SATURATION_COUNT at 0x05 and changes how the register file
-takes a status copy cleared by a core reset (*Interface of the OSEM engine*,
-*Plan of the OSEM engine*, section Release 1.1 ECO). It is an ECO on the routed
-layout of 1.0. At commit cd056b5 the ECO signs off (run signoff_6, SIGNOFF
-PASS, 30 checks, in the working tree), but the release run of both
-configurations from a clean clone has not been made, so release 1.1 is not
-released.
+Release 1.1 of ``osem_engine`` is commit 3679d4a on the main branch. It adds
+the read-only register SATURATION_COUNT at 0x05, the number of rays since the
+core reset whose ratio was clipped to the largest 4.12 value, holding at
+0xFFFF (*Interface of the OSEM engine*, section Register port), and changes
+how the register file takes a status copy cleared by a core reset: such a copy
+stands for the reset, sets STATUS.core_abort and never STATUS.format_error.
+No port is added and no port's function changes.
+
+It is a functional ECO on the routed layout of 1.0 (*Plan of the OSEM engine*,
+section Release 1.1 ECO): the outline, pins and their order, macros, power
+grid and clock tree are those of 1.0. The ECO added 384 cells, removed 99,
+moved none and rerouted 787 nets, within goals of 2,600, 1,800, 0 and 1,500
+set before its first run. The RTL, scripts and settings of 1.0 are unchanged,
+and the change stands as patches in ``eco/``.
+
+The release run built the commit from an empty build folder in a clean clone
+beside the lock folder with ``make signoff SIGNOFF_ARGS=--release
+VIEWS_RELEASE=1`` and gave **SIGNOFF PASS** under the release bars for both
+configurations, with the lock check applied: ``osem_engine`` (29 checks) and
+``osem_engine-eco1`` (30 checks, frozen and goals included); both view sets
+read back 10 of 10 (run release_1_1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run release_1_1)
+     - Release 1.0
+     - Release 1.1
+   * - setup slack, SS / TT / FF
+     - +40.7 / +170.8 / +223.3 ps
+     - +40.7 / +171.0 / +223.7 ps
+   * - hold slack (``sl_in_data[20]``, FF)
+     - +4.3 ps
+     - +4.8 ps
+   * - cells
+     - 105,114
+     - 105,399
+   * - scan chain 0; chain 7
+     - 2,591; 103 flops
+     - 2,624; 119 flops
+   * - power, workload at TT
+     - 93.4 mW
+     - 93.5 mW
+
+For the chip team (*Integration of the OSEM engine*, section Release 1.1):
+scan chain 0 is 33 flops longer and no longer inverts its data, a full scan
+load takes 2,624 shift cycles, the hand-off views must be those of 1.1, and
+the register port inputs have 72 ps less setup margin (1.4 ns remain).
+
+Open at this release, besides those of 1.0: a second mutant of the sign-off
+draw survives (the status link's take without its reset gate), argued
+equivalent but not proved; all new flops of ``clk`` sit on chain 0; the DRC
+deck's draw ran only with its default seed on the 1.1 layout. The README lists
+each with its reason.

@@ -145,4 +145,6 @@ insertion (255.6 ps against 264.5 ps) is the new flops' own copies of their
 leaf drivers, which carry fewer loads. ``doc/osem_engine_eco1_layout.png``
 marks the ECO's cells.
 
-Not run on the final ECO: the views and their read-back, and the release run.
+The views of the final ECO and their read-back, and the release run of both
+configurations, were made later in run release_1_1 (``runs/release_1_1.rst``),
+at commit 3679d4a, with the same ECO figures.

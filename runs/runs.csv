@@ -22,3 +22,4 @@ eco_crossing_1,2026-12-23,1b5078b,rtl,,,,,,,"status crossing of the ECO copy und
 eco_bench_1,2026-12-23,6fbe473,rtl,,,,,,,"release 1.1 ECO bench (SATURATION_COUNT): 12 of 12 runs pass in 12.3 s of simulation, count saturated at 0xffff in the errors run; base bench 12 of 12 unchanged; five faulty copies of the patched RTL each fail 1 to 4 runs; coverage passes, mutants 30 of 30 and 19 of 20"
 signoff_5,2026-12-23,a7a9cf9,final,40.7,0.0,4.3,0,0,15860.6,"make signoff --record in a clean clone beside the lock: SIGNOFF PASS osem_engine (28, lock included) and osem_engine-eco1 (29); ECO hold +2.8 ps, below 1.0; ECO views stopped at the netlist read-back (make fault)"
 signoff_6,2026-12-23,cd056b5,eco,40.7,0.0,4.8,0,0,15898,"signoff run osem_engine_eco1 in the working tree after make eco: SIGNOFF PASS, 30 checks, lock, frozen (384 added, 99 removed, 0 moved, 787 nets), goals and record included"
+release_1_1,2026-12-23,3679d4a,eco,40.7,0.0,4.8,0,0,15901,"make signoff --release VIEWS_RELEASE=1 in a clean clone beside the lock, 115 min: SIGNOFF PASS osem_engine (29, lock and record included) and osem_engine-eco1 (30, lock, frozen, goals and record included); both view sets read back 10 of 10; release 1.0 hold +4.3 ps, ECO +4.8 ps"

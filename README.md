@@ -20,7 +20,7 @@ at the west end of the north edge. `doc/osem_engine_placed.png` shows release 1.
 | Release | Commit | What it is | Release run |
 | --- | --- | --- | --- |
 | 1.0 | 9be51d4 | the block as specified, from the frozen RTL and two patches | `runs/release_1_0.rst` |
-| 1.1 | not yet released | 1.0 with the register SATURATION_COUNT, made as a functional ECO on the routed layout of 1.0; candidate commit cd056b5 | no release run yet |
+| 1.1 | 3679d4a | 1.0 with the register SATURATION_COUNT, made as a functional ECO on the routed layout of 1.0 | `runs/release_1_1.rst` |
 
 A release is named by its commit on the main branch. Release 1.1 keeps the RTL, scripts and
 settings of 1.0, so `make` still rebuilds the 1.0 database, and carries its change as the patches
@@ -31,15 +31,13 @@ the locked limits unchanged and holds the layout's ports, pins, pin order and ou
 
 ## Targets and measured results
 
-Release 1.0: the sign-off command gives **SIGNOFF PASS** (28 checks, lock included) in run
-signoff_5 (`runs/signoff_5.rst`), a `make signoff SIGNOFF_ARGS=--record` of a clean clone of
-commit a7a9cf9 placed beside the lock folder, with every figure equal to signoff_4 and to the
-release run of 1.0. Release 1.1 (ECO): the sign-off command gives **SIGNOFF PASS** (30 checks,
-lock, frozen, goals and record included) in run signoff_6, `signoff run
-signoff/osem_engine_eco1.toml -j 6` in the working tree at commit cd056b5 after `make eco` there
-(`runs/eco1_1.rst`). **Release 1.1 is not yet released:** the release run of both configurations
-from one `make signoff SIGNOFF_ARGS=--release` of a clean clone was started at 14c02d4, stopped
-for a fault in the ECO's views and not made again in the session.
+The release run of 1.1 (`runs/release_1_1.rst`), one `make signoff SIGNOFF_ARGS=--release
+VIEWS_RELEASE=1` of a clean clone of commit 3679d4a beside the lock folder, gives **SIGNOFF PASS**
+for both configurations: release 1.0 (`osem_engine`, 29 checks, lock and record included) and
+release 1.1 (`osem_engine-eco1`, 30 checks, lock, frozen, goals and record included), and both
+view sets read back 10 of 10. The figures below come from that run; release 1.0's equal those of
+signoff_4, signoff_5 and the release run of 1.0, and the ECO's those of signoff_6
+(`runs/eco1_1.rst`).
 
 | Target | Limit | Release 1.0 | Release 1.1 (ECO) | Source |
 | --- | --- | --- | --- | --- |
@@ -55,7 +53,7 @@ for a fault in the ECO's views and not made again in the session.
 | ECO: cells added, removed, moved, nets rerouted | at most 2,600, 1,800, 0, 1,500 | | 384, 99, 0, 787 | sign-off `frozen`, `goals` |
 | setup slack at 889 ps, both modes, all corners, 5% OCV | at least 0 | +40.7 ps | +40.7 ps | sign-off `slack` |
 | hold slack | at least 0, and 1.1 not below 1.0 | +4.3 ps (`sl_in_data[20]`, fast) | +4.8 ps (`sl_in_data[20]`, fast) | sign-off `slack` |
-| insertion delay, skew at every flop and SRAM | 350 ps, 80 ps | 310.7 ps, 46.2 ps (clk, slow); 183.1 ps, 27.8 ps (clk, fast) | 310.7 ps, 55.1 ps (clk, slow); 183.1 ps, 32.2 ps (clk, fast), at the ECO of cd056b5 before its last three hold buffers (same tree) | `make check-clocks`, `make eco-checks`, on the extracted final layouts |
+| insertion delay, skew at every flop and SRAM | 350 ps, 80 ps | 310.7 ps, 46.2 ps (clk, slow); 183.1 ps, 27.8 ps (clk, fast) | 310.7 ps, 55.1 ps (clk, slow); 183.1 ps, 32.2 ps (clk, fast) | `make check-clocks`, `make eco-checks`, on the extracted final layouts |
 | clock slew at registers, typical corner | at most 60 ps | 57.7 ps | 57.7 ps | sign-off `clocks` |
 | port register skew, clk | at most 44.45 ps | 11.4 ps | 11.3 ps | sign-off `clocks` |
 | SLVT share | at most 28% of cells | 1.12% of 105,114 | 1.10% of 105,399 | `make check-slvt` |
@@ -66,7 +64,7 @@ for a fault in the ECO's views and not made again in the session.
 | four-state control outputs after reset | none unknown | none unknown | none unknown | `make check-xprop`, `make eco-check-rtl` |
 | status crossing under late synchronizers | all reads in bound | | pass, 3 seeds; both faults seen | `make eco-check-crossing`, `eco-check-crossing-faults` |
 | equivalence, netlist to RTL | proven | placed netlist proven (exit 0), one changed gate found (exit 1) | ECO final netlist proven against the patched RTL, one changed ECO gate found | `make eqcheck`, `make eqcheck-eco`, and their fault runs |
-| hand-off views | each read back | all ten read-backs pass | not run on the final ECO; on the ECO of signoff_5 all read-backs up to the netlist passed, which then failed on a make fault fixed in cd056b5 | `make views`, `make views VIEWS_OF=eco1` |
+| hand-off views | each read back | all ten read-backs pass | all ten read-backs pass | `make views`, `make views VIEWS_OF=eco1`, in the release run of 1.1 |
 
 The outline is 262.926 um by 177.120 um (46,569.5 um2), with a core of 258.606 um by 172.800 um,
 frozen with the RTL; the plan's Floorplan section gives its derivation. The update queues and the
@@ -111,6 +109,7 @@ the ECO of release 1.1 against release 1.0.
 | `make check-latency` | every bench run with probes inside the design: ratio and update latency against their bounds, the update queue's issue order, and the bank accesses that meet an update |
 | `make eco-src`, `make eco-synth` | the copy of the sources with the patches of `eco/series` under `build/eco/src`, and its synthesis under `build/eco/flow` |
 | `make eco` | release 1.1: the patch found between the 1.0 netlist and the patched synthesis (`flow/eco_patch.py`), applied to the routed 1.0 database by `flow/eco.tcl`, with final report, GDS and `doc/osem_engine_eco1_layout.png`, under `build/eco/flow` |
+| `make port-margins` | times every port of a view set under each mode's SDC view, one corner a session, and prints each port group's worst setup and hold margin over both corners (`VIEWS_OF=eco1` for release 1.1) |
 | `make eco-checks` | the floorplan, SLVT, clock and scan checks on the ECO layout |
 | `make eco-check-rtl` | the four-state and latency checks on the patched copy, with the copy's testbench |
 | `make eco-check-crossing` | the register file and its crossings of the patched copy under synchronizers that may resolve a cycle late, with clipped bursts and both resets; `eco-check-crossing-faults` runs it on two faulty copies and passes when each fails |
@@ -150,14 +149,12 @@ Verilator, OpenROAD and KLayout. `build/` is made by the commands and is never c
   that says the core is not ready stands for the reset (`doc/design_review.rst`, E4, and
   `runs/eco_crossing_1.rst`). Release 1.0 keeps the fault.
 - Release 1.0 is named by its commit; no claim rests on a tag.
+- The release run of 1.1, from a clean clone of 3679d4a beside the lock folder, signs off both
+  configurations with the release bars, with the lock check applied (`runs/release_1_1.rst`).
+  Clock insertion and port margins were measured again on that run's layout and views; `make
+  port-margins` gives each port group's worst margin from the views.
 
 ## Open items
-
-- Release 1.1 has no release run: `make signoff SIGNOFF_ARGS=--release VIEWS_RELEASE=1` of a
-  clean clone beside the lock folder, for both configurations, is still to be made, with its
-  record, and the ECO's views (`make views VIEWS_OF=eco1`) have not been read back on the final
-  ECO layout. The clock figures of the final ECO and the port margins of 1.1 in the integration
-  notes are still to be measured again on that run.
 
 - The update latency meets its bound of 20 cycles with no cycle to spare (ratios take at most 17
   of 18). The last cycle is a voxel's wait for an updater when more than two lanes push in one
