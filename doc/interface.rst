@@ -436,6 +436,11 @@ STATUS.command_abort, and software must restart the DMA and write the command
 again. STATUS.core_abort is set. ERROR_COUNT, SUBSET_COUNT and SATURATION_COUNT
 (release 1.1) restart from 0.
 
+A format error or a command's completion that the core records less than the
+age bound before the reset can be lost from STATUS, because the status copy
+that carries it is dropped once the register file sees the reset. A lost
+completion leaves STATUS.command_abort set in its place.
+
 After the reset, ``mat_ready`` stays low until the core has a fresh copy of
 CONTROL. The engine then takes stream beats and drops them, with no memory or
 updater activity, up to the first beat with ``mat_subset_first``, which starts a

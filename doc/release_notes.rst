@@ -122,7 +122,8 @@ load takes 2,624 shift cycles, the hand-off views must be those of 1.1, and
 the register port inputs have 72 ps less setup margin (1.4 ns remain).
 
 Open at this release, besides those of 1.0: a second mutant of the sign-off
-draw survives (the status link's take without its reset gate), argued
-equivalent but not proved; all new flops of ``clk`` sit on chain 0; the DRC
+draw survives (the status link's take without its reset gate), which
+differs from the design only for a status copy that arrives in the cycle the
+core's reset is seen; all new flops of ``clk`` sit on chain 0; the DRC
 deck's draw ran only with its default seed on the 1.1 layout. The README lists
 each with its reason.

@@ -166,11 +166,21 @@ Verilator, OpenROAD and KLayout. `build/` is made by the commands and is never c
   apart; beyond the rules the interface leaves the stall pattern open. The probes of `make
   check-latency` check every issue against the round-robin order, and 9 of its 12 runs fail on a
   copy of the RTL with this change.
-- In release 1.1 a second mutant survives: the status link's take without its gate by the
-  destination's reset. The register file of 1.1 clears every copy and core_ready on the same
-  condition that blocks the take (the configuration link reset or the core's reset seen), and no
-  other use of the take changes state while it holds, so the mutant is equivalent as far as the
-  reasoning goes; the crossing bench passes it on six seeds. No proof of that equivalence was run.
+- In release 1.1 a second mutant of the sign-off draw survives: the status link's take without
+  its gate by the destination's reset. It is not equivalent. In the first `cfg_clk` cycle in which
+  the register file sees the core's reset, core_ready still holds, so a status copy that arrives
+  in exactly that cycle is taken by the mutant and dropped by the design. With a format error or a
+  command's completion on its way, the mutant sets STATUS.format_error or STATUS.done where the
+  design does not. Such a copy was sent within the status age bound before the core's reset, and
+  no test at the ports can make it arrive in that cycle rather than the one before, in which the
+  design takes it too. The crossing bench passes the mutant on six seeds, and its core resets keep
+  the error count stable, so no copy with a format error meets a reset there.
+- A format error or a command's completion that the core records shortly before a core reset can
+  be lost from STATUS: a status copy not yet launched, or arriving in or after the cycle in which
+  the register file sees the reset, is dropped, and the core's counts restart from 0. A lost
+  completion leaves STATUS.command_abort set, so software repeats the command. The interface
+  does not state this loss for format errors, and no test covers a format error just before a
+  core reset. Both releases behave so.
 - The equivalence checks let the registers power up freely instead of pairing them by name, take
   the ratio queue's reads past its last entry as don't-care, and do not look for glitches on
   clocks and resets. A comparison register by register fails on the library's flops, which store
