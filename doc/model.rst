@@ -334,12 +334,14 @@ change of ``mat_phase`` and every ``mat_subset_first``.
        bank word in a row, with a second subset that reads bins of the first and
        whose first ray goes to the ratio word that the first subset wrote last
    * - ``short``
-     - 116
-     - 4
+     - 479
+     - 16
      - 1
      - 0
      - single-beat rays and voxels only, then two-beat voxels in four
-       consecutive bank words, first in lane 0 alone and then in every lane
+       consecutive bank words, first in lane 0 alone and then in every lane,
+       then whole bank words in every lane and four phase pairs in one subset
+       (see below)
    * - ``pressure``
      - 816
      - 6
@@ -370,6 +372,22 @@ than 2^(b-1) x c below a rounding edge in P, and another has it set and its
 ratio less than that above an edge. A stuck bit in that row therefore moves the
 ratio by one unit. Each ratio is read at weight 0x8000 by one voxel of value
 8,192 to 15,000, whose update then changes with every unit of the ratio.
+
+The third subset of ``short`` updates the four voxels of 24 bank words in a row
+in every lane, each slot first in turn. The first update of a word gives 0xFFFF
+(a saturated update) or 0 (bins that the subset never writes), and each later
+voxel of the word writes the whole word again, with the first x' in it. Each
+later voxel has an N whose s x e lies within 2^8 of a multiple of 2^16 and an x'
+that moves with one unit of y, up or down as an error of 2^8 or more in s x e
+would move it. The voxels end one lane at a time, then in the pairs of lanes 0
+and 1 and 2 and 3, then 1 and 2 and 3 and 0, so that the first voxels of every
+lane go to both updaters. The last subset has four forward and backprojection
+phase pairs. In backprojection phase k, lane k ends the phase's last voxel and
+the other lanes end theirs on its first two beats, so that only bank k has an
+update in flight at the drain. The first beat of the next forward phase reads
+that voxel alone, and the next backprojection phase reads the ray's ratio. The
+script checks that the final image differs where that read sees the voxel's old
+value.
 
 A load or unload in the middle of a phase is checked against the number of
 beats that the engine took before the transfer, which is known only after the

@@ -25,7 +25,7 @@ index da86f20..c77d9b0 100644
 +        "clipped": read_hex(folder / "clipped.hex") if (folder / "clipped.hex").exists() else [],
      }
 diff --git a/model/make_cases.py b/model/make_cases.py
-index 6277fb0..249b580 100644
+index 5f0b499..f37eda3 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -2,8 +2,8 @@ import math
@@ -117,7 +117,7 @@ index 6277fb0..249b580 100644
                   "full rate" if not violations else "not full rate"))
  
  
-@@ -480,6 +513,7 @@ def extremes():
+@@ -662,6 +695,7 @@ def extremes():
          edge = (2 * MASK16 + 1) * total // (2 << 19)
          rays.append(Ray.of(bin_index, [(small[bin_index & 3][1], weight)],
                             min(MASK16, edge + (bin_index & 3) - 1)))

@@ -364,6 +364,69 @@ def single_beat_rays(rng, bins, words=range(256)):
     return rays
 
 
+# updates at the edge of one unit of the updater's reciprocal
+
+# y is bits 40:16 of s x e. Where bits 15:0 lie within NEWTON_EDGE of a multiple of
+# 2^16, an error of NEWTON_EDGE or more in a row of that product moves y by one unit,
+# up (side 1) or down (side -1).
+NEWTON_EDGE = 1 << 8
+
+
+def newton_side(norm):
+    exponent = norm.bit_length() - 1
+    index = ((norm << (39 - exponent)) >> 32) & 0x7F
+    low = seed(index) * newton_error(norm) & MASK16
+    if low >= (1 << 16) - NEWTON_EDGE:
+        return 1
+    return -1 if low < NEWTON_EDGE else 0
+
+
+def moved_update(voxel, back, norm, step):
+    inverse, exponent = reciprocal(norm)
+    quotient = min((back * (inverse + step)) >> (exponent + 16), (1 << 25) - 1)
+    return min(MASK16, (voxel * quotient + (1 << 19)) >> 20)
+
+
+# entries of a voxel whose x' moves with one unit of y on the side of its N
+def newton_edge_entries(rng, value, ratios, norms, most):
+    for _ in range(200000):
+        norm = rng.choice(norms)
+        if norm > MASK16 and most < 2:
+            continue
+        if norm <= MASK16 and (most < 2 or norm < 2 or rng.random() < 0.5):
+            weights = [norm]
+        else:
+            first = rng.randrange(max(1, norm - MASK16), min(MASK16, norm - 1) + 1)
+            weights = [first, norm - first]
+        reads = [rng.choice(ratios) for _ in weights]
+        back = sum(ratio_value * weight for (_, ratio_value), weight in zip(reads, weights))
+        new = update(value, back, norm)
+        moved = moved_update(value, back, norm, newton_side(norm))
+        if new < MASK16 and moved not in (new, MASK16):
+            return [entry(bin_index, weight) for (bin_index, _), weight in zip(reads, weights)]
+    raise ValueError("no edge update for x = %d" % value)
+
+
+def ratio_ray(rng, engine, bin_index, low, high):
+    while True:
+        ray = single_beat_rays(rng, [bin_index])[0]
+        total = ray_sum(engine, ray)
+        ray.count = target_count(rng, total, engine.count_scale, low, high)
+        value = ratio(total, ray.count, engine.count_scale)
+        if 4096 * low <= value <= min(4096 * high, MASK16 - 1):
+            return ray, value
+
+
+# Runs that end lane k's voxels at the given beats, each with its entries spread over it.
+def scheduled_run(rng, voxels, ends):
+    program = []
+    previous = -1
+    for (voxel, entries), end in zip(voxels, ends):
+        program += voxel_run(voxel, entries, end - previous, rng)
+        previous = end
+    return program
+
+
 def short():
     rng = random.Random(303)
     case = Case("short", 1, phantom(rng), rng)
@@ -402,6 +465,125 @@ def short():
             program += voxel_run(voxel, [entry(rng.choice(bins), rng.randrange(1 << 16)), 0])
         lanes.append(program)
     case.add(subset_beats(forward_beats(rays), backward_beats(lanes)))
+
+    # Each lane updates the four voxels of a word in a row, every slot first in turn. The
+    # first update gives 0xffff or 0, and each later one writes the line again, with its
+    # copy of the first x'. The later voxels lie at the edge of one unit of the updater's
+    # reciprocal. The voxels end one lane at a time, then in the pairs 0 and 1, 2 and 3,
+    # then 1 and 2, 3 and 0, so that the first voxels go to both updaters.
+    engine = case.engine
+    moderate = []
+    large = []
+    rays = []
+    for bin_index in sorted(rng.sample(range(256, 512), 24)):
+        ray, value = ratio_ray(rng, engine, bin_index, 1.0, 7.0)
+        rays.append(ray)
+        moderate.append((bin_index, value))
+    for bin_index in sorted(rng.sample(range(512, 640), 8)):
+        ray, value = ratio_ray(rng, engine, bin_index, 13.0, 15.9)
+        rays.append(ray)
+        large.append((bin_index, value))
+    unwritten = range(768, 1024)
+    norms = [norm for norm in range(1, 1 << 17) if newton_side(norm)]
+
+    def middle_voxels(lane):
+        return [voxel for voxel in range(4096)
+                if voxel_bank(voxel) == lane and 6000 <= engine.read_voxel(voxel) < 24000]
+
+    sections = 3
+    words_per_section = 8
+    group = sections * words_per_section * 4 // 3
+    lanes = []
+    for lane in range(4):
+        candidates = [word for word in range(256)
+                      if all(6000 <= engine.read_voxel(voxel_at(lane, word, slot)) < 24000
+                             for slot in range(4))]
+        words = sorted(rng.sample(candidates, 1 + sections * words_per_section))
+        voxels = []
+        if lane:
+            voxel = voxel_at(lane, words[0], rng.randrange(4))
+            entries = newton_edge_entries(rng, engine.read_voxel(voxel), moderate, norms, lane)
+            voxels.append((voxel, entries))
+        for index, word in enumerate(words[1:]):
+            first = index % 4
+            voxel = voxel_at(lane, word, first)
+            value = engine.read_voxel(voxel)
+            if index % words_per_section < 4:
+                while True:
+                    bin_index, ratio_value = rng.choice(large)
+                    weight = rng.randrange(1, 1 << 16)
+                    if update(value, ratio_value * weight, weight) == MASK16:
+                        break
+                voxels.append((voxel, [entry(bin_index, weight)]))
+            else:
+                voxels.append((voxel, [entry(rng.choice(unwritten), rng.randrange(1, 1 << 16))
+                                       for _ in range(rng.randrange(1, 3))]))
+            for slot in rng.sample([slot for slot in range(4) if slot != first], 3):
+                voxel = voxel_at(lane, word, slot)
+                entries = newton_edge_entries(rng, engine.read_voxel(voxel), moderate, norms, 2)
+                voxels.append((voxel, entries))
+
+        ends = [lane - 1] if lane else []
+        ends += [4 * step + (lane + 3) % 4 + (4 if lane else 0) for step in range(group)]
+        start = 4 * group + 3
+        ends += [start + 2 * step + (lane >= 2) for step in range(group)]
+        start += 2 * group + 1
+        ends += [start + 2 * step + (lane in (0, 3)) for step in range(group)]
+        lanes.append(scheduled_run(rng, voxels, ends))
+    case.add(subset_beats(forward_beats(rays), backward_beats(lanes)))
+
+    # Four phase pairs in one subset. In backprojection phase k, lane k ends the phase's
+    # last voxel and the other lanes end theirs at its start, so that only bank k has an
+    # update in flight at the drain. The first beat of the next forward phase reads that
+    # voxel alone, and the next backprojection reads the ray's ratio.
+    bins = [16 * word + rng.randrange(16) for word in sorted(rng.sample(range(32, 64), 5))]
+    ray, value = ratio_ray(rng, engine, bins[0], 1.0, 4.0)
+    read = entry(bins[0], 0)
+    case.add(subset_beats(forward_beats([ray])))
+    stale_reads = []
+    for lane in range(4):
+        programs = [[], [], [], []]
+        for other in range(4):
+            if other != lane:
+                voxel = rng.choice(middle_voxels(other))
+                programs[other] = voxel_run(voxel, [read | rng.randrange(1 << 14, 1 << 16)], 2)
+        while True:
+            voxel = rng.choice(middle_voxels(lane))
+            old = engine.read_voxel(voxel)
+            weight = rng.randrange(1 << 14, 1 << 16)
+            new = update(old, value * weight, weight)
+            if new < MASK16 and 3 * abs(new - old) >= old:
+                break
+        programs[lane] = voxel_run(voxel, [read | weight], 16, rng)
+        case.add(backward_beats(programs))
+
+        while True:
+            ray = Ray(bins[lane + 1])
+            ray.lanes[lane] = [entry(voxel, rng.randrange(1 << 14, 1 << 16))]
+            ray.count = target_count(rng, ray_sum(engine, ray), case.scale, 1.0, 4.0)
+            value = ratio(ray_sum(engine, ray), ray.count, case.scale)
+            if 0 < value < MASK16:
+                break
+        stale_reads.append((len(case.beats), voxel, old))
+        case.add(forward_beats([ray]))
+        read = entry(ray.bin, 0)
+    programs = [voxel_run(rng.choice(middle_voxels(lane)), [read | rng.randrange(1 << 14, 1 << 16)], 2)
+                for lane in range(4)]
+    case.add(backward_beats(programs))
+
+    # a read of the voxel's old value must change the final image
+    final = engine.unload()
+    for position, voxel, old in stale_reads:
+        stale = Engine()
+        stale.count_scale = case.scale
+        stale.load(case.image_in)
+        stale.run(case.beats[:position])
+        new = stale.read_voxel(voxel)
+        stale.write_voxel(voxel, old)
+        stale.take(case.beats[position])
+        stale.write_voxel(voxel, new)
+        stale.run(case.beats[position + 1:])
+        assert stale.unload() != final, (position, voxel)
     case.write()
 
 
