@@ -51,6 +51,21 @@ after 15 s in the stock flow's floorplan, which asked for a side file of a
 step that had not yet run. The stock flow now runs one job at a time
 (273828c), and the run above was made without ``-j``.
 
+Repeat on a replaced machine
+----------------------------
+
+The build machine of this run was later replaced, and its log and build folder
+went with it; the excerpts above were copied from the log while it existed.
+The same command was run again (run release_1_1b) in a clean clone of commit
+4d3e6bf beside the lock folder on the new machine, in 123 minutes. That commit
+changes only records and the ``make port-margins`` target, so the design, flow
+and checks are those of 3679d4a. It gave the same verdicts (``osem_engine``
+SIGNOFF PASS in 29 checks, ``osem_engine-eco1`` in 30), all ten read-backs of
+each view set, a clean working tree, and every figure of the table below
+unchanged, among them setup +40.7 ps in both releases, hold +4.3 ps and
++4.8 ps, cell area 15,861 and 15,901 um2, power 93.4 and 93.5 mW, and the
+clock insertion and skew of both clocks.
+
 Release 1.0 against release 1.1
 -------------------------------
 

@@ -154,6 +154,15 @@ Verilator, OpenROAD and KLayout. `build/` is made by the commands and is never c
   Clock insertion and port margins were measured again on that run's layout and views; `make
   port-margins` gives each port group's worst margin from the views.
 
+## Since release 1.1
+
+The design, the layouts and the sign-off configurations are those of release 1.1. The bench's
+`short` case and the probe checks of `make check-latency` were extended for the survivors of a
+second mutant draw (`runs/mutants_2.rst`), and the ECO's model and testbench patches were rebased
+onto them. The bench, coverage, mutation draws, four-state and latency checks and the netlist
+runs pass on both releases with them. The release run of 1.1 was repeated on a replaced machine
+with every figure equal (run release_1_1b, `runs/release_1_1.rst`).
+
 ## Open items
 
 - The update latency meets its bound of 20 cycles with no cycle to spare (ratios take at most 17
@@ -174,7 +183,17 @@ Verilator, OpenROAD and KLayout. `build/` is made by the commands and is never c
   design does not. Such a copy was sent within the status age bound before the core's reset, and
   no test at the ports can make it arrive in that cycle rather than the one before, in which the
   design takes it too. The crossing bench passes the mutant on six seeds, and its core resets keep
-  the error count stable, so no copy with a format error meets a reset there.
+  the error count stable, so no copy with a format error meets a reset there. A probe check of
+  `make check-latency` (no crossing takes a copy while its destination side is held in a link
+  reset) fails on the mutant in 3 of the 12 runs (`runs/mutants_2.rst`).
+- A second draw of the mutation check (`--seed 2`) left five survivors in release 1.0. The short
+  case now catches three of them at the ports (a bit of the updater's reciprocal, a bit of a bank
+  port's line register, and a line released with updates pending). The other two change nothing
+  that the interface specifies: the core's copy of a command request sampled before its take
+  starts the command up to three cycles early, and a changed order of two dirty lines' write-back
+  leaves the same bank contents. Probe checks of `make check-latency` catch both, but the sign-off
+  command's draw runs without the probes and counts them as survivors (28 of 30 and 20 of 20,
+  `runs/mutants_2.rst`).
 - A format error or a command's completion that the core records shortly before a core reset can
   be lost from STATUS: a status copy not yet launched, or arriving in or after the cycle in which
   the register file sees the reset, is dropped, and the core's counts restart from 0. A lost
