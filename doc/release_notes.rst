@@ -125,5 +125,6 @@ Open at this release, besides those of 1.0: a second mutant of the sign-off
 draw survives (the status link's take without its reset gate), which
 differs from the design only for a status copy that arrives in the cycle the
 core's reset is seen; all new flops of ``clk`` sit on chain 0; the DRC
-deck's draw ran only with its default seed on the 1.1 layout. The README lists
+deck's draws (the default and seeds 2 to 9) checked 333 of the 486 windows
+of the 1.1 layout, in runs made after the release run. The README lists
 each with its reason.

@@ -109,6 +109,7 @@ the ECO of release 1.1 against release 1.0.
 | `make check-latency` | every bench run with probes inside the design: ratio and update latency against their bounds, the update queue's issue order, and the bank accesses that meet an update |
 | `make eco-src`, `make eco-synth` | the copy of the sources with the patches of `eco/series` under `build/eco/src`, and its synthesis under `build/eco/flow` |
 | `make eco` | release 1.1: the patch found between the 1.0 netlist and the patched synthesis (`flow/eco_patch.py`), applied to the routed 1.0 database by `flow/eco.tcl`, with final report, GDS and `doc/osem_engine_eco1_layout.png`, under `build/eco/flow` |
+| `$PYTHON_EXE flow/drc_windows.py RUN...` | counts the distinct DRC windows that the sign-off runs in the given `--out` folders checked |
 | `make port-margins` | times every port of a view set under each mode's SDC view, one corner a session, and prints each port group's worst setup and hold margin over both corners (`VIEWS_OF=eco1` for release 1.1) |
 | `make eco-checks` | the floorplan, SLVT, clock and scan checks on the ECO layout |
 | `make eco-check-rtl` | the four-state and latency checks on the patched copy, with the copy's testbench |
@@ -218,8 +219,9 @@ with every figure equal (run release_1_1b, `runs/release_1_1.rst`).
   derate, so the chip applies its own. The SDC of each mode names reference registers of its
   netlist, so each release needs its own views.
 - The sign-off DRC deck checks 98 of the die's 486 windows in a run, drawn by seed. On the 1.0
-  layout the default draw and four further seeds (2 to 5) found no marker; how many distinct
-  windows the five draws cover was not counted, and on the 1.1 layout only the default draw ran.
+  layout the default draw and four further seeds (2 to 5) found no marker, and on the 1.1 layout
+  the default draw and seeds 2 to 9, which cover 333 distinct windows (`runs/drc_eco_1.rst`). The
+  other 153 windows were checked by no draw.
   LVS traces the GDS's metal to the cells' pins, with no device extraction for ASAP7. Power and IR
   drop are estimates, because the SRAM views are typical only.
 
