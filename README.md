@@ -37,7 +37,8 @@ for both configurations: release 1.0 (`osem_engine`, 29 checks, lock and record 
 release 1.1 (`osem_engine-eco1`, 30 checks, lock, frozen, goals and record included), and both
 view sets read back 10 of 10. The figures below come from that run; release 1.0's equal those of
 signoff_4, signoff_5 and the release run of 1.0, and the ECO's those of signoff_6
-(`runs/eco1_1.rst`).
+(`runs/eco1_1.rst`). The same command on a clean clone of 4d3e6bf, on a replaced build machine,
+gave every figure again (run release_1_1b).
 
 | Target | Limit | Release 1.0 | Release 1.1 (ECO) | Source |
 | --- | --- | --- | --- | --- |
