@@ -343,17 +343,19 @@ change of ``mat_phase`` and every ``mat_subset_first``.
        then whole bank words in every lane and four phase pairs in one subset
        (see below)
    * - ``pressure``
-     - 816
-     - 6
+     - 904
+     - 8
      - 4
      - 0
      - single-beat rays with one run per ratio word, then one-beat voxels in a
        new bank word on every beat, first in lanes 0 and 1 and then in every
-       lane, so the backprojection breaks the full-rate rule on purpose. A last
+       lane, so the backprojection breaks the full-rate rule on purpose. A third
        subset within the full-rate rule has 128 single-beat rays, sixteen to
        each ratio word, and lane 0 updates all four voxels of 64 bank words in
        the middle columns, slot 3 first, while the other lanes end a voxel every
-       two or three beats
+       two or three beats. The last subset is built like the first, with the
+       one-beat voxels in lanes 2 and 3, so that banks 2 and 3 also hold two or
+       more dirty lines at once
    * - ``midphase``
      - 164
      - 2

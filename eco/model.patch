@@ -25,7 +25,7 @@ index da86f20..c77d9b0 100644
 +        "clipped": read_hex(folder / "clipped.hex") if (folder / "clipped.hex").exists() else [],
      }
 diff --git a/model/make_cases.py b/model/make_cases.py
-index 5f0b499..f37eda3 100644
+index 9a0598a..9817abf 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -2,8 +2,8 @@ import math

@@ -868,26 +868,29 @@ def pressure():
     rng = random.Random(707)
     case = Case("pressure", 4, phantom(rng), rng)
 
-    # one run per ratio word, so only the backprojection leaves the full-rate rules
-    bins = sorted(rng.sample(range(256, 512), 24))
-    rays = case.counted(single_beat_rays(rng, bins))
-    for ray in rays:
-        ray.lanes = [lane or [entry(bank_voxel(rng, index), spread_weight(rng))]
-                     for index, lane in enumerate(ray.lanes)]
-    forward = forward_beats(rays)
-
     def reads(count):
         return [entry(rng.choice(bins), rng.randrange(1, 1 << 16)) for _ in range(count)]
 
-    # lanes 0 and 1 end a one-beat voxel in a new bank word on every beat
-    lanes = [[], [], [], []]
-    for lane, first in ((0, 0), (1, 100)):
-        for word in range(first, first + 64):
-            lanes[lane] += voxel_run(voxel_at(lane, word, rng.randrange(4)), reads(1))
-    for lane in (2, 3):
-        for word in range(40, 104, 2):
-            lanes[lane] += voxel_run(voxel_at(lane, word, rng.randrange(4)), reads(2))
-    case.add(subset_beats(forward, backward_beats(lanes)))
+    # One run per ratio word, so only the backprojection leaves the full-rate rules. The
+    # fast lanes end a one-beat voxel in a new bank word on every beat, which leaves two
+    # or more dirty lines at once in their banks.
+    def lane_pair_subset(fast, slow):
+        rays = case.counted(single_beat_rays(rng, bins))
+        for ray in rays:
+            ray.lanes = [lane or [entry(bank_voxel(rng, index), spread_weight(rng))]
+                         for index, lane in enumerate(ray.lanes)]
+        forward = forward_beats(rays)
+        lanes = [[], [], [], []]
+        for lane, first in zip(fast, (0, 100)):
+            for word in range(first, first + 64):
+                lanes[lane] += voxel_run(voxel_at(lane, word, rng.randrange(4)), reads(1))
+        for lane in slow:
+            for word in range(40, 104, 2):
+                lanes[lane] += voxel_run(voxel_at(lane, word, rng.randrange(4)), reads(2))
+        case.add(subset_beats(forward, backward_beats(lanes)))
+
+    bins = sorted(rng.sample(range(256, 512), 24))
+    lane_pair_subset((0, 1), (2, 3))
 
     # every lane at one voxel a beat
     bins = sorted(rng.sample(range(512, 768), 24))
@@ -915,6 +918,10 @@ def pressure():
         for index in sorted(rng.sample(range(64 * 4, 128 * 4), 180)):
             lanes[lane] += voxel_run(voxel_at(lane, index >> 2, index & 3), reads(rng.randrange(2, 4)))
     case.add(subset_beats(forward_beats(rays), backward_beats(lanes)))
+
+    # lanes 2 and 3 as fast lanes
+    bins = sorted(rng.sample(range(256), 24))
+    lane_pair_subset((2, 3), (0, 1))
     case.write()
 
 

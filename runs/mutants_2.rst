@@ -60,9 +60,15 @@ probes of ``make check-latency`` check the design rule that each breaks.
   changes (3,337 against 3,332 cycles). The probe check fails when a delayed
   line write goes to another line than the oldest dirty one from the tail
   (``bank 1 wrote lines 0000000100000000 of dirty lines 0000000110000000, the
-  oldest from tail 6 is line 7``, in ``pressure``). Only banks 0 and 1 hold two
-  dirty lines at once in any run, so the same mutant in bank 2 or 3 would not
-  be caught.
+  oldest from tail 6 is line 7``, in ``pressure``). At first only banks 0 and 1
+  made such a write with two dirty lines to choose from (22 each in
+  ``pressure``; ``revisit`` made one in banks 0, 1 and 3), so the same mutant
+  in bank 2 would have gone unseen. A fourth subset of ``pressure`` repeats the first with lanes 2 and 3, every bank now makes 22
+  such writes there, the probes print them as ``FIGURE
+  bank_write_choices_0`` to ``_3``, and ``pressure`` fails if a bank makes
+  none. With the fault written into bank 2 alone or bank 3 alone, ``pressure``
+  fails (``bank 2 wrote lines 0000001000000000 of dirty lines
+  0001111010000000, the oldest from tail 7 is line 7``).
 
 The same probes also check that neither crossing takes a copy while its
 destination side is held in a link reset. That rule is what the surviving

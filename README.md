@@ -195,7 +195,8 @@ with every figure equal (run release_1_1b, `runs/release_1_1.rst`).
   starts the command up to three cycles early, and a changed order of two dirty lines' write-back
   leaves the same bank contents. Probe checks of `make check-latency` catch both, but the sign-off
   command's draw runs without the probes and counts them as survivors (28 of 30 and 20 of 20,
-  `runs/mutants_2.rst`).
+  `runs/mutants_2.rst`). The pressure case makes every bank hold two dirty lines at once, so the
+  write-order probe sees each bank.
 - A format error or a command's completion that the core records shortly before a core reset can
   be lost from STATUS: a status copy not yet launched, or arriving in or after the cycle in which
   the register file sees the reset, is dropped, and the core's counts restart from 0. A lost
