@@ -113,6 +113,9 @@ check-latency`` passes on both releases, and ``short`` now meets line fills
 and writes in full-rate phases in every bank. In release 1.0's seed-2 draw one
 mutant that the bench caught before now hangs it, which also counts as caught.
 
-The sign-off command's netlist runs (``--only gatesim``) with the new case
-pass in both releases, 24 of 24 each, on the netlists of the release run
-release_1_1b. The whole sign-off run was not repeated with the new case.
+The sign-off command's netlist runs (``--only gatesim``) with the new
+``short`` and ``pressure`` cases pass in both releases, 24 of 24 each, on the
+netlists of the release run release_1_1b, and so do the default mutant draws
+(30 of 30 with 19 of 20 in 1.0, and 18 of 20 in 1.1) and a CI run of commit
+354378d from a clean clone (14 minutes 26 seconds). The whole sign-off run was
+not repeated with the new cases.

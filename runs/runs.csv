@@ -24,5 +24,5 @@ signoff_5,2026-12-23,a7a9cf9,final,40.7,0.0,4.3,0,0,15860.6,"make signoff --reco
 signoff_6,2026-12-23,cd056b5,eco,40.7,0.0,4.8,0,0,15898,"signoff run osem_engine_eco1 in the working tree after make eco: SIGNOFF PASS, 30 checks, lock, frozen (384 added, 99 removed, 0 moved, 787 nets), goals and record included"
 release_1_1,2026-12-23,3679d4a,eco,40.7,0.0,4.8,0,0,15901,"make signoff --release VIEWS_RELEASE=1 in a clean clone beside the lock, 115 min: SIGNOFF PASS osem_engine (29, lock and record included) and osem_engine-eco1 (30, lock, frozen, goals and record included); both view sets read back 10 of 10; release 1.0 hold +4.3 ps, ECO +4.8 ps"
 release_1_1b,2026-12-23,4d3e6bf,eco,40.7,0.0,4.8,0,0,15901,"repeat of release_1_1 on a replaced machine: make signoff --release VIEWS_RELEASE=1 in a clean clone beside the lock, 123 min; SIGNOFF PASS osem_engine (29) and osem_engine-eco1 (30), 10 of 10 read-backs each, every figure equal, working tree clean"
-mutants_2,2026-12-23,9109b31,rtl,,,,,,,"second mutant draw (--seed 2): release 1.0 from 26 of 30 and 19 of 20 to 28 of 30 and 20 of 20, release 1.1 from 27 and 19 to 28 and 20; the survivors 13 and 25 change nothing the interface specifies and are caught by probe checks of make check-latency, as is mutant 99 of release 1.1"
+mutants_2,2026-12-23,9109b31,rtl,,,,,,,"second mutant draw (--seed 2): release 1.0 from 26 of 30 and 19 of 20 to 28 of 30 and 20 of 20, release 1.1 from 27 and 19 to 28 and 20; the survivors 13 and 25 change nothing the interface specifies and are caught by probe checks of make check-latency, as is mutant 99 of release 1.1; pressure extended (354378d) so every bank holds two dirty lines; gatesim 24 of 24 in both releases, CI 14 min 26 s"
 drc_eco_1,2026-12-23,827e594,eco,,,,,0,,"sign-off DRC on the ECO layout of release_1_1b with seeds 2 to 9: each 98 of 486 windows, no judged marker; with the default draw 333 distinct windows (flow/drc_windows.py)"
