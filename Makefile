@@ -178,6 +178,18 @@ check-xprop:
 	  [ $$status -eq 0 ] && grep -q '^xprop: pass' $(XPROP_WORK)/sim.log || \
 	  { grep -v '^xprop' $(XPROP_WORK)/sim.log | tail -5; echo "check-xprop: failed (exit $$status)"; exit 1; }
 
+# the reset_core run with its case of a core reset against a format error's
+# status copy in flight, and the probe that counts such copies
+RESET_FORMAT_WORK = build/reset_format
+.PHONY: check-reset-format
+check-reset-format:
+	@[ -n "$(RTL_FILES)" ] || { echo "check-reset-format: no RTL files in $(RTL_LIST)"; exit 1; }
+	mkdir -p $(RESET_FORMAT_WORK)
+	timeout $(SIM_TIMEOUT) $(call simulate,osem_engine_tb,$(RTL_FILES) $(MACRO_MODELS) $(TESTBENCH)/models/ICGx2_ASAP7_75t_L.sv $(TESTBENCH)/osem_engine_tb.sv,-DOSEM_PROBES +cases=$(TEST_CASES) +test=reset_core +reset_format,6) \
+	  > $(RESET_FORMAT_WORK)/sim.log 2>&1; status=$$?; grep -e '^FIGURE reset_format' -e '^BENCH' $(RESET_FORMAT_WORK)/sim.log; \
+	  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(RESET_FORMAT_WORK)/sim.log && grep -q '^FIGURE reset_format_in_flight' $(RESET_FORMAT_WORK)/sim.log || \
+	  { grep -v -e '^FIGURE' -e '^reset format trial' $(RESET_FORMAT_WORK)/sim.log | tail -5; echo "check-reset-format: failed (exit $$status), see $(RESET_FORMAT_WORK)/sim.log"; exit 1; }
+
 # scan shift through every chain of a placed netlist; SCAN_NETLIST names
 # another netlist, SCAN_DATABASE another layout
 SCAN_WORK = build/scan
