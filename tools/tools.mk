@@ -23,6 +23,7 @@ NETLIST_WRITER = $(PNR_EXE) -exit -no_splash
 # hand-off views: abstract, netlists, the model's constraints and the timing
 # models are written from laypnr's own database
 VIEW_WRITER = $(PNR_EXE) -exit -no_splash
+export VIEW_TIMER_HOOK = $(CURDIR)/tools/model_timer.tcl
 
 # Each mode's SDC is written by openroad, from DEF, because laypnr runs the
 # sign-off helper's public-command variant, which chose another reference
