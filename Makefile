@@ -304,7 +304,7 @@ signoff-base: final
 	$(MAKE) --no-print-directory check-scan SCAN_DATABASE=$(FLOW_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory check-xprop check-latency
 	signoff run signoff/osem_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory -j $(VIEW_JOBS) views
 
 clean:
 	rm -rf $(FLOW_WORK)

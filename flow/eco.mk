@@ -89,7 +89,7 @@ eco-checks: $(ECO_DEF)
 
 # hand-off views of the ECO, in a folder of their own (Makefile, views.mk)
 eco-views: $(ECO_DEF)
-	$(MAKE) --no-print-directory views VIEWS_OF=eco1
+	$(MAKE) --no-print-directory -j $(VIEW_JOBS) views VIEWS_OF=eco1
 
 # the status crossing of the ECO copy on its own: the register file with its
 # handshakes and reset join, each synchronizer free to resolve a cycle late,
@@ -137,7 +137,7 @@ eco-check-crossing-faults: eco-src
 
 # the own RTL checks on the patched copy, with the copy's testbench, cases and
 # bench runs
-ECO_RTL_CHECKS = RTL_LIST=$(ECO_RTL_LIST) TESTBENCH=$(ECO_SRC)/tb TEST_CASES=$(ECO_SRC)/tests/cases \
+ECO_RTL_CHECKS = RTL_LIST=$(ECO_RTL_LIST) TESTBENCH=$(ECO_SRC)/tb TEST_CASES=$(ECO_SRC)/tests/cases RESET_FORMAT_WORK=$(ECO_WORK)/reset_format \
   DESIGN_JSON=$(ECO_SRC)/design.json XPROP_WORK=$(ECO_WORK)/xprop LATENCY_WORK=$(ECO_WORK)/latency
 
 .PHONY: eco-check-rtl

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Judge the read-back sessions of the views; prints a record and exits 1 on a failure.
 
-  readback_compare.py ports CORNER BLOCK_TABLE MODEL_TABLE MODEL_SDC
+  readback_compare.py ports MODE_CORNER BLOCK_TABLE MODEL_TABLE MODEL_SDC
   readback_compare.py sdc MODE VIEW_LOG PROJECT_LOG [FLOW_METRICS]
   readback_compare.py netlist DEF NETLIST_LOG SUPPLY_NETLIST_LOG
 """
@@ -9,14 +9,21 @@ import json
 import re
 import sys
 
-# the model may be later than the block by this much, and earlier by no more
-# than rounding
-PESSIMISM_PS = 20.0
+# the model's slack at a port against the block's, each way
+PESSIMISM_PS = 2.0
 OPTIMISM_PS = 2.0
 # the plain SDC against the project's own; the flow's final report is shown
 # beside it only, because it times the router's own extraction (about 9%
 # more capacitance than the SPEF views) with the scan controls free
 SDC_MATCH_PS = 0.5
+PORT_GROUPS = [("matrix stream", "mat_"), ("slice port", "sl_"), ("register port", "cfg_"),
+               ("register port", "stat_"), ("scan", "scan_"), ("test mode", "test_mode"), ("reset", "rst_n")]
+
+
+def group_of(name):
+    if name == "cfg_rst_n":
+        return "reset"
+    return next((group for group, prefix in PORT_GROUPS if name.startswith(prefix)), "other")
 
 
 def table(path):
@@ -29,18 +36,20 @@ def table(path):
 
 
 def bounded_ports(sdc):
-    """Ports that a set_max_delay names; a Liberty arc can't hold such a bound."""
+    """Inputs and outputs that a set_max_delay names; a Liberty arc can't hold such a bound."""
     text = open(sdc).read().replace("\\\n", " ")
-    names = set()
+    inputs, outputs = set(), set()
     for line in text.splitlines():
         if line.startswith("set_max_delay"):
-            names.update(re.findall(r"get_ports \{([^}]+)\}", line))
-    return names
+            origin, _, ending = line.partition("-to")
+            inputs.update(re.findall(r"get_ports \{([^}]+)\}", origin))
+            outputs.update(re.findall(r"get_ports \{([^}]+)\}", ending))
+    return inputs, outputs
 
 
-def ports(corner, block_path, model_path, sdc):
+def ports(model_name, block_path, model_path, sdc):
     block, model = table(block_path), table(model_path)
-    bounded = bounded_ports(sdc)
+    bounded_inputs, bounded_outputs = bounded_ports(sdc)
     problems = []
     worst = {}
     for name in sorted(set(block) | set(model)):
@@ -53,33 +62,38 @@ def ports(corner, block_path, model_path, sdc):
         direction, block_slacks = block[name][0], block[name][1:3]
         model_slacks = model[name][1:3]
         arcs = int(model[name][3]) if len(model[name]) > 3 else 0
+        if name in bounded_inputs:
+            if arcs:
+                problems.append(f"{name}: bounded by set_max_delay alone, yet {arcs} arcs in the model")
+            continue
         timed = any(value != "-" for value in block_slacks)
         if (timed or direction == "clock") and arcs == 0:
             problems.append(f"{name}: timed in the block, no arc in the model")
+        if name in bounded_outputs:
+            continue
         for side, ours, theirs in zip(("setup", "hold"), block_slacks, model_slacks):
             if ours == "-" and theirs == "-":
-                continue
-            if name in bounded:
                 continue
             if ours == "-" or theirs == "-":
                 problems.append(f"{name} {side}: block {ours}, model {theirs}")
                 continue
             difference = float(theirs) - float(ours)
-            key = (direction, side)
+            key = (group_of(name), direction, side)
             if key not in worst or abs(difference) > abs(worst[key][0]):
                 worst[key] = (difference, name, ours, theirs)
             if difference > OPTIMISM_PS or difference < -PESSIMISM_PS:
                 problems.append(f"{name} {side}: block {ours} ps, model {theirs} ps")
-    print(f"liberty {corner}: {len(model)} ports in the model, {len(block)} in the block; "
-          f"{len(bounded)} ports under set_max_delay are not compared")
-    for (direction, side), (difference, name, ours, theirs) in sorted(worst.items()):
-        print(f"liberty {corner} {direction} {side}: largest difference {difference:+.2f} ps at {name} "
+    print(f"liberty {model_name}: {len(model)} ports in the model, {len(block)} in the block; "
+          f"{len(bounded_inputs)} inputs bounded by set_max_delay alone carry no arc, "
+          f"{len(bounded_outputs)} such outputs are not compared")
+    for (group, direction, side), (difference, name, ours, theirs) in sorted(worst.items()):
+        print(f"liberty {model_name} {group} {direction} {side}: largest difference {difference:+.2f} ps at {name} "
               f"(block {ours}, model {theirs})")
     for problem in problems[:20]:
-        print(f"liberty {corner} problem: {problem}")
+        print(f"liberty {model_name} problem: {problem}")
     verdict = "FAIL" if problems else "pass"
-    print(f"readback liberty_{corner}: {verdict}, slack at every port within "
-          f"+{OPTIMISM_PS:g}/-{PESSIMISM_PS:g} ps of the routed block's, {len(problems)} problems")
+    print(f"readback liberty_{model_name}: {verdict}, slack at every port within +{OPTIMISM_PS:g}/-{PESSIMISM_PS:g} ps "
+          f"of the routed block's, {len(problems)} problems")
     return not problems
 
 

@@ -7,6 +7,7 @@ set started [clock seconds]
 read_lef $::env(TECH_LEF)
 if {[info exists ::env(READBACK_LIBERTY)]} {
   read_lef $::env(READBACK_LEF)
+  if {[info exists ::env(READBACK_DRIVER_LIB)]} { read_liberty $::env(READBACK_DRIVER_LIB) }
   read_liberty $::env(READBACK_LIBERTY)
   read_verilog $::env(READBACK_WRAPPER)
   link_design $::env(VIEW_CELL)_wrapper
@@ -21,7 +22,14 @@ puts "loaded after [expr {[clock seconds] - $started}] s"
 
 read_sdc $::env(VIEW_MODEL_SDC)
 if {[info exists ::env(READBACK_LOADS)]} { read_sdc $::env(READBACK_LOADS) }
+if {[info exists ::env(READBACK_DRIVERS)]} { read_sdc $::env(READBACK_DRIVERS) }
 set_propagated_clock [all_clocks]
+
+# the model carries the block's derates, so the top sets 1.0 on it
+if {[info exists ::env(READBACK_LIBERTY)]} {
+  set_timing_derate -cell_delay -early 1.0 [get_lib_cells */$::env(VIEW_CELL)]
+  set_timing_derate -cell_delay -late 1.0 [get_lib_cells */$::env(VIEW_CELL)]
+}
 
 proc worst {side args} {
   set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack {*}$args]

@@ -1,10 +1,13 @@
 # hand-off views of the routed block, each read back once; included at the
 # end of the Makefile
 
+.SECONDEXPANSION:
+
 VIEWS = $(CURDIR)/build/views$(if $(VIEWS_OF),_$(VIEWS_OF))
 VIEWS_WORK = $(VIEWS)/work
 READBACK = $(VIEWS)/readback
 VIEW_THREADS = 4
+VIEW_JOBS = 3
 VIEW_DATABASE = $(FLOW_RESULTS)/6_final.odb
 VIEW_DEF = $(FLOW_WORK)/final/$(DESIGN).def
 VIEW_SLOW_SPEF = $(FLOW_WORK)/final/$(DESIGN)_slow.spef
@@ -15,6 +18,17 @@ VIEW_TECH_LEF = $(ASAP7_LEF)/asap7_tech_1x_201209.lef
 VIEW_CELL_LEFS = $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)
 VIEW_MODES = func shift
 VIEW_CORNERS = slow fast
+VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+
+# The timer passes no edge through a clock gate held open by case analysis
+# while the gate's clock arc has a condition, which leaves every register
+# behind a gate untimed in the shift mode. The views are timed with copies of
+# the libraries in which that arc has none, as sign-off times the block.
+VIEW_LIB_DIR = $(CURDIR)/build/view_libs
+view_lib = $(if $(findstring _SEQ_,$(notdir $(1))),$(VIEW_LIB_DIR)/$(notdir $(1:.gz=)),$(1))
+VIEW_SLOW_LIBS = $(foreach lib,$(SLOW_LIBS),$(call view_lib,$(lib)))
+VIEW_FAST_LIBS = $(foreach lib,$(FAST_LIBS),$(call view_lib,$(lib)))
+VIEW_LIB_COPIES = $(filter $(VIEW_LIB_DIR)/%,$(VIEW_SLOW_LIBS) $(VIEW_FAST_LIBS))
 
 # VIEWS_RELEASE=1 makes a release set, which must hold the sign-off report
 # of a passing release run
@@ -22,23 +36,29 @@ VIEWS_RELEASE ?= 0
 
 VIEW_FILES = $(VIEWS)/gds/$(DESIGN).gds $(VIEWS)/lef/$(DESIGN).lef \
   $(VIEWS)/verilog/$(DESIGN).v $(VIEWS)/verilog/$(DESIGN)_pg.v \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lib/$(DESIGN)_$(corner).lib $(VIEWS)/spef/$(DESIGN)_$(corner).spef) \
+  $(foreach model,$(VIEW_MODELS),$(VIEWS)/lib/$(DESIGN)_$(model).lib) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/spef/$(DESIGN)_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/sdc/$(DESIGN)_$(mode).sdc) \
   $(VIEWS)/model/osem_model.py
 READBACK_FILES = gds lef netlist spef model signoff \
-  $(foreach corner,$(VIEW_CORNERS),liberty_$(corner)) $(foreach mode,$(VIEW_MODES),sdc_$(mode))
+  $(foreach model,$(VIEW_MODELS),liberty_$(model)) $(foreach mode,$(VIEW_MODES),sdc_$(mode))
 
 view_env = VIEW_THREADS=$(VIEW_THREADS) VIEW_CELL=$(DESIGN) TECH_LEF=$(VIEW_TECH_LEF) CELL_LEFS="$(VIEW_CELL_LEFS)" \
-  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" SLOW_SPEF=$(VIEW_SLOW_SPEF) FAST_SPEF=$(VIEW_FAST_SPEF)
-corner_libs_of = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
+  SLOW_LIBS="$(VIEW_SLOW_LIBS)" FAST_LIBS="$(VIEW_FAST_LIBS)" SLOW_SPEF=$(VIEW_SLOW_SPEF) FAST_SPEF=$(VIEW_FAST_SPEF)
+corner_libs_of = $(if $(filter slow,$(1)),$(VIEW_SLOW_LIBS),$(VIEW_FAST_LIBS))
+port_mode = $(word 1,$(subst _, ,$(1)))
+port_corner = $(word 2,$(subst _, ,$(1)))
 
 .PHONY: views views-clean
-views: $(VIEW_FILES) $(READBACK_FILES:%=$(READBACK)/%.txt)
+views: $(VIEW_FILES) $(READBACK_FILES:%=$(READBACK)/%.txt) views-readback-fault
 	@echo "views in $(VIEWS)"
 	@cat $(READBACK_FILES:%=$(READBACK)/%.txt) | grep '^readback'
 
 views-clean:
 	rm -rf $(VIEWS)
+
+$(VIEW_LIB_COPIES) &: flow/liberty_icg.py
+	python3 flow/liberty_icg.py $(VIEW_LIB_DIR) $(foreach lib,$(SLOW_LIBS) $(FAST_LIBS),$(if $(findstring _SEQ_,$(notdir $(lib))),$(lib)))
 
 # layout
 $(VIEWS)/gds/$(DESIGN).gds: $(FLOW_WORK)/final/$(DESIGN).gds
@@ -61,33 +81,48 @@ $(VIEWS)/spef/$(DESIGN)_%.spef: $(FLOW_WORK)/final/$(DESIGN)_%.spef
 # driver's library name taken out so that either corner's library serves.
 # They are written from the DEF by SDC_WRITER, which picks the reference
 # registers as sign-off does.
-$(VIEWS)/sdc/$(DESIGN)_%.sdc: $(VIEW_DEF) $(SDC) $(VIEW_SLOW_SPEF) $(VIEW_FAST_SPEF) flow/views_sdc.tcl
+$(VIEWS)/sdc/$(DESIGN)_%.sdc: $(VIEW_DEF) $(SDC) $(VIEW_SLOW_SPEF) $(VIEW_FAST_SPEF) flow/views_sdc.tcl $(VIEW_LIB_COPIES)
 	mkdir -p $(dir $@) $(VIEWS_WORK)
 	$(view_env) VIEW_DEF=$(VIEW_DEF) VIEW_CONSTRAINTS=$(CURDIR)/$(SDC) VIEW_TREE=1 \
 	  MODE=$* SDC_FREE_SCAN=0 VIEW_SDC=$(VIEWS_WORK)/$(DESIGN)_$*_written.sdc \
 	  $(SDC_WRITER) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/sdc_$*.log; exit 1; }
 	sed -E 's/ -library [^ ]+//' $(VIEWS_WORK)/$(DESIGN)_$*_written.sdc > $@
 
-# The Liberty models are written from the functional constraints before the
+# The Liberty models are written from each mode's constraints before the
 # tree, so that port delays count from the clock edge, and without drivers
 # and loads, which belong to the top. A driver would be counted into every
 # arc. Loads go to the read-back alone.
-$(VIEWS_WORK)/model.sdc $(VIEWS_WORK)/model_loads.sdc &: $(VIEW_DATABASE) $(SDC) $(VIEW_SLOW_SPEF) $(VIEW_FAST_SPEF) flow/views_sdc.tcl
+$(VIEWS_WORK)/model_%.sdc $(VIEWS_WORK)/loads_%.sdc $(VIEWS_WORK)/drivers_%.sdc &: $(VIEW_DATABASE) $(SDC) $(VIEW_SLOW_SPEF) $(VIEW_FAST_SPEF) flow/views_sdc.tcl $(VIEW_LIB_COPIES)
 	mkdir -p $(VIEWS_WORK)
 	$(view_env) VIEW_DATABASE=$(VIEW_DATABASE) VIEW_CONSTRAINTS=$(CURDIR)/$(SDC) VIEW_TREE=0 \
-	  MODE=func SDC_FREE_SCAN=0 VIEW_SDC=$(VIEWS_WORK)/model_written.sdc \
-	  $(VIEW_WRITER) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_model.log 2>&1 || { tail -20 $(VIEWS_WORK)/sdc_model.log; exit 1; }
-	grep -v -e '^set_driving_cell' -e '^set_load' $(VIEWS_WORK)/model_written.sdc > $(VIEWS_WORK)/model.sdc
-	grep '^set_load' $(VIEWS_WORK)/model_written.sdc > $(VIEWS_WORK)/model_loads.sdc
+	  MODE=$* SDC_FREE_SCAN=0 VIEW_SDC=$(VIEWS_WORK)/model_$*_written.sdc \
+	  $(VIEW_WRITER) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_model_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/sdc_model_$*.log; exit 1; }
+	grep -v -e '^set_driving_cell' -e '^set_load' $(VIEWS_WORK)/model_$*_written.sdc > $(VIEWS_WORK)/model_$*.sdc
+	grep '^set_load' $(VIEWS_WORK)/model_$*_written.sdc > $(VIEWS_WORK)/loads_$*.sdc
+	grep '^set_driving_cell' $(VIEWS_WORK)/model_$*_written.sdc | sed -E 's/ -library [^ ]+//' > $(VIEWS_WORK)/drivers_$*.sdc
 
-# One session for each corner: with both loaded, the fast model would take
-# the slow clock-to-output.
-$(VIEWS)/lib/$(DESIGN)_%.lib: $(VIEW_DATABASE) $(VIEWS_WORK)/model.sdc $(FLOW_WORK)/final/$(DESIGN)_%.spef flow/views_timing.tcl
+# One session for each mode and corner: with both corners loaded, the fast
+# model would take the slow clock-to-output. model_finish.py puts the derates
+# into the clock-to-output arcs and drops the checks of inputs that the mode
+# bounds only by set_max_delay; model_pins.py fits the input pins' capacitance
+# to the block driven by the SDC's driving cell, in two rounds.
+$(VIEWS)/lib/$(DESIGN)_%.lib: $(VIEW_DATABASE) $(VIEWS_WORK)/model_$$(call port_mode,$$*).sdc $(FLOW_WORK)/final/$(DESIGN)_$$(call port_corner,$$*).spef \
+    $(VIEWS_WORK)/ports_driven_%.txt $(VIEWS)/lef/$(DESIGN).lef $(VIEWS_WORK)/$(DESIGN)_wrapper.v \
+    flow/views_timing.tcl flow/model_finish.py flow/model_pins.py flow/readback_ports.tcl $(VIEW_LIB_COPIES)
 	mkdir -p $(dir $@)
-	$(view_env) VIEW_DATABASE=$(VIEW_DATABASE) VIEW_LIBS="$(call corner_libs_of,$*)" \
-	  VIEW_SPEF=$(FLOW_WORK)/final/$(DESIGN)_$*.spef VIEW_MODEL_SDC=$(VIEWS_WORK)/model.sdc \
-	  VIEW_LIBRARY=$(DESIGN)_$* VIEW_LIBERTY=$@ \
+	$(view_env) VIEW_DATABASE=$(VIEW_DATABASE) VIEW_LIBS="$(call corner_libs_of,$(call port_corner,$*))" \
+	  VIEW_SPEF=$(FLOW_WORK)/final/$(DESIGN)_$(call port_corner,$*).spef VIEW_MODEL_SDC=$(VIEWS_WORK)/model_$(call port_mode,$*).sdc \
+	  VIEW_LIBRARY=$(DESIGN)_$* VIEW_LIBERTY=$(VIEWS_WORK)/$(DESIGN)_$*_written.lib \
 	  $(VIEW_WRITER) flow/views_timing.tcl > $(VIEWS_WORK)/lib_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/lib_$*.log; exit 1; }
+	python3 flow/model_finish.py $(VIEWS_WORK)/model_$(call port_mode,$*).sdc $(VIEWS_WORK)/$(DESIGN)_$*_written.lib $(VIEWS_WORK)/fit_$*_0.lib
+	python3 flow/model_pins.py scale 0.6 $(VIEWS_WORK)/fit_$*_0.lib $(VIEWS_WORK)/fit_$*_1.lib
+	$(call liberty_readback,$(VIEWS_WORK)/fit_$*_0.lib,$*,$(VIEWS_WORK)/ports_fit_$*_0.txt,1)
+	$(call liberty_readback,$(VIEWS_WORK)/fit_$*_1.lib,$*,$(VIEWS_WORK)/ports_fit_$*_1.txt,1)
+	python3 flow/model_pins.py fit $(VIEWS_WORK)/ports_driven_$*.txt $(VIEWS_WORK)/ports_fit_$*_0.txt $(VIEWS_WORK)/ports_fit_$*_1.txt \
+	  $(VIEWS_WORK)/fit_$*_0.lib $(VIEWS_WORK)/fit_$*_1.lib $(VIEWS_WORK)/fit_$*_2.lib
+	$(call liberty_readback,$(VIEWS_WORK)/fit_$*_2.lib,$*,$(VIEWS_WORK)/ports_fit_$*_2.txt,1)
+	python3 flow/model_pins.py fit $(VIEWS_WORK)/ports_driven_$*.txt $(VIEWS_WORK)/ports_fit_$*_2.txt $(VIEWS_WORK)/ports_fit_$*_0.txt \
+	  $(VIEWS_WORK)/fit_$*_2.lib $(VIEWS_WORK)/fit_$*_0.lib $@
 
 # reference model and sign-off report
 $(VIEWS)/model/osem_model.py: $(wildcard $(VIEW_MODEL_DIR)/*.py)
@@ -130,27 +165,67 @@ $(READBACK)/netlist.txt: $(VIEWS)/verilog/$(DESIGN).v $(VIEWS)/verilog/$(DESIGN)
 $(VIEWS_WORK)/$(DESIGN)_wrapper.v: $(VIEWS)/verilog/$(DESIGN).v flow/views_wrapper.py
 	python3 flow/views_wrapper.py $< $(DESIGN) $@
 
-$(VIEWS_WORK)/ports_block_%.txt: $(VIEWS)/verilog/$(DESIGN).v $(VIEWS)/spef/$(DESIGN)_%.spef $(VIEWS_WORK)/model.sdc $(VIEWS_WORK)/model_loads.sdc flow/readback_ports.tcl
-	$(view_env) VIEW_LIBS="$(call corner_libs_of,$*)" READBACK_NETLIST=$(VIEWS)/verilog/$(DESIGN).v \
-	  VIEW_SPEF=$(VIEWS)/spef/$(DESIGN)_$*.spef VIEW_MODEL_SDC=$(VIEWS_WORK)/model.sdc \
-	  READBACK_LOADS=$(VIEWS_WORK)/model_loads.sdc READBACK_PORTS=$@.part \
-	  $(CHECKER) flow/readback_ports.tcl > $(VIEWS_WORK)/ports_block_$*.log 2>&1 || { tail -5 $(VIEWS_WORK)/ports_block_$*.log; exit 1; }
+# The block at each port under the mode's constraints and loads, from an
+# ideal source (ports_block) and from the SDC's driving cell (ports_driven).
+block_ports = $(view_env) VIEW_LIBS="$(call corner_libs_of,$(call port_corner,$(1)))" READBACK_NETLIST=$(VIEWS)/verilog/$(DESIGN).v \
+	  VIEW_SPEF=$(VIEWS)/spef/$(DESIGN)_$(call port_corner,$(1)).spef VIEW_MODEL_SDC=$(VIEWS_WORK)/model_$(call port_mode,$(1)).sdc \
+	  READBACK_LOADS=$(VIEWS_WORK)/loads_$(call port_mode,$(1)).sdc $(if $(3),READBACK_DRIVERS=$(VIEWS_WORK)/drivers_$(call port_mode,$(1)).sdc) \
+	  READBACK_PORTS=$(2).part $(CHECKER) flow/readback_ports.tcl > $(2:.txt=.log) 2>&1 || { tail -5 $(2:.txt=.log); exit 1; }; \
+	  mv $(2).part $(2)
+
+$(VIEWS_WORK)/ports_block_%.txt: $(VIEWS)/verilog/$(DESIGN).v $(VIEWS)/spef/$(DESIGN)_$$(call port_corner,$$*).spef \
+    $(VIEWS_WORK)/model_$$(call port_mode,$$*).sdc $(VIEWS_WORK)/loads_$$(call port_mode,$$*).sdc flow/readback_ports.tcl $(VIEW_LIB_COPIES)
+	$(call block_ports,$*,$@)
+
+$(VIEWS_WORK)/ports_driven_%.txt: $(VIEWS)/verilog/$(DESIGN).v $(VIEWS)/spef/$(DESIGN)_$$(call port_corner,$$*).spef \
+    $(VIEWS_WORK)/model_$$(call port_mode,$$*).sdc $(VIEWS_WORK)/loads_$$(call port_mode,$$*).sdc flow/readback_ports.tcl $(VIEW_LIB_COPIES)
+	$(call block_ports,$*,$@,1)
+
+# the model in the wrapper, with the top's derate of 1.0 on it; a fourth
+# argument adds the SDC's driving cells
+driver_lib_of = $(if $(filter slow,$(1)),$(DRIVER_LIB_SLOW),$(DRIVER_LIB_FAST))
+liberty_readback = $(view_env) READBACK_LIBERTY=$(1) READBACK_LEF=$(VIEWS)/lef/$(DESIGN).lef \
+	  READBACK_WRAPPER=$(VIEWS_WORK)/$(DESIGN)_wrapper.v VIEW_MODEL_SDC=$(VIEWS_WORK)/model_$(call port_mode,$(2)).sdc \
+	  READBACK_LOADS=$(VIEWS_WORK)/loads_$(call port_mode,$(2)).sdc READBACK_PORTS=$(3) \
+	  $(if $(4),READBACK_DRIVERS=$(VIEWS_WORK)/drivers_$(call port_mode,$(2)).sdc READBACK_DRIVER_LIB=$(call driver_lib_of,$(call port_corner,$(2)))) \
+	  $(CHECKER) flow/readback_ports.tcl > $(3:.txt=.log) 2>&1 || { tail -5 $(3:.txt=.log); exit 1; }
+
+# Each model is held to the block twice: from an ideal source, which checks
+# the arcs alone, and from the SDC's driving cell, which checks the fitted
+# pin capacitances as well.
+$(READBACK)/liberty_%.txt: $(VIEWS)/lib/$(DESIGN)_%.lib $(VIEWS)/lef/$(DESIGN).lef $(VIEWS_WORK)/$(DESIGN)_wrapper.v \
+    $(VIEWS_WORK)/ports_block_%.txt $(VIEWS_WORK)/ports_driven_%.txt flow/readback_ports.tcl flow/readback_compare.py
+	mkdir -p $(READBACK)
+	$(call liberty_readback,$<,$*,$(VIEWS_WORK)/ports_model_$*.txt)
+	$(call liberty_readback,$<,$*,$(VIEWS_WORK)/ports_model_driven_$*.txt,1)
+	python3 flow/readback_compare.py ports $* $(VIEWS_WORK)/ports_block_$*.txt $(VIEWS_WORK)/ports_model_$*.txt \
+	  $(VIEWS_WORK)/model_$(call port_mode,$*).sdc > $@.ideal || { cat $@.ideal; exit 1; }
+	python3 flow/readback_compare.py ports $*_driven $(VIEWS_WORK)/ports_driven_$*.txt $(VIEWS_WORK)/ports_model_driven_$*.txt \
+	  $(VIEWS_WORK)/model_$(call port_mode,$*).sdc > $@.driven || { cat $@.driven; exit 1; }
+	grep -h -v '^readback' $@.ideal $@.driven > $@.part || true
+	echo "readback liberty_$*: pass, slack at every port within 2 ps of the routed block's, from an ideal source and from the SDC's driving cell" >> $@.part
+	rm -f $@.ideal $@.driven
 	mv $@.part $@
 
-$(READBACK)/liberty_%.txt: $(VIEWS)/lib/$(DESIGN)_%.lib $(VIEWS)/lef/$(DESIGN).lef $(VIEWS_WORK)/$(DESIGN)_wrapper.v \
-    $(VIEWS_WORK)/ports_block_%.txt flow/readback_ports.tcl flow/readback_compare.py
-	mkdir -p $(READBACK)
-	$(view_env) READBACK_LIBERTY=$< READBACK_LEF=$(VIEWS)/lef/$(DESIGN).lef \
-	  READBACK_WRAPPER=$(VIEWS_WORK)/$(DESIGN)_wrapper.v VIEW_MODEL_SDC=$(VIEWS_WORK)/model.sdc \
-	  READBACK_LOADS=$(VIEWS_WORK)/model_loads.sdc READBACK_PORTS=$(VIEWS_WORK)/ports_model_$*.txt \
-	  $(CHECKER) flow/readback_ports.tcl > $(VIEWS_WORK)/ports_model_$*.log 2>&1 || { tail -5 $(VIEWS_WORK)/ports_model_$*.log; exit 1; }
-	python3 flow/readback_compare.py ports $* $(VIEWS_WORK)/ports_block_$*.txt $(VIEWS_WORK)/ports_model_$*.txt \
-	  $(VIEWS_WORK)/model.sdc > $@.part || { cat $@.part; exit 1; }
-	mv $@.part $@
+# The read-back must fail on a model with one input's setup arc 3 ps late;
+# this target passes when it does.
+VIEW_FAULT_MODEL = func_slow
+VIEW_FAULT_PORT = mat_data[0]
+.PHONY: views-readback-fault
+views-readback-fault: $(VIEWS)/lib/$(DESIGN)_$(VIEW_FAULT_MODEL).lib $(VIEWS_WORK)/ports_driven_$(VIEW_FAULT_MODEL).txt \
+    $(VIEWS_WORK)/$(DESIGN)_wrapper.v flow/model_finish.py flow/readback_compare.py
+	python3 flow/model_finish.py --move '$(VIEW_FAULT_PORT)' 3 $< $(VIEWS_WORK)/fault_$(VIEW_FAULT_MODEL).lib
+	$(call liberty_readback,$(VIEWS_WORK)/fault_$(VIEW_FAULT_MODEL).lib,$(VIEW_FAULT_MODEL),$(VIEWS_WORK)/ports_fault_$(VIEW_FAULT_MODEL).txt,1)
+	if python3 flow/readback_compare.py ports $(VIEW_FAULT_MODEL) $(VIEWS_WORK)/ports_driven_$(VIEW_FAULT_MODEL).txt \
+	    $(VIEWS_WORK)/ports_fault_$(VIEW_FAULT_MODEL).txt $(VIEWS_WORK)/model_$(call port_mode,$(VIEW_FAULT_MODEL)).sdc \
+	    > $(VIEWS_WORK)/readback_fault.txt; then \
+	  cat $(VIEWS_WORK)/readback_fault.txt; echo "views-readback-fault: FAIL, the moved arc was not found"; exit 1; fi
+	grep -e problem -e '^readback' $(VIEWS_WORK)/readback_fault.txt
+	echo "views-readback-fault: pass, the read-back fails on the moved arc"
 
 # Each mode's SDC alone with the netlist and parasitics, against the
 # project's SDC sourced as the flow does; the SPEF views are read there too.
-$(VIEWS_WORK)/sdc_project_%.log: $(VIEWS)/verilog/$(DESIGN).v $(VIEWS)/spef/$(DESIGN)_slow.spef $(VIEWS)/spef/$(DESIGN)_fast.spef $(SDC) flow/readback_sdc.tcl
+$(VIEWS_WORK)/sdc_project_%.log: $(VIEWS)/verilog/$(DESIGN).v $(VIEWS)/spef/$(DESIGN)_slow.spef $(VIEWS)/spef/$(DESIGN)_fast.spef $(SDC) flow/readback_sdc.tcl $(VIEW_LIB_COPIES)
 	$(view_env) SLOW_SPEF=$(VIEWS)/spef/$(DESIGN)_slow.spef FAST_SPEF=$(VIEWS)/spef/$(DESIGN)_fast.spef \
 	  READBACK_NETLIST=$(VIEWS)/verilog/$(DESIGN).v VIEW_CONSTRAINTS=$(CURDIR)/$(SDC) MODE=$* SDC_FREE_SCAN=0 \
 	  $(CHECKER) flow/readback_sdc.tcl > $@.part 2>&1 || { tail -5 $@.part; exit 1; }
@@ -196,19 +271,18 @@ $(READBACK)/signoff.txt: $(VIEWS)/signoff/report.json
 	fi
 	mv $@.part $@
 
-.SECONDARY: $(VIEW_SLOW_SPEF) $(VIEW_FAST_SPEF) $(VIEWS_WORK)/model.sdc $(VIEWS_WORK)/model_loads.sdc \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/ports_block_$(corner).txt) \
+.SECONDARY: $(VIEW_SLOW_SPEF) $(VIEW_FAST_SPEF) $(VIEW_LIB_COPIES) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/model_$(mode).sdc $(VIEWS_WORK)/loads_$(mode).sdc) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/drivers_$(mode).sdc) \
+  $(foreach model,$(VIEW_MODELS),$(VIEWS_WORK)/ports_block_$(model).txt $(VIEWS_WORK)/ports_driven_$(model).txt) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/sdc_project_$(mode).log)
 
 # margin at each port under each mode's SDC view, the netlist view and one
 # corner's parasitics, a session for each corner; make port-margins prints
 # the worst of each port group (integration notes, port budgets)
 VIEW_PORT_TABLES = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/ports_sdc_$(mode)_$(corner).txt))
-port_mode = $(word 1,$(subst _, ,$(1)))
-port_corner = $(word 2,$(subst _, ,$(1)))
-
 $(VIEWS_WORK)/ports_sdc_%.txt: $(VIEWS)/verilog/$(DESIGN).v $(VIEWS)/spef/$(DESIGN)_slow.spef $(VIEWS)/spef/$(DESIGN)_fast.spef \
-    $(foreach mode,$(VIEW_MODES),$(VIEWS)/sdc/$(DESIGN)_$(mode).sdc) flow/readback_ports.tcl
+    $(foreach mode,$(VIEW_MODES),$(VIEWS)/sdc/$(DESIGN)_$(mode).sdc) flow/readback_ports.tcl $(VIEW_LIB_COPIES)
 	$(view_env) VIEW_LIBS="$(call corner_libs_of,$(call port_corner,$*))" READBACK_NETLIST=$(VIEWS)/verilog/$(DESIGN).v \
 	  VIEW_SPEF=$(VIEWS)/spef/$(DESIGN)_$(call port_corner,$*).spef VIEW_MODEL_SDC=$(VIEWS)/sdc/$(DESIGN)_$(call port_mode,$*).sdc \
 	  READBACK_PORTS=$@.part \
@@ -218,3 +292,20 @@ $(VIEWS_WORK)/ports_sdc_%.txt: $(VIEWS)/verilog/$(DESIGN).v $(VIEWS)/spef/$(DESI
 .PHONY: port-margins
 port-margins: $(VIEW_PORT_TABLES) flow/port_margins.py
 	python3 flow/port_margins.py $(VIEWS) | tee $(VIEWS)/port_margins.txt
+
+# the worst paths from one input of each group under the func SDC view, at
+# each corner, beside the func model's arcs at zero slew (runs/models_1.rst)
+MODEL_PATH_PORTS = mat_ray_bin[6] sl_in_valid cfg_req
+.PHONY: model-paths
+model-paths: $(VIEWS)/verilog/$(DESIGN).v $(VIEWS)/sdc/$(DESIGN)_func.sdc \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/spef/$(DESIGN)_$(corner).spef $(VIEWS)/lib/$(DESIGN)_func_$(corner).lib) \
+    flow/model_paths.tcl flow/model_arc.py $(VIEW_LIB_COPIES)
+	for corner in $(VIEW_CORNERS); do \
+	  if [ $$corner = slow ]; then libs="$(VIEW_SLOW_LIBS)"; else libs="$(VIEW_FAST_LIBS)"; fi; \
+	  $(view_env) VIEW_LIBS="$$libs" READBACK_NETLIST=$(VIEWS)/verilog/$(DESIGN).v VIEW_SPEF=$(VIEWS)/spef/$(DESIGN)_$$corner.spef \
+	    PATH_SDC=$(VIEWS)/sdc/$(DESIGN)_func.sdc PATH_PORTS="$(MODEL_PATH_PORTS)" \
+	    $(CHECKER) flow/model_paths.tcl > $(VIEWS_WORK)/model_paths_$$corner.txt 2>&1 || exit 1; \
+	  python3 flow/model_arc.py $(VIEWS)/lib/$(DESIGN)_func_$$corner.lib 0 0 $(MODEL_PATH_PORTS) > $(VIEWS_WORK)/model_arcs_$$corner.txt || exit 1; \
+	done
+	grep -h -e '^Startpoint' -e '^Endpoint' -e 'slack' $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/model_paths_$(corner).txt)
+	cat $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/model_arcs_$(corner).txt)
