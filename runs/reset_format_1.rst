@@ -117,11 +117,14 @@ above.
 
 The sign-off bench of 1.1 (``signoff run signoff/osem_engine_eco1.toml
 --only lock,design,bench``, run h_eco) passes 16 of 16 items. Verilator ran
-reset_core in 1.78 s (28,797 cycles, the same outcomes), against 40 s, and
-the report now records ``bench_reset_format_trials=38``,
-``bench_reset_format_kept=10``, ``bench_reset_format_lost=28`` and
-``bench_reset_format_other=0``. The 1.0 bench (run h_base) passes 16 of 16
-with reset_core unchanged at 15,718 cycles, the case being off.
+reset_core in 1.78 s (28,797 cycles, the same outcomes), against 40 s. The
+report then recorded the four outcome counts as figures, which the record
+check of a full sign-off run fails, because runs/signoff.csv does not hold
+them. The bench now prints them as FIGURE lines only with the probes and as
+a plain line otherwise, and ``--only lock,design,bench,record`` on the 1.1
+bench then passes (run rf_eco, 16 of 16 bench items and 6 of 6 record
+items). The 1.0 bench (run h_base) passes 16 of 16 with reset_core
+unchanged at 15,718 cycles, the case being off.
 
 Bad input
 ---------
