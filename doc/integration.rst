@@ -555,11 +555,13 @@ fails on a view that does not read back. Each read-back ends its record in
    * - parasitics, one file a corner
      - ``spef/osem_engine_slow.spef``, ``spef/osem_engine_fast.spef``
      - read by the timer with the netlist view
-   * - timing model, one file a corner
-     - ``lib/osem_engine_slow.lib``, ``lib/osem_engine_fast.lib``
-     - timed in a wrapper against the routed block with its SPEF: every port
-       present and timed through arcs, slack at every port within +2 ps and
-       -20 ps of the block's
+   * - timing model, one file a mode and corner
+     - ``lib/osem_engine_func_slow.lib``, ``lib/osem_engine_func_fast.lib``,
+       ``lib/osem_engine_shift_slow.lib``, ``lib/osem_engine_shift_fast.lib``
+     - timed in a wrapper against the routed block with its SPEF, under the
+       mode's constraints: every port present, every timed port with arcs,
+       slack at every port within 2 ps of the block's either way (section
+       Timing models)
    * - constraints, one file a mode
      - ``sdc/osem_engine_func.sdc``, ``sdc/osem_engine_shift.sdc``
      - read with the netlist and SPEF views: worst setup and hold slack at
@@ -578,7 +580,7 @@ pins. Each SDC view is plain SDC in which the scan controls are held by case
 analysis (``scan_en`` and ``test_mode`` low in the func mode, high in the shift
 mode). Its port delays name the reference register that the project SDC picks
 at the mean clock arrival of this netlist. The timing models are written from
-the func mode's constraints as they stand before the clock tree, so their port
+each mode's constraints as they stand before the clock tree, so their port
 delays count from the clock edge at the clock port, and they carry no driver
 and no load, which belong to the top.
 
@@ -603,11 +605,11 @@ fast one, hold +17.41 ps and +4.67 ps in the func mode).
 
    * - View
      - Result
-   * - timing model, slow
+   * - timing model, slow (replaced in release 1.2)
      - 440 ports, all with arcs. Largest difference from the block: inputs
        -14.35 ps (hold, ``mat_ray_bin[6]``) and -9.48 ps (setup, ``cfg_req``),
        outputs -0.53 ps
-   * - timing model, fast
+   * - timing model, fast (replaced in release 1.2)
      - 440 ports, all with arcs. Largest difference from the block: inputs
        -7.11 ps (hold, ``cfg_wdata[3]``) and -5.48 ps (setup, ``cfg_req``),
        outputs -0.31 ps
@@ -621,6 +623,157 @@ fast one, hold +17.41 ps and +4.67 ps in the func mode).
    * - sign-off report
      - ``osem_engine`` PASS, not a release run, so signoff_4 gives no release
        set
+
+Timing models
+-------------
+
+Since release 1.2 the views hold one Liberty model for each mode and corner.
+The func models time the block as it runs; the shift models time it on the
+tester's 10 ns cycle with ``scan_en`` and ``test_mode`` high, and carry the
+functional ports as that mode leaves them. A top reads the pair of its mode
+at each corner. Each model is written by the layout tool from the routed
+database and the corner's SPEF, under the mode's constraints before the clock
+tree, so that every arc counts from the block's clock pin, and then finished
+by ``flow/model_finish.py`` and ``flow/model_pins.py``. *runs/models_1.rst*
+records how the models were brought to the block.
+
+On-chip variation
+~~~~~~~~~~~~~~~~~
+
+Every arc carries the block's on-chip variation as sign-off applies it inside
+the block: late cells and wires at 1.05 and early ones at 0.95, the SRAMs'
+own delays at 1.10 and 0.90, and the block's clock tree early against late
+data for a setup check and late against early data for a hold check. The
+clock-to-output arcs come in a late group and an early group (the one with
+an ``sdf_cond``), each derated. The top therefore must not derate a model
+again. It sets the derate of the model's cell to 1.0, as the read-back does:
+
+.. code-block:: tcl
+
+   set_timing_derate -cell_delay -early 1.0 [get_lib_cells */osem_engine]
+   set_timing_derate -cell_delay -late 1.0 [get_lib_cells */osem_engine]
+
+It derates its own cells and wires as usual, the wires to and from the
+block's pins included, and applies its own clock uncertainty, which is in no
+arc. The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give the
+block's insertion delay for the top's clock tree and are not timing arcs.
+The checks need no clock reconvergence pessimism removal inside the block,
+because no input shares a clock path with its capture register.
+
+Pin capacitance
+~~~~~~~~~~~~~~~
+
+An input's capacitance range is fitted to the block driven by the SDC's
+driving cell, ``BUFx2_ASAP7_75t_R``: its maximum makes the late arrival at
+the pin equal to the block's, and its minimum the early one. A long input
+such as ``sl_in_data[18]`` carries 20.4 fF of wire and gates, but the wire's
+resistance shields part of it from the driver, so its range is 15.5 to 16.9
+fF at the slow corner. With another driver the shielding differs, and a top
+that drives the slice port with a much stronger or weaker cell should time
+those inputs with the netlist and SPEF views.
+
+Accuracy
+~~~~~~~~
+
+``make views`` holds each model to the routed block at every port, from an
+ideal source and from the SDC's driving cell, under the mode's constraints
+and loads, and fails on a difference of more than 2 ps either way. The table gives the
+largest difference by port group, from the driving cell, for the layout of
+release 1.0 (run models_1; a negative figure is pessimistic). From an ideal
+source every port is within 0.8 ps.
+
+.. list-table:: Largest difference of a model from the block, setup / hold (ps)
+   :header-rows: 1
+
+   * - Port group
+     - func, slow
+     - func, fast
+     - shift, slow
+     - shift, fast
+   * - matrix stream inputs
+     - +0.02 / -0.17
+     - +0.01 / +0.04
+     - +0.03 / -0.17
+     - -0.01 / +0.04
+   * - slice port inputs
+     - +0.01 / -0.01
+     - +0.01 / -0.01
+     - +0.01 / -0.01
+     - +0.01 / -0.01
+   * - register port inputs
+     - +0.00 / +0.01
+     - -0.01 / +0.01
+     - +0.00 / +0.01
+     - +0.00 / +0.01
+   * - resets and scan inputs
+     - no arc
+     - no arc
+     - +0.00 / -0.09
+     - +0.01 / +0.01
+   * - outputs, scan outputs included
+     - -0.65 / -0.33
+     - -0.45 / +0.16
+     - -0.65 / -0.33
+     - -0.45 / +0.16
+
+Ports and what covers them
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every signal pin of the abstract is covered in each mode by an arc of that
+mode's model or by a constraint of that mode's SDC view that the top must
+keep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - func mode
+     - shift mode
+   * - ``clk``, ``cfg_clk``
+     - clock pins: period, pulse width and insertion
+     - the same, at 100 MHz
+   * - matrix stream inputs (``mat_valid``, ``mat_data[127:0]``,
+       ``mat_subset_first``, ``mat_phase``, ``mat_ray_last``,
+       ``mat_ray_bin[9:0]``, ``mat_ray_count[15:0]``, ``mat_vox_last[3:0]``,
+       ``mat_vox_index[47:0]``), ``mat_ready``
+     - setup and hold arcs to ``clk``; clock-to-output arcs
+     - arcs, on the tester's cycle
+   * - slice port (``sl_in_valid``, ``sl_in_data[63:0]``, ``sl_out_ready``;
+       ``sl_in_ready``, ``sl_out_valid``, ``sl_out_data[63:0]``)
+     - setup and hold arcs to ``clk``; clock-to-output arcs
+     - arcs
+   * - register port (``cfg_req``, ``cfg_we``, ``cfg_addr[5:0]``,
+       ``cfg_wdata[31:0]``; ``cfg_ack``, ``cfg_rdata[31:0]``, ``stat_busy``,
+       ``stat_irq``)
+     - setup and hold arcs to ``cfg_clk``; clock-to-output arcs
+     - arcs
+   * - ``rst_n``, ``cfg_rst_n``
+     - no arc: each reaches only the first stage of a two-flop synchronizer,
+       with no setup or hold relation. The SDC view bounds the wire to that
+       stage (889 ps and 4 ns, without clock latency) and has no hold check;
+       the top keeps the bound in flat timing and drives the resets free of
+       glitches
+     - arcs to ``clk`` and ``cfg_clk``: the tester drives the resets
+       straight from their pins
+   * - ``scan_in[7:0]``
+     - no arc: the scan inputs are held off by ``scan_en``. The SDC view
+       bounds them by 889 ps without clock latency, with no hold check
+     - arcs to ``clk`` (``scan_in[7]`` to ``cfg_clk``)
+   * - ``scan_out[7:0]``
+     - clock-to-output arcs, and the SDC view's bound of 889 ps without clock
+       latency, with no hold check
+     - arcs
+   * - ``scan_en``, ``test_mode``
+     - held low by ``set_case_analysis 0`` in the SDC view: the top must tie
+       or drive them low
+     - held high by ``set_case_analysis 1``: the tester keeps them high while
+       shifting
+
+The bounds of the func mode stand in ``sdc/osem_engine_func.sdc``, each with
+``set_false_path -hold``, and the block's own sign-off meets them with the
+margins of section Port budgets. A Liberty arc cannot hold a bound that
+ignores clock latency, so a top that times the block by its models alone
+keeps these bounds on its own wires to the pins.
 
 Release 1.1
 -----------
@@ -733,15 +886,10 @@ Open items
 
 The following are open for the chip team or rest on an estimate:
 
-- The timing models are pessimistic at the inputs against the routed block,
-  by up to 14.4 ps at the slow corner and 7.1 ps at the fast one (signoff_4),
-  and the cause is not found. At the outputs they agree within 0.6 ps.
-- The timing models do not carry the 18 ports that the func mode bounds by
-  ``set_max_delay``. The top must keep these bounds itself: 889 ps from
-  ``rst_n`` and ``scan_in[7:0]`` and to ``scan_out[7:0]``, and 4 ns from
-  ``cfg_rst_n``, each without clock latency.
-- The arcs of the timing models carry no derate for on-chip variation, so the
-  top applies its own 5% to them.
+- The models' input capacitances are fitted for the SDC's driving cell
+  (section Timing models). The SDC views name one reference register for
+  both corners, chosen nearest the mean arrival over both, while sign-off
+  picks one for each corner.
 - The SDC views name reference registers of this netlist, those whose clock
   arrives nearest the mean, and hold for this netlist only. A new layout
   needs new SDC views.

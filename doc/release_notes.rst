@@ -62,6 +62,13 @@ Liberty at the slow and fast corners, netlists, SPEF, SDC of ``func`` and
 ``shift``, the reference model and the sign-off report of the release run), and
 each is read back once. None of them is committed.
 
+Erratum (found after release 1.1). A core reset that meets the status copy
+of a format error on its way to the register file can leave
+STATUS.format_error set and STATUS.core_abort clear, where the interface
+requires core_abort. ``make check-reset-format`` runs the reset_core case of
+the testbench with such resets on release 1.0: 23 of its 38 trials end so
+(run reset_format_1, ``runs/reset_format_1.rst``). Release 1.1 corrects it.
+
 Open at this release: the update latency meets its bound with no cycle to
 spare, one mutant of the sign-off draw survives (the probes of ``make
 check-latency`` catch it), the equivalence check lets registers power up
@@ -128,3 +135,27 @@ core's reset is seen; all new flops of ``clk`` sit on chain 0; the DRC
 deck's draws (the default and seeds 2 to 9) checked 333 of the 486 windows
 of the 1.1 layout, in runs made after the release run. The README lists
 each with its reason.
+
+Release 1.2
+-----------
+
+Release 1.2 of ``osem_engine`` changes only the hand-off views: the design, the layouts of 1.0 and 1.1 and
+the sign-off configurations are those of release 1.1, and both layouts are
+rebuilt from the same scripts.
+
+The Liberty models now come one for each mode and corner
+(``lib/osem_engine_func_slow.lib``, ``func_fast``, ``shift_slow`` and
+``shift_fast``), and each agrees with the routed block within 2 ps at every
+port, from an ideal source and from the SDC's driving cell. Every arc carries
+the block's on-chip variation, so the top sets a derate of 1.0 on the model.
+In the func models the resets and scan inputs have no arc, and their bounds
+stay in the func SDC view. The shift SDC view now names the same reference
+registers as the func view, because the registers behind clock gates count
+in the shift mode as well. *Integration of the OSEM engine*, section Timing
+models, gives the derate convention, the accuracy by port group and the
+constraints that the top keeps for each port, and ``runs/models_1.rst`` the
+causes of the old models' pessimism.
+
+The release 1.1 testbench also resets the core against a format error in
+flight, within its reset_core run, and accepts only the outcomes that the
+interface allows.

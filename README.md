@@ -97,7 +97,9 @@ the ECO of release 1.1 against release 1.0.
 | --- | --- |
 | `make test` | what CI runs: the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`, the patched copy of release 1.1 with `signoff run --only lock,design,bench`, its four-state, latency and crossing checks, the flow through placement with its checks, the equivalence check and its run with one gate changed, the own SLVT, scan, four-state and latency checks, and `signoff run --early` on the placed DEF |
 | `make signoff` | release 1.0: the flow from RTL to GDS, the own checks on the final layout, the whole sign-off run and the hand-off views; then release 1.1: the ECO, its own checks, equivalence, its sign-off run and its views (`SIGNOFF_ARGS` is added to both sign-off commands, for example `--record` or `--release`; the two run one after the other: `make -j 2 signoff` stopped in the stock flow's floorplan from a clean checkout, and has not run since the fix) |
-| `make views` | the hand-off views under `build/views/` (GDS, LEF, Liberty at the slow and fast corners, netlists, SPEF, SDC of each mode, the model, the sign-off report), each read back once; `VIEWS_OF=eco1` builds those of release 1.1 under `build/views_eco1/`; `VIEWS_RELEASE=1` requires the report of a passing release run |
+| `make views` | the hand-off views under `build/views/` (GDS, LEF, Liberty of each mode at the slow and fast corners, netlists, SPEF, SDC of each mode, the model, the sign-off report), each read back once, the models within 2 ps of the block at every port, and `views-readback-fault`, which passes when the read-back fails on a model with one arc moved by 3 ps; `VIEWS_OF=eco1` builds those of release 1.1 under `build/views_eco1/`; `VIEWS_RELEASE=1` requires the report of a passing release run |
+| `make model-paths` | the worst paths from one input of each group under the func SDC view at each corner, beside the func model's arcs (`runs/models_1.rst`) |
+| `make check-reset-format` | the reset_core run with core resets against a format error in flight, on release 1.0 (which fails, an erratum of 1.0); with the ECO's file lists, as `eco-check-rtl` passes them, on release 1.1 |
 | `make synth`, `make floorplan`, `make place` | synthesis and the flow through detailed placement, under `build/` |
 | `make cts`, `make route`, `make final` | the clock tree (with `make check-clocks`), routing, and the GDS with the layout picture |
 | `make spef` | the SPEF of each corner of the final layout, in `build/flow/final/`, extracted as sign-off extracts it |
@@ -158,6 +160,15 @@ Verilator, OpenROAD and KLayout. `build/` is made by the commands and is never c
 
 ## Since release 1.1
 
+The Liberty models were rebuilt for release 1.2 (`runs/models_1.rst`). The old ones were up to
+14.4 ps pessimistic at the inputs because the model writer timed the inputs of a gate that carry
+one signal as switching together, which sign-off does not. There is now a model for each mode and
+corner, every arc carries the block's derates, each input's capacitance is fitted to the block
+driven by the SDC's driving cell, and `make views` holds every port of every model to the routed
+block within 2 ps. The shift SDC view now counts the registers behind clock gates, as sign-off
+does. The reset_core run of the 1.1 bench resets the core against a format error in flight, and
+release 1.0 fails that case, an erratum of 1.0 (`runs/reset_format_1.rst`).
+
 The design, the layouts and the sign-off configurations are those of release 1.1. The bench's
 `short` case and the probe checks of `make check-latency` were extended for the survivors of a
 second mutant draw (`runs/mutants_2.rst`), and the ECO's model and testbench patches were rebased
@@ -201,8 +212,12 @@ with every figure equal (run release_1_1b, `runs/release_1_1.rst`).
   be lost from STATUS: a status copy not yet launched, or arriving in or after the cycle in which
   the register file sees the reset, is dropped, and the core's counts restart from 0. A lost
   completion leaves STATUS.command_abort set, so software repeats the command. The interface
-  does not state this loss for format errors, and no test covers a format error just before a
-  core reset. Both releases behave so.
+  states this loss (*Interface of the OSEM engine*, section Core reset alone), and both releases
+  behave so. The reset_core run of the 1.1 bench resets the core 38 times against a format
+  error's status copy in flight and accepts only the outcomes that the interface allows
+  (`runs/reset_format_1.rst`). A copy that leaves in the first cycle of a core reset is not
+  reached, because the stream source offers no beat while `rst_n` is low, and the age bound is
+  checked at 38 cycles only, not at the bound itself.
 - The equivalence checks let the registers power up freely instead of pairing them by name, take
   the ratio queue's reads past its last entry as don't-care, and do not look for glitches on
   clocks and resets. A comparison register by register fails on the library's flops, which store
@@ -215,11 +230,12 @@ with every figure equal (run release_1_1b, `runs/release_1_1.rst`).
   scan load takes 32 more shift cycles than in 1.0.
 - The clock trunk of the plan was built and measured (`runs/cts_trunk_1.rst`) and is switched
   off, because the stock tree gave less skew and insertion delay.
-- The Liberty models of the hand-off views time the inputs up to 14.4 ps (slow) and 7.1 ps (fast)
-  more pessimistically than the block itself (signoff_4); the cause is not found. They do not
-  carry the 18 scan and reset ports that only `set_max_delay` bounds, and their arcs carry no OCV
-  derate, so the chip applies its own. The SDC of each mode names reference registers of its
-  netlist, so each release needs its own views.
+- The Liberty models' input capacitances are fitted for the SDC's driving cell, so a top that
+  drives the long slice port inputs with a much stronger or weaker cell should time them with the
+  netlist and SPEF views (`doc/integration.rst`, section Timing models). In the func mode the
+  resets and scan inputs have no arc, and their `set_max_delay` bounds stay in the SDC view. The
+  SDC of each mode names reference registers of its netlist, one for both corners where
+  sign-off picks one a corner, so each release needs its own views.
 - The sign-off DRC deck checks 98 of the die's 486 windows in a run, drawn by seed. On the 1.0
   layout the default draw and four further seeds (2 to 5) found no marker, and on the 1.1 layout
   the default draw and seeds 2 to 9, which cover 333 distinct windows (`runs/drc_eco_1.rst`). The
