@@ -634,7 +634,7 @@ functional ports as that mode leaves them. A top reads the pair of its mode
 at each corner. Each model is written by the layout tool from the routed
 database and the corner's SPEF, under the mode's constraints before the clock
 tree, so that every arc counts from the block's clock pin, and then finished
-by ``flow/model_finish.py`` and ``flow/model_pins.py``. *runs/models_1.rst*
+by ``flow/model_finish.py`` and ``flow/model_pins.py``. ``runs/models_1.rst``
 records how the models were brought to the block.
 
 On-chip variation
@@ -679,8 +679,12 @@ Accuracy
 ideal source and from the SDC's driving cell, under the mode's constraints
 and loads, and fails on a difference of more than 2 ps either way. The table gives the
 largest difference by port group, from the driving cell, for the layout of
-release 1.0 (run models_1; a negative figure is pessimistic). From an ideal
-source every port is within 0.8 ps.
+release 1.0 (run models_1, and the same in the release run of 1.2; a
+negative figure is pessimistic). From an ideal source every port is within
+0.8 ps. The models of release 1.1 in the release run of 1.2 are within
+0.65 ps at every port from the driving cell (``sl_out_data[6]``, setup, slow)
+and within 0.53 ps from an ideal source, and their resets and scan inputs
+within 0.02 ps in the shift mode.
 
 .. list-table:: Largest difference of a model from the block, setup / hold (ps)
    :header-rows: 1
@@ -835,7 +839,8 @@ The hand-off views of 1.1 are built by ``make views VIEWS_OF=eco1`` into
 ``build/views_eco1`` and read back there as those of 1.0 are. The SDC views
 name reference registers of this netlist, so the views of 1.0 do not serve
 1.1.
-In the release run all ten read-backs of each view set passed.
+In the release run of 1.1 all ten read-backs of each view set passed, and in
+the release run of 1.2 all twelve of each.
 
 Port margins were measured again on the views of both releases. ``make
 port-margins`` times every port under each mode's SDC view, with the netlist
@@ -873,9 +878,15 @@ within 0.1 ps.
    * - ``scan_in``; ``scan_out`` in func mode (``set_max_delay``)
      - +690.5; +627.5
      - +690.5; +626.5
-   * - ``scan_in``; ``scan_out`` in shift mode
-     - +7,681.7, +15.9; +7,638.9, +50.0
-     - +7,681.7, +16.4; +7,637.8, +49.5
+   * - ``scan_in``; ``scan_out`` in shift mode (views of 1.2)
+     - +7,681.9, +16.0; +7,638.7, +49.9
+     - +7,679.0, +15.9; +7,640.5, +50.0
+
+The shift-mode rows come from the views of release 1.2 (``make port-margins``
+on the build of run models_1, commit 1908077), whose shift SDC view counts
+the registers behind clock gates. With the views of 1.1 they were +7,681.7,
++15.9; +7,638.9, +50.0 for 1.0 and +7,681.7, +16.4; +7,637.8, +49.5 for
+1.1. Every other row is unchanged in the views of 1.2.
 
 The register port inputs lose 72 ps of setup, through the read multiplexer
 that the ECO widened for address 0x05, and keep 1.4 ns to spare. Every other

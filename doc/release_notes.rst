@@ -139,7 +139,8 @@ each with its reason.
 Release 1.2
 -----------
 
-Release 1.2 of ``osem_engine`` changes only the hand-off views: the design, the layouts of 1.0 and 1.1 and
+Release 1.2 of ``osem_engine`` is commit b1462f4 on the main branch. It
+changes only the hand-off views: the design, the layouts of 1.0 and 1.1 and
 the sign-off configurations are those of release 1.1, and both layouts are
 rebuilt from the same scripts.
 
@@ -159,3 +160,12 @@ causes of the old models' pessimism.
 The release 1.1 testbench also resets the core against a format error in
 flight, within its reset_core run, and accepts only the outcomes that the
 interface allows.
+
+The release run built the commit from an empty build folder in a clean clone
+beside the lock folder with ``make signoff SIGNOFF_ARGS=--release
+VIEWS_RELEASE=1`` and gave **SIGNOFF PASS** under the release bars for both
+configurations, ``osem_engine`` (29 checks) and ``osem_engine-eco1`` (30
+checks), with every figure of the layouts as in release 1.1. Both view sets
+read back 12 of 12, the models of both releases within 0.8 ps of the block
+from an ideal source and 0.65 ps from the SDC's driving cell, and the
+read-back failed on a model with one arc moved by 3 ps (run release_1_2).

@@ -26,3 +26,6 @@ release_1_1,2026-12-23,3679d4a,eco,40.7,0.0,4.8,0,0,15901,"make signoff --releas
 release_1_1b,2026-12-23,4d3e6bf,eco,40.7,0.0,4.8,0,0,15901,"repeat of release_1_1 on a replaced machine: make signoff --release VIEWS_RELEASE=1 in a clean clone beside the lock, 123 min; SIGNOFF PASS osem_engine (29) and osem_engine-eco1 (30), 10 of 10 read-backs each, every figure equal, working tree clean"
 mutants_2,2026-12-23,9109b31,rtl,,,,,,,"second mutant draw (--seed 2): release 1.0 from 26 of 30 and 19 of 20 to 28 of 30 and 20 of 20, release 1.1 from 27 and 19 to 28 and 20; the survivors 13 and 25 change nothing the interface specifies and are caught by probe checks of make check-latency, as is mutant 99 of release 1.1; pressure extended (354378d) so every bank holds two dirty lines; gatesim 24 of 24 in both releases, CI 14 min 26 s"
 drc_eco_1,2026-12-23,827e594,eco,,,,,0,,"sign-off DRC on the ECO layout of release_1_1b with seeds 2 to 9: each 98 of 486 windows, no judged marker; with the default draw 333 distinct windows (flow/drc_windows.py)"
+reset_format_1,2026-12-23,1c697a3,rtl,,,,,,,"reset_core with core resets against a format error in flight: release 1.0 fails 23 of 38 trials with format_error set and core_abort clear (erratum), release 1.1 passes; a 1.1 copy without the core-abort term fails 22"
+models_1,2026-12-23,1908077,views,,,,,,,"Liberty models against the routed block: the writer's joint input timing (up to 14.4 ps), untimed registers behind clock gates in the shift mode and the wire behind long pins (13 ps from the driving cell) found and fixed; four models per release within 0.8 ps from an ideal source and 0.65 ps from the driving cell; read-back fails on one arc moved by 3 ps"
+release_1_2,2026-12-24,b1462f4,eco,40.7,0.0,4.8,0,0,15901,"make signoff --release VIEWS_RELEASE=1 in a clean clone beside the lock, 143 min: SIGNOFF PASS osem_engine (29) and osem_engine-eco1 (30), layouts as in release_1_1; both view sets read back 12 of 12, models within 0.80 ps (ideal source) and 0.65 ps (driving cell); views-readback-fault fails the moved arc as it must; working tree clean"

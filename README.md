@@ -21,6 +21,7 @@ at the west end of the north edge. `doc/osem_engine_placed.png` shows release 1.
 | --- | --- | --- | --- |
 | 1.0 | 9be51d4 | the block as specified, from the frozen RTL and two patches | `runs/release_1_0.rst` |
 | 1.1 | 3679d4a | 1.0 with the register SATURATION_COUNT, made as a functional ECO on the routed layout of 1.0 | `runs/release_1_1.rst` |
+| 1.2 | b1462f4 | 1.1 with new hand-off views: a Liberty model for each mode and corner within 2 ps of the block, and the shift SDC view counting the registers behind clock gates | `runs/release_1_2.rst` |
 
 A release is named by its commit on the main branch. Release 1.1 keeps the RTL, scripts and
 settings of 1.0, so `make` still rebuilds the 1.0 database, and carries its change as the patches
@@ -31,14 +32,14 @@ the locked limits unchanged and holds the layout's ports, pins, pin order and ou
 
 ## Targets and measured results
 
-The release run of 1.1 (`runs/release_1_1.rst`), one `make signoff SIGNOFF_ARGS=--release
-VIEWS_RELEASE=1` of a clean clone of commit 3679d4a beside the lock folder, gives **SIGNOFF PASS**
+The release run of 1.2 (`runs/release_1_2.rst`), one `make signoff SIGNOFF_ARGS=--release
+VIEWS_RELEASE=1` of a clean clone of commit b1462f4 beside the lock folder, gives **SIGNOFF PASS**
 for both configurations: release 1.0 (`osem_engine`, 29 checks, lock and record included) and
 release 1.1 (`osem_engine-eco1`, 30 checks, lock, frozen, goals and record included), and both
-view sets read back 10 of 10. The figures below come from that run; release 1.0's equal those of
-signoff_4, signoff_5 and the release run of 1.0, and the ECO's those of signoff_6
-(`runs/eco1_1.rst`). The same command on a clean clone of 4d3e6bf, on a replaced build machine,
-gave every figure again (run release_1_1b).
+view sets read back 12 of 12. The figures below come from that run. They equal those of the
+release run of 1.1 (`runs/release_1_1.rst`, commit 3679d4a, and its repeat release_1_1b) except
+for the views; release 1.0's equal those of signoff_4, signoff_5 and the release run of 1.0, and
+the ECO's those of signoff_6 (`runs/eco1_1.rst`).
 
 | Target | Limit | Release 1.0 | Release 1.1 (ECO) | Source |
 | --- | --- | --- | --- | --- |
@@ -65,7 +66,7 @@ gave every figure again (run release_1_1b).
 | four-state control outputs after reset | none unknown | none unknown | none unknown | `make check-xprop`, `make eco-check-rtl` |
 | status crossing under late synchronizers | all reads in bound | | pass, 3 seeds; both faults seen | `make eco-check-crossing`, `eco-check-crossing-faults` |
 | equivalence, netlist to RTL | proven | placed netlist proven (exit 0), one changed gate found (exit 1) | ECO final netlist proven against the patched RTL, one changed ECO gate found | `make eqcheck`, `make eqcheck-eco`, and their fault runs |
-| hand-off views | each read back | all ten read-backs pass | all ten read-backs pass | `make views`, `make views VIEWS_OF=eco1`, in the release run of 1.1 |
+| hand-off views | each read back; each Liberty model within 2 ps of the block at every port | all twelve read-backs pass; four models within 0.80 ps from an ideal source and 0.65 ps from the SDC's driving cell | all twelve pass; within 0.53 ps and 0.65 ps | `make views`, `make views VIEWS_OF=eco1`, in the release run of 1.2 |
 
 The outline is 262.926 um by 177.120 um (46,569.5 um2), with a core of 258.606 um by 172.800 um,
 frozen with the RTL; the plan's Floorplan section gives its derivation. The update queues and the
