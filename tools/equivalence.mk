@@ -20,14 +20,14 @@ EQ_FAULT_REGISTER =
 EQ_FAULT_INSTANCE =
 EQ_FAULT_WORK = $(CURDIR)/build/eq_fault
 
-.PHONY: eqcheck eqcheck-fault eqcheck-run
-eqcheck: floorplan
+.PHONY: equivalence equivalence-fault equivalence-run
+equivalence: floorplan
 	$(FLOW) place
-	$(MAKE) --no-print-directory eqcheck-run
+	$(MAKE) --no-print-directory equivalence-run
 
-eqcheck-fault: floorplan
+equivalence-fault: floorplan
 	$(FLOW) place
-	$(MAKE) --no-print-directory eqcheck-run EQ_WORK=$(EQ_FAULT_WORK) EQ_FAULT_REGISTER='u_regs.cfg_ack*' EQ_EXPECT=1
+	$(MAKE) --no-print-directory equivalence-run EQ_WORK=$(EQ_FAULT_WORK) EQ_FAULT_REGISTER='u_regs.cfg_ack*' EQ_EXPECT=1
 
 # the ECO's final database against the patched RTL, by the same job
 # The changed gate is the ECO gate nearest to the read data register. A gate
@@ -36,19 +36,19 @@ eqcheck-fault: floorplan
 ECO_EQ_DATABASE = $(ECO_FLOW)/results/$(PLATFORM)/$(DESIGN)/base/6_final.odb
 ECO_EQ_FAULT_INSTANCE = eco1_*
 ECO_EQ_FAULT_REGISTER = u_regs.cfg_rdata[0]*
-ECO_EQ = $(MAKE) --no-print-directory eqcheck-run RTL_LIST=$(ECO_RTL_LIST) EQ_DATABASE=$(abspath $(ECO_EQ_DATABASE))
+ECO_EQ = $(MAKE) --no-print-directory equivalence-run RTL_LIST=$(ECO_RTL_LIST) EQ_DATABASE=$(abspath $(ECO_EQ_DATABASE))
 
-.PHONY: eqcheck-eco eqcheck-eco-fault
-eqcheck-eco: eco-src
+.PHONY: equivalence-eco equivalence-eco-fault
+equivalence-eco: eco-src
 	$(ECO_EQ) EQ_WORK=$(CURDIR)/build/eq_eco
 
-eqcheck-eco-fault: eco-src
+equivalence-eco-fault: eco-src
 	$(ECO_EQ) EQ_WORK=$(CURDIR)/build/eq_eco_fault EQ_EXPECT=1 \
 	  EQ_FAULT_INSTANCE='$(ECO_EQ_FAULT_INSTANCE)' EQ_FAULT_REGISTER='$(ECO_EQ_FAULT_REGISTER)'
 
 # eqcheck refuses inputs in its working folder and paths through links, so
 # it runs in the real folder with its inputs one level below
-eqcheck-run:
+equivalence-run:
 	@[ -f $(EQ_DATABASE) ] || { echo "eqcheck: no database $(EQ_DATABASE)"; exit 1; }
 	@[ -n "$(RTL_FILES)" ] || { echo "eqcheck: no RTL files in $(RTL_LIST)"; exit 1; }
 	rm -rf $(EQ_WORK)
