@@ -324,7 +324,7 @@ test:
 	signoff run signoff/osem_engine_eco1.toml --only lock,design,bench --out build/signoff/ci_eco -j $(THREADS)
 	$(MAKE) --no-print-directory eco-check-rtl eco-check-crossing eco-check-crossing-faults
 	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory eqcheck eqcheck-fault
+	$(MAKE) --no-print-directory equivalence equivalence-fault
 	$(MAKE) --no-print-directory check-slvt check-scan check-xprop check-latency
 	signoff run signoff/osem_engine.toml --early $(FLOW_WORK)/place/$(DESIGN).def -j $(THREADS)
 include flow/views.mk

@@ -150,6 +150,6 @@ eco-check-rtl: eco-src
 .PHONY: eco-signoff
 eco-signoff: eco
 	$(MAKE) --no-print-directory eco-checks eco-check-rtl eco-check-crossing eco-check-crossing-faults
-	$(MAKE) --no-print-directory eqcheck-eco eqcheck-eco-fault
+	$(MAKE) --no-print-directory equivalence-eco equivalence-eco-fault
 	signoff run signoff/osem_engine_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory eco-views

@@ -5,7 +5,7 @@ The equivalence check was run on the placed database of the real RTL
 (``3_place.odb``, about 100,000 cells, 18,190 scan flops on eight stitched
 chains, nine clock gates, clocks ``clk`` and ``cfg_clk``). The first attempt
 used a placed netlist from an earlier build of the same RTL. All later runs
-used a fresh synthesis and placement made in this branch with ``make eqcheck
+used a fresh synthesis and placement made in this branch with ``make equivalence
 THREADS=8``. The RTL of this branch differs from the latest main line only by
 two rewritten part-selects, which give the same logic.
 
@@ -99,7 +99,7 @@ Results
 Open items
 ----------
 
-- ``make eqcheck`` fails (exit 2) on the real RTL, so the CI target fails at
+- ``make equivalence`` fails (exit 2) on the real RTL, so the CI target fails at
   this step. The pairing of ``cfg_pending`` and ``unload_generation`` is
   unresolved.
 - The changed-gate run was made on the fresh netlist only. A pass on the

@@ -104,11 +104,11 @@ All on the same placed netlist, four threads unless named.
      - stock
      - 2, no relation found
      - 9 min
-   * - registers free, unknowns don't-care (``make eqcheck``)
+   * - registers free, unknowns don't-care (``make equivalence``)
      - turned
      - 0
      - 16 s
-   * - the same, one gate changed (``make eqcheck-fault``)
+   * - the same, one gate changed (``make equivalence-fault``)
      - turned
      - 1, at ``cfg_ack``
      - 46 s

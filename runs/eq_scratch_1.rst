@@ -1,7 +1,7 @@
 Equivalence of the placed netlist (throwaway RTL)
 ==================================================
 
-``make eqcheck RTL_LIST=build/flow_scratch/rtl/files.f`` was run on the
+``make equivalence RTL_LIST=build/flow_scratch/rtl/files.f`` was run on the
 database of ``make place`` (``3_place.odb``), with the scan chains stitched.
 The netlist was written from the database, and the scan outputs were taken
 off the reference and off a copy of the netlist. Both clocks are listed, the

@@ -65,7 +65,7 @@ the ECO's those of signoff_6 (`runs/eco1_1.rst`).
 | scan shift through all 8 chains | no wrong bit | 0 wrong bits | 0 wrong bits, chain 0 of 2,624 and chain 7 of 119 flops | `make check-scan` on the final netlists |
 | four-state control outputs after reset | none unknown | none unknown | none unknown | `make check-xprop`, `make eco-check-rtl` |
 | status crossing under late synchronizers | all reads in bound | | pass, 3 seeds; both faults seen | `make eco-check-crossing`, `eco-check-crossing-faults` |
-| equivalence, netlist to RTL | proven | placed netlist proven (exit 0), one changed gate found (exit 1) | ECO final netlist proven against the patched RTL, one changed ECO gate found | `make eqcheck`, `make eqcheck-eco`, and their fault runs |
+| equivalence, netlist to RTL | proven | placed netlist proven (exit 0), one changed gate found (exit 1) | ECO final netlist proven against the patched RTL, one changed ECO gate found | `make equivalence`, `make equivalence-eco`, and their fault runs |
 | hand-off views | each read back; each Liberty model within 2 ps of the block at every port | all twelve read-backs pass; four models within 0.80 ps from an ideal source and 0.65 ps from the SDC's driving cell | all twelve pass; within 0.53 ps and 0.65 ps | `make views`, `make views VIEWS_OF=eco1`, in the release run of 1.2 |
 
 The outline is 262.926 um by 177.120 um (46,569.5 um2), with a core of 258.606 um by 172.800 um,
@@ -104,7 +104,7 @@ the ECO of release 1.1 against release 1.0.
 | `make synth`, `make floorplan`, `make place` | synthesis and the flow through detailed placement, under `build/` |
 | `make cts`, `make route`, `make final` | the clock tree (with `make check-clocks`), routing, and the GDS with the layout picture |
 | `make spef` | the SPEF of each corner of the final layout, in `build/flow/final/`, extracted as sign-off extracts it |
-| `make eqcheck` | equivalence of the placed netlist and the RTL; `make eqcheck-fault` runs it on a copy with one gate changed and passes on a difference found |
+| `make equivalence` | equivalence of the placed netlist and the RTL; `make equivalence-fault` runs it on a copy with one gate changed and passes on a difference found |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-slvt` | SLVT share of the standard cells of the same layout (at most 28%) and its utilization |
 | `make check-clocks` | insertion delay and skew of both clocks at every flop, clock gate and SRAM clock pin, in both modes at both corners, on the SPEF of a routed layout |
@@ -118,7 +118,7 @@ the ECO of release 1.1 against release 1.0.
 | `make eco-checks` | the floorplan, SLVT, clock and scan checks on the ECO layout |
 | `make eco-check-rtl` | the four-state and latency checks on the patched copy, with the copy's testbench |
 | `make eco-check-crossing` | the register file and its crossings of the patched copy under synchronizers that may resolve a cycle late, with clipped bursts and both resets; `eco-check-crossing-faults` runs it on two faulty copies and passes when each fails |
-| `make eqcheck-eco` | equivalence of the ECO's final database (or `ECO_EQ_DATABASE`) and the patched RTL; `make eqcheck-eco-fault` changes one ECO gate and passes on a difference found |
+| `make equivalence-eco` | equivalence of the ECO's final database (or `ECO_EQ_DATABASE`) and the patched RTL; `make equivalence-eco-fault` changes one ECO gate and passes on a difference found |
 | `python3 model/make_cases.py` | regenerates the test cases |
 
 `CHECK_DEF` names another layout for `check-floorplan` and `check-slvt`, `RTL_LIST` another file list
