@@ -13,6 +13,11 @@ PARAMETERS = UPDATERS=2
 
 FLOW_WORK = $(CURDIR)/build/flow
 
+# the layout settings; the 1.25 GHz grade names its own file, which includes
+# this one
+LAYOUT_CONFIG = flow/config.mk
+LAYOUT_SETTINGS = $(addprefix --settings ,$(sort flow/config.mk $(LAYOUT_CONFIG)))
+
 # VIEWS_OF=eco1 points the hand-off views at the ECO of release 1.1; it is
 # set here, ahead of the rules, whose targets are expanded as they are read
 ifeq ($(VIEWS_OF),eco1)
@@ -36,7 +41,7 @@ SYNTH_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wil
 # every call. Its rules make some results as side files of others, so it
 # runs one job at a time whatever -j this make has.
 FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG) WORK_HOME=$(FLOW_WORK) \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" NUM_CORES=$(THREADS) $(FLOW_TOOL_ARGS) \
   $(addprefix -o ,$(SYNTH_NETLIST) $(SYNTH_CONSTRAINTS) $(abspath $(LAYOUT_SCRIPTS))) -o check-klayout
 
@@ -66,7 +71,7 @@ SDC_SOURCES = $(shell sed -n 's/^\s*source\s\+//p' $(SDC))
 SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(SDC) $(SDC_SOURCES) $(SYNTH_SCRIPT) flow/cells.mk
 
 $(FLOW_RESULTS)/synth.stamp: FORCE
-	$(call update-stamp,--value DESIGN=$(DESIGN) --value "PARAMETERS=$(PARAMETERS)" $(SYNTH_INPUTS))
+	$(call update-stamp,--value DESIGN=$(DESIGN) --value "PARAMETERS=$(PARAMETERS)" $(if $(CORE_PERIOD_PS),--value CORE_PERIOD_PS=$(CORE_PERIOD_PS)) $(SYNTH_INPUTS))
 
 # a netlist left by a failed run is removed, because it would look newer
 # than the stamp
@@ -98,16 +103,16 @@ ROUTE_SETTINGS = ROUTING_THREADS
 FINAL_SETTINGS = PRE_FINAL_REPORT_TCL
 
 $(FLOW_RESULTS)/floorplan.stamp: $(FLOW_RESULTS)/synth.stamp FORCE
-	$(call update-stamp,--settings flow/config.mk --except "$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS)" $(FLOORPLAN_SCRIPTS),$(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*)
+	$(call update-stamp,$(LAYOUT_SETTINGS) --except "$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS)" $(FLOORPLAN_SCRIPTS),$(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*)
 
 $(FLOW_RESULTS)/cts.stamp: $(FLOW_RESULTS)/floorplan.stamp FORCE
-	$(call update-stamp,--settings flow/config.mk --only "$(CTS_SETTINGS)" $(CTS_SCRIPTS),$(FLOW_RESULTS)/[4-6]_*)
+	$(call update-stamp,$(LAYOUT_SETTINGS) --only "$(CTS_SETTINGS)" $(CTS_SCRIPTS),$(FLOW_RESULTS)/[4-6]_*)
 
 $(FLOW_RESULTS)/route.stamp: $(FLOW_RESULTS)/cts.stamp FORCE
-	$(call update-stamp,--settings flow/config.mk --only "$(ROUTE_SETTINGS)" $(ROUTE_SCRIPTS),$(FLOW_RESULTS)/[56]_*)
+	$(call update-stamp,$(LAYOUT_SETTINGS) --only "$(ROUTE_SETTINGS)" $(ROUTE_SCRIPTS),$(FLOW_RESULTS)/[56]_*)
 
 $(FLOW_RESULTS)/final.stamp: $(FLOW_RESULTS)/route.stamp FORCE
-	$(call update-stamp,--settings flow/config.mk --only "$(FINAL_SETTINGS)" $(FINAL_SCRIPTS),$(FLOW_RESULTS)/6_*)
+	$(call update-stamp,$(LAYOUT_SETTINGS) --only "$(FINAL_SETTINGS)" $(FINAL_SCRIPTS),$(FLOW_RESULTS)/6_*)
 
 floorplan: synth $(FLOW_RESULTS)/floorplan.stamp
 	$(FLOW) floorplan
@@ -131,9 +136,11 @@ $(FLOW_WORK)/place/$(DESIGN).def: $(FLOW_RESULTS)/3_place.def
 	mkdir -p $(dir $@)
 	cp $< $@
 
+PLACED_PICTURE = doc/osem_engine_placed.png
+LAYOUT_PICTURE = doc/osem_engine_layout.png
 picture: $(FLOW_RESULTS)/3_place.def
 	mkdir -p doc
-	LAYOUT_DEF=$< PICTURE=$(CURDIR)/doc/osem_engine_placed.png \
+	LAYOUT_DEF=$< PICTURE=$(CURDIR)/$(PLACED_PICTURE) \
 	TECH_LEF=$(ASAP7_LEF)/asap7_tech_1x_201209.lef \
 	CELL_LEFS="$(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)" \
 	$(VIEWER) flow/picture.tcl
@@ -142,7 +149,7 @@ picture: $(FLOW_RESULTS)/3_place.def
 # names another layout to hold to them
 CHECK_DEF ?= $(FLOW_WORK)/place/$(DESIGN).def
 check-floorplan: $(CHECK_DEF)
-	LAYOUT_DEF=$(CHECK_DEF) FLOW_CONFIG=flow/config.mk OUTLINE_RECORD=$(FLOW_REPORTS)/floorplan_outline.txt \
+	LAYOUT_DEF=$(CHECK_DEF) FLOW_CONFIG="$(sort flow/config.mk $(LAYOUT_CONFIG))" OUTLINE_RECORD=$(FLOW_REPORTS)/floorplan_outline.txt \
 	TECH_LEF=$(ASAP7_LEF)/asap7_tech_1x_201209.lef \
 	CELL_LEFS="$(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)" \
 	$(CHECKER) flow/check_floorplan.tcl
@@ -281,7 +288,7 @@ final: route $(FLOW_RESULTS)/final.stamp
 	$(MAKE) --no-print-directory layout-picture
 
 layout-picture: $(FLOW_WORK)/final/$(DESIGN).def
-	LAYOUT_DEF=$< PICTURE=$(CURDIR)/doc/osem_engine_layout.png \
+	LAYOUT_DEF=$< PICTURE=$(CURDIR)/$(LAYOUT_PICTURE) \
 	TECH_LEF=$(ASAP7_LEF)/asap7_tech_1x_201209.lef \
 	CELL_LEFS="$(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)" \
 	$(VIEWER) flow/picture.tcl
@@ -329,3 +336,4 @@ test:
 	signoff run signoff/osem_engine.toml --early $(FLOW_WORK)/place/$(DESIGN).def -j $(THREADS)
 include flow/views.mk
 include flow/eco.mk
+include flow/grade.mk

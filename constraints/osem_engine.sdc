@@ -35,6 +35,10 @@ if {$mode eq "shift"} {
 } else {
   set clk_period 889
   set cfg_period 4000
+  # the 1.25 GHz grade runs the core clock at 800 ps
+  if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set clk_period $::env(CORE_PERIOD_PS)
+  }
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]

@@ -27,11 +27,13 @@ proc um {value} {
 
 # flow settings
 set settings {}
-set config [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config] \n] {
-  if {[regexp {^\s*export\s+([A-Z_0-9]+)\s*\??=\s*(.*?)\s*$} $line -> name value]} { dict set settings $name $value }
+foreach path $::env(FLOW_CONFIG) {
+  set config [open $path]
+  foreach line [split [read $config] \n] {
+    if {[regexp {^\s*export\s+([A-Z_0-9]+)\s*\??=\s*(.*?)\s*$} $line -> name value]} { dict set settings $name $value }
+  }
+  close $config
 }
-close $config
 expect {[dict get $settings MAX_ROUTING_LAYER] eq "M7"} "signals route up to M7 (MAX_ROUTING_LAYER [dict get $settings MAX_ROUTING_LAYER])"
 expect {[dict get $settings FLOORPLAN_UTILIZATION] == 53} "outline from 53% utilization"
 expect {[dict get $settings FLOORPLAN_ASPECT] == 1.5} "outline aspect 1.5"

@@ -54,7 +54,8 @@ def main():
     parser.add_argument("--after", metavar="STAMP", help="stamp of the stage before")
     parser.add_argument("--value", action="append", default=[], metavar="NAME=VALUE",
                         help="a setting given on the make command line")
-    parser.add_argument("--settings", metavar="MAKEFILE", help="make file of settings")
+    parser.add_argument("--settings", action="append", default=[], metavar="MAKEFILE",
+                        help="make file of settings, once for each file")
     group = parser.add_mutually_exclusive_group()
     group.add_argument("--only", default="", metavar="NAMES",
                        help="take the settings of these variables (make patterns)")
@@ -69,11 +70,10 @@ def main():
     for value in args.value:
         name, _, text = value.partition("=")
         lines.append((digest(text.encode()), name))
-    if args.settings:
-        others = args.others is not None
-        names = (args.others if others else args.only).split()
-        lines.append((digest(settings(args.settings, names, others)),
-                      input_name(args.settings) + " settings"))
+    others = args.others is not None
+    names = (args.others if others else args.only).split()
+    for path in args.settings:
+        lines.append((digest(settings(path, names, others)), input_name(path) + " settings"))
     for path in args.files:
         lines.append((digest(read(path)), input_name(path)))
 

@@ -10,16 +10,6 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
 model = ["tb/models/fakeram7_64x256.sv"]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/osem_engine.sdc"]
-vars = { MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/osem_engine.sdc"]
-vars = { MODE = "shift" }
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -2,6 +2,16 @@ include = ["signoff/osem_engine.limits.toml", "signoff/osem_engine.common.toml"]
 design = "design.json"
 patience = 3
 
+[[mode]]
+name = "func"
+sdc = ["constraints/osem_engine.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/osem_engine.sdc"]
+vars = { MODE = "shift" }
+
 [files]
 synth = "build/flow/synth/osem_engine.v"
 def = "build/flow/final/osem_engine.def"

@@ -3,6 +3,16 @@ name = "osem_engine-eco1"
 design = "build/eco/src/design.json"
 patience = 3
 
+[[mode]]
+name = "func"
+sdc = ["constraints/osem_engine.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/osem_engine.sdc"]
+vars = { MODE = "shift" }
+
 [files]
 synth = "build/eco/flow/synth/osem_engine.v"
 def = "build/eco/flow/final/osem_engine.def"
