@@ -1,16 +1,15 @@
 diff --git a/tb/crossing_tb.sv b/tb/crossing_tb.sv
 new file mode 100644
-index 0000000..5054847
+index 0000000..1f4be4d
 --- /dev/null
 +++ b/tb/crossing_tb.sv
-@@ -0,0 +1,754 @@
+@@ -0,0 +1,779 @@
 +`timescale 1ns/1ps
 +
 +module crossing_tb;
 +
-+  localparam realtime CLK_PERIOD = 0.889;
-+  localparam int AGE_CLK_CYCLES = 16;
-+  localparam int AGE_CFG_CYCLES = 4;
++  localparam int AGE_CLK_CYCLES = 7;
++  localparam int AGE_CFG_CYCLES = 6;
 +  localparam int CORE_START = 8;
 +  localparam int REPORT_LIMIT = 20;
 +  localparam realtime TIME_LIMIT = 2.0e6;
@@ -80,6 +79,12 @@ index 0000000..5054847
 +    return value;
 +  endfunction
 +
++  function automatic realtime period_setting(string name, realtime value);
++    void'($value$plusargs({name, "=%f"}, value));
++    return value;
++  endfunction
++
++  realtime clk_period = period_setting("period_ns", 0.889);
 +  int seed = setting("seed", 1);
 +  int core_reset_total = setting("core_resets", 200);
 +  int cfg_reset_total = setting("cfg_resets", 40);
@@ -194,9 +199,20 @@ index 0000000..5054847
 +  realtime next_cfg_rise = 0.0;
 +  realtime cfg_period = 4.0;
 +
-+  always begin
-+    #0.444 clk = 1'b1;
-+    #0.445 clk = 1'b0;
++  // Edges are placed on whole picoseconds, so a period of 0.7995 ns runs as
++  // periods of 799 and 800 ps in turn.
++  initial begin
++    longint tenths;
++    longint now_ps;
++    longint edge_ps;
++    tenths = longint'(clk_period * 10000.0);
++    now_ps = 0;
++    for (longint half = 1; ; half++) begin
++      edge_ps = half * tenths / 20;
++      #((edge_ps - now_ps) / 1000.0);
++      clk = ~clk;
++      now_ps = edge_ps;
++    end
 +  end
 +
 +  // cfg_clk runs at 4 ns plus 0 to 6 ps drawn each cycle, so its phase
@@ -372,20 +388,20 @@ index 0000000..5054847
 +          reset_wait = mode == 0 ? $urandom % 64 : 1000;
 +        end
 +        idle_next = dut.status_idle == 1'b0 && dut.u_status_link.u_acknowledge_sync.first == dut.u_status_link.request;
-+        rise = next_cfg_rise > $realtime + CLK_PERIOD ? next_cfg_rise : next_cfg_rise + cfg_period;
-+        near_edge = rise - ($realtime + CLK_PERIOD) < late_window_ps * 0.001;
++        rise = next_cfg_rise > $realtime + clk_period ? next_cfg_rise : next_cfg_rise + cfg_period;
++        near_edge = rise - ($realtime + clk_period) < late_window_ps * 0.001;
 +        fire = reset_wait == 0 || (mode == 1 && idle_next && burst_left > 0) || (mode == 2 && idle_next && near_edge && burst_left > 0);
 +        reset_wait--;
 +        if (fire) begin
 +          // long enough that the driver is free to read in the first cycle after it
 +          length = 2 + $urandom % 39;
-+          while ($realtime + length * CLK_PERIOD < driver_free - 1.9)
++          while ($realtime + length * clk_period < driver_free - 1.9)
 +            length++;
 +          rst <= 1'b1;
 +          reset_left = length;
 +          core_resets++;
 +          reset_started = $realtime;
-+          release_time = $realtime + length * CLK_PERIOD;
++          release_time = $realtime + length * clk_period;
 +          phase_bins[int'(($realtime - last_cfg_rise) / cfg_period * 8.0) % 8]++;
 +          reset_armed = 1'b0;
 +          reset_wait = -1;
@@ -454,7 +470,7 @@ index 0000000..5054847
 +  endfunction
 +
 +  // A read is checked at its cfg_ack. Its age bound runs back from the edge
-+  // that sampled the request, over four cfg_clk cycles and then 16 clk
++  // that sampled the request, over six cfg_clk cycles and then seven clk
 +  // periods. While ERROR_COUNT mirrors the clipped count, both registers are
 +  // held to the one history, so a copy with fields of two launches breaks
 +  // its order.
@@ -487,7 +503,7 @@ index 0000000..5054847
 +      access_write = cfg_we;
 +      access_sampled = $realtime;
 +      access_oldest = cfg_edge_count > AGE_CFG_CYCLES ? cfg_edges[(cfg_edge_count - 1 - AGE_CFG_CYCLES) % 8] : 0.0;
-+      access_oldest -= AGE_CLK_CYCLES * CLK_PERIOD;
++      access_oldest -= AGE_CLK_CYCLES * clk_period;
 +      if (reset_end >= 0.0) begin
 +        if ($realtime > reset_end && $realtime - reset_end < cfg_period + 0.0005)
 +          first_cycle_reads++;
@@ -666,6 +682,7 @@ index 0000000..5054847
 +  initial begin
 +    int late [string];
 +    int late_least;
++    bit race_possible;
 +    string text;
 +    process::self().srandom(seed * 7 + 3);
 +
@@ -707,7 +724,12 @@ index 0000000..5054847
 +
 +    if (core_resets < 50 || core_resets != core_reset_total)
 +      fail("coverage", $sformatf("%0d core resets run", core_resets));
-+    if (launch_chances < 20 || race_chances < 10)
++    // The cycle after the link turns idle starts at most four clk periods
++    // after the acknowledge's cfg_clk edge. Unless those periods and the late
++    // window reach past the shortest cfg_clk period of 4 ns, no core reset
++    // can start near the next edge, and mode 2 only ever times out.
++    race_possible = 4.0 * clk_period + late_window_ps * 0.001 > 4.0;
++    if (launch_chances < 20 || (race_possible && race_chances < 10))
 +      fail("coverage", $sformatf("only %0d core resets met a copy due in their first cycle, %0d near a cfg_clk edge", launch_chances, race_chances));
 +    if (saturated_at < 0 || saturated_reads < 100)
 +      fail("coverage", $sformatf("saturation read %0d times", saturated_reads));
@@ -736,6 +758,9 @@ index 0000000..5054847
 +    foreach (resets_by_kind[kind])
 +      $display("crossing: core resets with %s: %0d", kind, resets_by_kind[kind]);
 +    $display("crossing: core resets with a copy due in the first cycle near a cfg_clk edge: %0d", race_chances);
++    if (!race_possible)
++      $display("crossing: core resets near a cfg_clk edge not required, 4 clk periods and the late window are %0.3f ns",
++               4.0 * clk_period + late_window_ps * 0.001);
 +    $display("crossing: configuration resets %0d, reads of 0 before core_ready %0d, reads in the first cycle after a reset %0d",
 +             cfg_reset_total, zero_before_ready, first_cycle_reads);
 +    foreach (late[name])
@@ -760,15 +785,16 @@ index 0000000..5054847
 +endmodule
 diff --git a/tb/models/osem_sync_jitter.sv b/tb/models/osem_sync_jitter.sv
 new file mode 100644
-index 0000000..58011b2
+index 0000000..2a635b5
 --- /dev/null
 +++ b/tb/models/osem_sync_jitter.sv
-@@ -0,0 +1,71 @@
+@@ -0,0 +1,72 @@
 +`timescale 1ns/1ps
 +
 +// Bench model of osem_sync, compiled in its place. The constraints bound every
-+// path between clk and cfg_clk to one clk period, so a change of d may still
-+// be on its way to the first flop at an edge up to that long after it left.
++// path between clk and cfg_clk to one clk period (+late_window_ps=, 889 by
++// default), so a change of d may still be on its way to the first flop at an
++// edge up to that long after it left.
 +// Such a change resolves to the old value at that edge with the chance given
 +// by +late_percent=, and q follows a cycle late.
 +module osem_sync #(
