@@ -94,46 +94,68 @@ eco-views: $(ECO_DEF)
 # the status crossing of the ECO copy on its own: the register file with its
 # handshakes and reset join, each synchronizer free to resolve a cycle late,
 # under clipped bursts and both resets alone, one run a seed.
-# CROSSING_RTL names another copy of the RTL, CROSSING_WORK its logs.
-CROSSING_RTL ?= $(ECO_SRC)/rtl
+# CROSSING_SRC names another copy of the sources, CROSSING_RTL another copy of
+# the RTL, CROSSING_WORK its logs, and CROSSING_ARGS the bench's clk period
+# and late window when they differ from the 889 ps of release 1.1.
+CROSSING_SRC ?= $(ECO_SRC)
+CROSSING_RTL ?= $(CROSSING_SRC)/rtl
 CROSSING_WORK ?= build/eco/crossing/eco1
 CROSSING_SEEDS ?= 1 2 3
 CROSSING_ARGS ?=
-CROSSING_FILES = $(ECO_SRC)/tb/models/osem_sync_jitter.sv $(ECO_SRC)/tb/models/ICGx2_ASAP7_75t_L.sv \
+CROSSING_FILES = $(CROSSING_SRC)/tb/models/osem_sync_jitter.sv $(CROSSING_SRC)/tb/models/ICGx2_ASAP7_75t_L.sv \
   $(addprefix $(CROSSING_RTL)/,osem_clock_gate.sv osem_handshake.sv osem_reset_join.sv osem_regs.sv) \
-  $(ECO_SRC)/tb/crossing_tb.sv
+  $(CROSSING_SRC)/tb/crossing_tb.sv
 
-.PHONY: eco-check-crossing eco-check-crossing-faults
+.PHONY: eco-check-crossing eco-check-crossing-faults crossing-check crossing-faults
 eco-check-crossing: eco-src
+	@$(MAKE) --no-print-directory crossing-check
+
+crossing-check:
 	mkdir -p $(CROSSING_WORK)
 	@status=0; for seed in $(CROSSING_SEEDS); do \
 	  log=$(CROSSING_WORK)/seed_$$seed.log; \
 	  timeout $(SIM_TIMEOUT) $(call simulate,crossing_tb,$(CROSSING_FILES),$(CROSSING_ARGS),$$seed) > $$log 2>&1; run=$$?; \
 	  echo "seed $$seed:"; grep -e '^crossing: \(reads\|worst\|core resets\|configuration\|failures\|pass\)' $$log; \
 	  [ $$run -eq 0 ] && grep -q '^crossing: pass' $$log || { grep -v '^crossing' $$log | tail -3; status=1; }; \
-	done; [ $$status -eq 0 ] || { echo "eco-check-crossing: failed, see $(CROSSING_WORK)"; exit 1; }
+	done; [ $$status -eq 0 ] || { echo "crossing check: failed, see $(CROSSING_WORK)"; exit 1; }
 
-# the same check on two scratch copies of the ECO RTL with one fault each,
-# which passes only where every seed fails with the fault's own kind: a
-# format error taken from any copy, also the cleared one of a core reset, and
-# a counter that wraps past 0xFFFF
-CROSSING_FAULT_WORK = build/eco/crossing
+# the same check on two scratch copies of the RTL with one fault each, which
+# passes only where every seed fails with the fault's own kind: a format error
+# taken from any copy, also the cleared one of a core reset, and a counter
+# that wraps past 0xFFFF
+CROSSING_FAULT_WORK ?= build/eco/crossing
 
 eco-check-crossing-faults: eco-src
+	@$(MAKE) --no-print-directory crossing-faults
+
+crossing-faults:
 	@status=0; for fault in any_copy_counts wrapping; do \
-	  copy=$(CROSSING_FAULT_WORK)/$$fault; rm -rf $$copy; mkdir -p $$copy; cp -r $(ECO_SRC)/rtl $$copy/rtl; \
+	  copy=$(CROSSING_FAULT_WORK)/$$fault; rm -rf $$copy; mkdir -p $$copy; cp -r $(CROSSING_SRC)/rtl $$copy/rtl; \
 	  case $$fault in \
 	    any_copy_counts) edit='s/ \&\& core_ready \&\& arrived_ready \&\& arrived_error_count/ \&\& core_ready \&\& arrived_error_count/'; kind='format_error, copy in flight';; \
 	    wrapping) edit="s/else if (ratio_clipped \&\& saturation_count != 16'hffff)/else if (ratio_clipped)/"; kind=saturation;; \
 	  esac; \
 	  sed -i "$$edit" $$copy/rtl/osem_regs.sv; \
-	  if cmp -s $(ECO_SRC)/rtl/osem_regs.sv $$copy/rtl/osem_regs.sv; then echo "$$fault: the fault did not apply"; status=1; continue; fi; \
-	  $(MAKE) --no-print-directory eco-check-crossing CROSSING_RTL=$$copy/rtl CROSSING_WORK=$$copy > $$copy/check.log 2>&1; \
+	  if cmp -s $(CROSSING_SRC)/rtl/osem_regs.sv $$copy/rtl/osem_regs.sv; then echo "$$fault: the fault did not apply"; status=1; continue; fi; \
+	  $(MAKE) --no-print-directory crossing-check CROSSING_RTL=$$copy/rtl CROSSING_WORK=$$copy > $$copy/check.log 2>&1; \
 	  for seed in $(CROSSING_SEEDS); do \
 	    line=$$(grep -h "^crossing: failures of kind $$kind:" $$copy/seed_$$seed.log); \
 	    if [ -n "$$line" ]; then echo "$$fault seed $$seed: $$line"; else echo "$$fault seed $$seed: no failure of kind $$kind"; status=1; fi; \
 	  done; \
-	done; [ $$status -eq 0 ] || { echo "eco-check-crossing-faults: a fault went unseen"; exit 1; }
+	done; [ $$status -eq 0 ] || { echo "crossing faults: a fault went unseen"; exit 1; }
+
+# both checks on the copy of the 1.25 GHz grade, with the late window of its
+# 800 ps bound on the crossings. clk runs at 0.7995 ns, because at 0.8 ns a
+# cfg_clk of 4 ns is exactly 5 cycles and its phase never moves.
+GRADE_CROSSING = CROSSING_SRC=$(GRADE_SRC) CROSSING_WORK=build/grade/crossing/1250mhz \
+  CROSSING_FAULT_WORK=build/grade/crossing CROSSING_ARGS='+period_ns=0.7995 +late_window_ps=800'
+
+.PHONY: grade-check-crossing grade-check-crossing-faults
+grade-check-crossing: grade-src
+	@$(MAKE) --no-print-directory crossing-check $(GRADE_CROSSING)
+
+grade-check-crossing-faults: grade-src
+	@$(MAKE) --no-print-directory crossing-faults $(GRADE_CROSSING)
 
 # the own RTL checks on the patched copy, with the copy's testbench, cases and
 # bench runs
