@@ -22,7 +22,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.125 GHz
+     - core clock, 1.125 GHz (1.25 GHz in the 1.25 GHz grade)
    * - ``rst_n``
      - in
      - 1
@@ -387,13 +387,43 @@ COMMAND and the STATUS flags. ``stat_busy`` is COMMAND bit 0 OR bit 1.
 ``stat_irq`` is (done AND irq_done) OR (format_error AND irq_error) OR
 ((core_abort OR command_abort) AND irq_abort).
 
-CONTROL reaches the core within 16 ``clk`` cycles plus 4 ``cfg_clk`` cycles of
-the write, and a change of count_scale takes effect at the next subset's first
-beat. ERROR_COUNT, SUBSET_COUNT, SATURATION_COUNT and the flags follow the core
-within the same time, so a read can show a count that is up to that much old.
-The age is counted to the ``cfg_clk`` cycle in which the read request is
-sampled, the cycle before ``cfg_ack``. In release 1.0, address 0x05 is unused
+CONTROL and an accepted command reach the core within 4 ``cfg_clk`` cycles
+plus 16 ``clk`` cycles of the write, and a change of count_scale takes effect at
+the next subset's first beat. ERROR_COUNT, SUBSET_COUNT, SATURATION_COUNT,
+core_ready and the flags follow the core within 6 ``cfg_clk`` cycles plus 7
+``clk`` cycles (the age bound), so a read can show a count that is up to that
+much old. The age is counted to the ``cfg_clk`` cycle in which the read request
+is sampled, the cycle before ``cfg_ack``. In release 1.0, address 0x05 is unused
 and reads 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - Bound
+     - Sum of the stages
+     - Bound at 1.125 GHz
+     - Bound at 1.25 GHz
+   * - CONTROL or a command to the core
+     - 4 ``cfg_clk`` + 16 ``clk``
+     - 3 ``cfg_clk`` + 9 ``clk``
+     - 30.22 ns
+     - 28.8 ns
+   * - core status to the register file (age bound)
+     - 6 ``cfg_clk`` + 7 ``clk``
+     - 6 ``cfg_clk`` + 6 ``clk``
+     - 30.22 ns
+     - 29.6 ns
+
+The sums allow each synchronizer to resolve a change one cycle late, because
+the paths between the clocks are constrained to one ``clk`` period. A count
+that changes just after a status copy has left waits for that copy (3
+``cfg_clk`` cycles plus 1 ``clk`` cycle), its acknowledge (4 ``clk`` cycles)
+and the next copy (3 ``cfg_clk`` cycles plus 1 ``clk`` cycle). A write that
+just misses a copy of CONTROL waits for that copy and the next (4 ``clk``
+cycles each) and for the acknowledge between them (3 ``cfg_clk`` cycles plus 1
+``clk`` cycle). Both bounds therefore hold at any ratio of the two clocks, and
+the age bound leaves one ``clk`` cycle over its sum.
 
 SATURATION_COUNT (added in release 1.1) counts the rays of forward projection
 whose ratio is clipped: the ratio's saturation at 0xFFFF (see Forward
