@@ -949,3 +949,185 @@ each cell placed into a gap of the fill.
 
 The layout keeps ports, pins, pin order and outline, which the sign-off
 configuration's frozen check compares with the 1.0 database.
+
+Speed grade of 1.25 GHz
+-----------------------
+
+The 1.25 GHz grade is the engine of release 1.1 hardened again for an 800 ps
+core cycle. Its function, registers and testbench are those of 1.1, and it has
+one RTL patch of its own (see Unload beat count). It is signed off as its own
+level, ``osem_engine_1250mhz``, with its own locked limits, and ``make grade``
+builds it in ``build/grade`` from the sources of 1.1 and the patches of
+``grade/series``. Releases 1.0 and 1.1 do not change.
+
+Targets
+~~~~~~~
+
+The core cycle falls from 889 ps to 800 ps, and the SRAM power at full rate
+rises with it. The port delays stay in absolute time, because they are set by
+the neighbours' launch and wires and not by the period. The latencies stay in
+cycles and so shrink in time. Every other target is that of 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - ``clk`` period, setup at SS, 0.63 V, 100 C, hold at FF
+     - 800 ps (1.25 GHz)
+   * - derate
+     - 5% on cells and wires, 10% on the SRAM macros
+   * - setup uncertainty
+     - 25 ps on ``clk``, 100 ps on ``cfg_clk``
+   * - hold uncertainty
+     - 8 ps
+   * - ``cfg_clk``
+     - 250 MHz
+   * - shift mode
+     - both clocks at 100 MHz
+   * - outside delay from the mean clock arrival
+     - 355 ps matrix stream, 445 ps slice port, 2,000 ps register port and
+       status
+   * - insertion delay, skew
+     - at most 350 ps, within 80 ps, at every flop and SRAM
+   * - SLVT share
+     - at most 28% of cells
+   * - static IR drop
+     - within 2% of each rail
+   * - routing
+     - signals on M1 to M7, supply on M8 and M9
+   * - outline and pins
+     - 262.926 um x 177.120 um, every pin of release 1.0
+   * - rate and drain
+     - four entries a cycle, under 60 cycles of drain a subset
+   * - latency of a ratio, of an update
+     - 18 and 20 cycles (14.4 ns and 16.0 ns)
+   * - SRAM power at full rate
+     - 3.34 mW a macro
+
+Budgets at 800 ps
+~~~~~~~~~~~~~~~~~
+
+Between distant registers the terms of section Timing budget stay, and only
+the cycle changes. At 800 ps, 800 - 25 - 95 - 35 - 80 - 25 = 540 ps remain
+for logic and wire, against 889 - 25 - 95 - 35 - 80 - 25 = 629, about 630 ps,
+at 889 ps. The terms are the setup uncertainty, the clock-to-output at its
+slow end, setup, skew and derate.
+
+A bank's read data still arrives about 240 ps after its clock. The select and
+the wire to the lane register have 800 - 240 - 25 - 35 - 80 = 420 ps, and
+about 410 ps after the derate, against about 500 ps at 889 ps. This stays an
+estimate until the macros have a slow-corner model.
+
+The ray accumulator and the eight lane accumulators (B and N of each lane)
+stay one-cycle loops, because their binary value is used in every cycle. Each
+adds a compressed product into its 40-bit register, with the restart select
+that loads at the first beat of a ray or a voxel. They are timed as
+single-cycle paths, with no multicycle path, and come second in the SLVT order.
+
+A port path inside the block has the cycle less the outside delay and the
+setup uncertainty. The table at 889 ps in section Timing budget gives it before
+the uncertainty. A port path on ``clk`` therefore loses 89 ps, and the register
+port on ``cfg_clk`` keeps its budget.
+
+.. list-table:: Port budgets of the grade
+   :header-rows: 1
+
+   * - Interface
+     - Outside delay (ps)
+     - Inside at 889 ps
+     - Inside at 800 ps
+     - 1.1 margin, less 89 ps
+   * - matrix stream
+     - 355
+     - 509
+     - 800 - 355 - 25 = 420
+     - +94.7, about +5.7
+   * - slice port
+     - 445
+     - 419
+     - 800 - 445 - 25 = 330
+     - +69.2, about -19.8
+   * - register port and status
+     - 2,000 of 4,000
+     - 1,900
+     - 4,000 - 2,000 - 100 = 1,900
+     - unchanged
+
+The margins are the worst setup margins of the input groups in release 1.1
+(release_1_1). The slice port's worst input is ``sl_out_ready``, which reached
+the unload beat count through its increment (349.8 ps inside the block).
+
+Power
+~~~~~
+
+The SRAM power at full rate scales with the access rate, so each macro is taken
+at 3.0 mW x 1250 / 1125 = 3.34 mW in the grade's limits. The static IR drop
+must stay within 2% of each rail at that power.
+
+Floorplan and clocks
+~~~~~~~~~~~~~~~~~~~~
+
+The outline and every pin are those of release 1.0, with layer, shape,
+position and order, so that the chip's floorplan takes either grade in the
+same place. The sign-off configuration holds them with a frozen check against
+the 1.0 layout. The macros, the logic band and the clock tree may move inside
+the outline, to shorten the spine's long paths. The tree is built again for
+the new period to the same insertion delay and skew. The outside delays are
+counted from the mean clock arrival at the port registers, so a different
+insertion delay moves the chip's balance and not the port budgets.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+LVT stays the default flavour. SLVT is used in this order, within the 28% share:
+
+#. the port registers, placed at their pins, and the port paths
+#. the ray and lane accumulate loops
+#. the reciprocal and updater paths
+#. the bank read selects
+#. the clock tree
+
+The share is measured on every placed layout of the grade.
+
+Unload beat count
+~~~~~~~~~~~~~~~~~
+
+The RTL of 1.1 is changed only where a path at 800 ps is shown to need it, by
+a patch in the grade's series with the failing path as its reason. One path
+did. The first placement at 800 ps (run grade_place_1, slow corner, ideal
+clocks, estimated wires) has 8 failing endpoints, WNS -26.2 ps and TNS
+-71.2 ps, with 3.4% SLVT (3,631 of 105,531 cells). The worst is the lane
+multiplier's ``row_sum[18]``. The slice port's ``sl_out_ready`` to
+``u_slice_port.send_count[10]`` fails by 11.2 ps.
+
+In 1.1 the unload beat count was ``send_count + 11'(move)``, a ripple
+increment whose carry-in is ``move`` and thus the port's ``sl_out_ready``.
+``grade/unload_count.patch`` increments ``send_count`` under ``if (move)``, so
+the ready reaches only the count's select. The count has the same value in
+every cycle, and no latency changes.
+
+A count taken from the registered handshake, as the load count is, would take
+the ready off the path altogether. The unload count also selects the beat that
+leaves in the same cycle (``next_beat`` uses ``send_count[1:0]`` and, through
+the rotation, ``send_count[7:4]``), so a count one cycle late would need a
+second copy of it. The select form keeps every cycle's value in one register.
+
+Status crossing
+~~~~~~~~~~~~~~~
+
+The ratio of the ``cfg_clk`` to the ``clk`` period rises from 4.5 to 5. The
+worst age of a status copy is 6 ``cfg_clk`` plus 6 ``clk`` cycles: a copy just
+missed, its acknowledge and the next copy, with each synchronizer up to a cycle
+late. The bound of 16 ``clk`` plus 4 ``cfg_clk`` cycles covers it only up to a
+ratio of 5. At 800 ps both are 28.8 ns, and a ``cfg_clk`` slightly slow
+exceeds the bound. The status age bound is therefore 6 ``cfg_clk`` plus 7
+``clk`` cycles, which is 30.22 ns at 889 ps as before and 29.6 ns at 800 ps.
+
+The crossing bench takes the clock period and the late window of its
+synchronizers from the run, and ``make grade-check-crossing`` runs it at the
+grade's period with late synchronizers and a drifting ``cfg_clk``. At exactly
+800 ps, ``cfg_clk`` is five ``clk`` cycles and its phase never moves, so the
+grade's testbench runs use a ``clk`` period of 0.7995 ns. The phase then
+drifts by 2.5 ps a ``cfg_clk`` cycle and passes a whole ``clk`` cycle in
+about 320 ``cfg_clk`` cycles.
