@@ -305,3 +305,53 @@ that was worked and passes.
      - none
      - 
      - the ECO run's timing and clock checks
+
+1.25 GHz grade
+--------------
+
+The plan's section *Speed grade of 1.25 GHz* was reviewed against the
+requirements by one reading that recomputed its budgets with the period at
+800 ps and the port delays, limits, latencies and outline held. It found two
+faults, and the plan carries both fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Every port path on ``clk`` loses 89 ps at 800 ps. The slice port inputs
+       have +69.2 ps in release 1.1, on ``sl_out_ready`` to the unload beat
+       count (349.8 ps inside the block, through a ripple increment whose
+       carry-in is the port's ready), so they start at about -19.8 ps against
+       330 ps. The matrix stream inputs fall to about +5.7 ps. None of the
+       plan's means reached a port path, and the RTL was held as frozen.
+     - medium
+     - The port registers are placed at their pins and the port paths come
+       first in the SLVT order. A patch of the grade may change the RTL where
+       a path at 800 ps is shown to need it. The first placement left the
+       unload count at -11.2 ps, so the count is incremented under
+       ``if (move)`` and the port's ready reaches only its select.
+     - port margins of the first placement (run grade_place_1) and of the
+       grade's sign-off (``make port-margins`` on the grade's views), every
+       testbench run on the patched RTL
+   * - G2
+     - The status age bound of 16 ``clk`` plus 4 ``cfg_clk`` cycles holds only
+       up to a clock ratio of 5. The worst age, 6 ``cfg_clk`` plus 6 ``clk``
+       cycles, is 29.33 ns against 30.22 ns at 889 ps but 28.8 ns against
+       28.8 ns at 800 ps, so a ``cfg_clk`` slightly slow exceeds the bound. The
+       crossing bench ran at 889 ps only, and at exactly 800 ps the
+       testbench's ``cfg_clk`` phase never moves.
+     - medium
+     - The bound is 6 ``cfg_clk`` plus 7 ``clk`` cycles, 30.22 ns at 889 ps as
+       before and 29.6 ns at 800 ps. The crossing bench takes its period and
+       late window from the run, and the grade's testbench runs use 0.7995 ns
+       so that the phase drifts.
+     - crossing bench at 800 ps with late synchronizers and a drifting
+       ``cfg_clk`` (``make grade-check-crossing``, its faulty copies in
+       ``make grade-check-crossing-faults``), the grade's testbench runs at
+       0.7995 ns
