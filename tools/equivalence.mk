@@ -46,6 +46,18 @@ equivalence-eco-fault: eco-src
 	$(ECO_EQ) EQ_WORK=$(CURDIR)/build/eq_eco_fault EQ_EXPECT=1 \
 	  EQ_FAULT_INSTANCE='$(ECO_EQ_FAULT_INSTANCE)' EQ_FAULT_REGISTER='$(ECO_EQ_FAULT_REGISTER)'
 
+# the grade's final database against the grade's RTL, by the same job and
+# with the fault of the placed netlist's run
+GRADE_EQ_DATABASE = $(GRADE_RESULTS)/6_final.odb
+GRADE_EQ = $(MAKE) --no-print-directory equivalence-run RTL_LIST=$(GRADE_SRC)/rtl/files.f EQ_DATABASE=$(abspath $(GRADE_EQ_DATABASE))
+
+.PHONY: equivalence-grade equivalence-grade-fault
+equivalence-grade: grade-src
+	$(GRADE_EQ) EQ_WORK=$(CURDIR)/build/eq_grade
+
+equivalence-grade-fault: grade-src
+	$(GRADE_EQ) EQ_WORK=$(CURDIR)/build/eq_grade_fault EQ_EXPECT=1 EQ_FAULT_REGISTER='u_regs.cfg_ack*'
+
 # eqcheck refuses inputs in its working folder and paths through links, so
 # it runs in the real folder with its inputs one level below
 equivalence-run:
