@@ -18,10 +18,15 @@ FLOW_WORK = $(CURDIR)/build/flow
 LAYOUT_CONFIG = flow/config.mk
 LAYOUT_SETTINGS = $(addprefix --settings ,$(sort flow/config.mk $(LAYOUT_CONFIG)))
 
-# VIEWS_OF=eco1 points the hand-off views at the ECO of release 1.1; it is
+# VIEWS_OF=eco1 points the hand-off views at the ECO of release 1.1, and
+# VIEWS_OF=1250mhz at the 1.25 GHz grade; it is
 # set here, ahead of the rules, whose targets are expanded as they are read
 ifeq ($(VIEWS_OF),eco1)
 FLOW_WORK = $(CURDIR)/build/eco/flow
+endif
+ifeq ($(VIEWS_OF),1250mhz)
+FLOW_WORK = $(CURDIR)/build/grade/flow
+export CORE_PERIOD_PS = 800
 endif
 FLOW_RESULTS = $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN)/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN)/base
@@ -295,7 +300,8 @@ layout-picture: $(FLOW_WORK)/final/$(DESIGN).def
 
 # the whole sign-off: the flow from the RTL to GDS, the project's own checks
 # on the final layout and netlist, the sign-off command and the views, then
-# the same for the ECO of release 1.1 on that layout, one after the other.
+# the same for the ECO of release 1.1 on that layout and for the 1.25 GHz
+# grade, one after the other.
 # make -j 2 signoff from a clean checkout stopped in the stock flow's
 # floorplan (a side file made in parallel, run rel11 of 2026-12-23), which
 # the -j 1 of FLOW answers; make -j 2 signoff has not run since.
@@ -303,7 +309,7 @@ FINAL_DEF = $(FLOW_WORK)/final/$(DESIGN).def
 SIGNOFF_ARGS =
 SIGNOFF_JOBS = 4
 .PHONY: signoff signoff-base
-signoff: signoff-base eco-signoff
+signoff: signoff-base eco-signoff grade-signoff
 
 signoff-base: final
 	$(MAKE) --no-print-directory check-floorplan check-slvt CHECK_DEF=$(FINAL_DEF)

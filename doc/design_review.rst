@@ -349,9 +349,10 @@ faults, and the plan carries both fixes.
      - medium
      - The bound is 6 ``cfg_clk`` plus 7 ``clk`` cycles, 30.22 ns at 889 ps as
        before and 29.6 ns at 800 ps. The crossing bench takes its period and
-       late window from the run, and the grade's testbench runs use 0.7995 ns
-       so that the phase drifts.
+       late window from the run and runs at 0.7995 ns, and the grade's
+       testbench runs use 0.798 ns (whole picoseconds a half period) so that
+       the phase drifts.
      - crossing bench at 800 ps with late synchronizers and a drifting
        ``cfg_clk`` (``make grade-check-crossing``, its faulty copies in
        ``make grade-check-crossing-faults``), the grade's testbench runs at
-       0.7995 ns
+       0.798 ns

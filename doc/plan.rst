@@ -1126,8 +1126,10 @@ exceeds the bound. The status age bound is therefore 6 ``cfg_clk`` plus 7
 
 The crossing bench takes the clock period and the late window of its
 synchronizers from the run, and ``make grade-check-crossing`` runs it at the
-grade's period with late synchronizers and a drifting ``cfg_clk``. At exactly
-800 ps, ``cfg_clk`` is five ``clk`` cycles and its phase never moves, so the
-grade's testbench runs use a ``clk`` period of 0.7995 ns. The phase then
-drifts by 2.5 ps a ``cfg_clk`` cycle and passes a whole ``clk`` cycle in
-about 320 ``cfg_clk`` cycles.
+grade's period (0.7995 ns) with late synchronizers and a drifting
+``cfg_clk``. At exactly 800 ps, ``cfg_clk`` is five ``clk`` cycles and its
+phase never moves, so the grade's testbench runs use a ``clk`` period of
+0.798 ns. The testbench resolves time to 1 ps and toggles its clock every half
+period, so 0.7995 ns would run as 800.0 ps there. At 0.798 ns the phase drifts
+by 10 ps a ``cfg_clk`` cycle and passes a whole ``clk`` cycle in about 80
+``cfg_clk`` cycles.

@@ -27,3 +27,29 @@ grade-route: grade-src
 
 grade: grade-src
 	$(MAKE) --no-print-directory final $(GRADE_VARS)
+
+# the own RTL checks on the grade's copy, with its testbench, cases and bench
+# runs at the period of its design description
+GRADE_RTL_CHECKS = RTL_LIST=$(GRADE_SRC)/rtl/files.f TESTBENCH=$(GRADE_SRC)/tb TEST_CASES=$(GRADE_SRC)/tests/cases \
+  DESIGN_JSON=$(GRADE_SRC)/design.json XPROP_WORK=$(GRADE_WORK)/xprop LATENCY_WORK=$(GRADE_WORK)/latency
+
+.PHONY: grade-check-rtl grade-checks grade-lef-pins grade-signoff
+grade-check-rtl: grade-src
+	$(MAKE) --no-print-directory check-xprop check-latency $(GRADE_RTL_CHECKS)
+
+# the own checks on the grade's final layout
+grade-checks: grade
+	$(MAKE) --no-print-directory check-floorplan check-slvt CHECK_DEF=$(GRADE_DEF) $(GRADE_VARS)
+	$(MAKE) --no-print-directory check-clocks CLOCK_DATABASE=$(GRADE_RESULTS)/6_final.odb $(GRADE_VARS)
+	$(MAKE) --no-print-directory check-scan SCAN_DATABASE=$(GRADE_RESULTS)/6_final.odb SCAN_WORK=build/grade/scan $(GRADE_VARS)
+
+# the grade's abstract has the pins of release 1.0, layer, shape and order
+grade-lef-pins:
+	python3 flow/lef_pins.py build/views/lef/$(DESIGN).lef build/views_1250mhz/lef/$(DESIGN).lef
+
+grade-signoff: grade
+	$(MAKE) --no-print-directory grade-checks grade-check-rtl grade-check-crossing grade-check-crossing-faults
+	$(MAKE) --no-print-directory equivalence-grade equivalence-grade-fault
+	signoff run signoff/osem_engine_1250mhz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory -j $(VIEW_JOBS) views VIEWS_OF=1250mhz
+	$(MAKE) --no-print-directory grade-lef-pins
