@@ -328,7 +328,9 @@ include tools/equivalence.mk
 # and testbench checks on the patched copy of release 1.1, with the own RTL
 # checks of the copy; the flow through placement with its own checks;
 # equivalence of the placed netlist, and a difference found in a copy with
-# one gate changed; and the sign-off command's early run on the placed layout
+# one gate changed; the sign-off command's early run on the placed layout; and
+# for the 1.25 GHz grade, its lock, design and testbench checks and its early
+# run on its own placed layout
 .PHONY: test
 test:
 	python3 model/selftest.py
@@ -340,6 +342,10 @@ test:
 	$(MAKE) --no-print-directory equivalence equivalence-fault
 	$(MAKE) --no-print-directory check-slvt check-scan check-xprop check-latency
 	signoff run signoff/osem_engine.toml --early $(FLOW_WORK)/place/$(DESIGN).def -j $(THREADS)
+	$(MAKE) --no-print-directory grade-src
+	signoff run signoff/osem_engine_1250mhz.toml --only lock,design,bench --out build/signoff/ci_grade -j $(THREADS)
+	$(MAKE) --no-print-directory grade-place
+	signoff run signoff/osem_engine_1250mhz.toml --early $(GRADE_FLOW)/place/$(DESIGN).def -j $(THREADS)
 include flow/views.mk
 include flow/eco.mk
 include flow/grade.mk
