@@ -892,6 +892,106 @@ The register port inputs lose 72 ps of setup, through the read multiplexer
 that the ECO widened for address 0x05, and keep 1.4 ns to spare. Every other
 group moves by less than 3 ps. The budgets of the chip apply unchanged.
 
+1.25 GHz grade
+--------------
+
+The grade ``osem_engine_1250mhz`` is the engine of release 1.1 laid out again
+for a ``clk`` period of 800 ps. It has the outline, the pins, their layers,
+shapes and order, and the power pins of release 1.0, so the chip's floorplan
+takes either grade in the same place, and the abstract's 442 pins equal those
+of 1.0 (``make grade-lef-pins``). The register map, the interface and the
+latencies in cycles are those of 1.1. The macros sit where they sit in 1.0,
+while the cells, the repair buffers and the clock tree differ, so the grade
+has its own views, built by ``make views VIEWS_OF=1250mhz`` into
+``build/views_1250mhz``. Its SDC views name reference registers of its own
+netlist and do not serve 1.1, nor the reverse. Figures of this section come
+from run grade_1 (``runs/grade_1.rst``).
+
+The chip's constraints for the grade differ from those of 1.1 only in the
+period of ``clk`` (800 ps). The outside delays stay in absolute time (355 ps
+on the matrix stream, 445 ps on the slice port, 2.0 ns on the register port),
+so each port group keeps 89 ps less inside the block. ``cfg_clk`` stays at
+250 MHz, and the shift mode at 10 ns on both clocks.
+
+.. list-table:: Worst port margins of the grade at 800 ps (``make port-margins VIEWS_OF=1250mhz``)
+   :header-rows: 1
+
+   * - Port group
+     - Setup (ps)
+     - Hold (ps)
+   * - matrix stream inputs (210)
+     - +46.6 (``mat_valid``, slow)
+     - +10.6 (``mat_data[117]``, fast)
+   * - ``mat_ready``
+     - +187.3
+     - +91.6
+   * - slice port inputs (66)
+     - +28.0 (``sl_out_ready``, slow)
+     - +8.0 (``sl_in_data[9]``, fast)
+   * - slice port outputs (66)
+     - +97.1
+     - +61.6
+   * - register port inputs (40)
+     - +1,494.9
+     - +10.1 (``cfg_wdata[8]``, fast)
+   * - register port and status outputs (35)
+     - +1,660.5
+     - +45.1
+   * - ``rst_n``; ``cfg_rst_n`` (``set_max_delay``)
+     - +421.8; +3,789.2
+     - none
+   * - ``scan_in``; ``scan_out`` in func mode (``set_max_delay``)
+     - +578.4; +515.5
+     - none
+   * - ``scan_in``; ``scan_out`` in shift mode
+     - +7,660.3; +7,615.6
+     - +23.7; +48.4
+
+.. list-table:: What differs for the chip between release 1.1 and the grade
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - 1.25 GHz grade
+   * - ``clk`` period
+     - 889 ps
+     - 800 ps
+   * - clk insertion at the slow corner, min/mean/max, skew
+     - 255.6/273.6/310.7 ps, 55.1 ps
+     - 251.3/260.7/278.5 ps, 27.2 ps
+   * - clk insertion at the fast corner
+     - 150.8/164.9/183.1 ps, 32.2 ps
+     - 147.4/158.7/173.7 ps, 26.3 ps
+   * - cfg_clk insertion at the slow corner
+     - 135.3/138.9/142.3 ps, 7.0 ps
+     - 117.0/118.3/119.5 ps, 2.5 ps
+   * - cfg_clk insertion at the fast corner
+     - 78.4/82.9/86.4 ps, 8.0 ps
+     - 61.5/65.7/68.8 ps, 7.3 ps
+   * - cells in the final layout, SLVT share
+     - 105,399, 1.10%
+     - 106,156, 3.09%
+   * - scan chains on ``clk``, chain 7 on ``cfg_clk``
+     - chain 0 of 2,624 flops, chains 1 to 6 as in 1.0; 119 flops
+     - 2,596 flops each, chain 6 of 2,597; 119 flops
+   * - power, sustained workload, typical corner
+     - 93.5 mW (estimate)
+     - 104.1 mW at 798 ps (estimate): macros 56.0, registers 25.6, combinational cells 11.1, clock tree 11.4 mW
+   * - static IR drop, worst rail
+     - 1.37% (estimate)
+     - 1.56%, 10.9 mV (estimate)
+   * - the unload beat count of the slice port
+     - ``sl_out_ready`` is the carry-in of the increment
+     - ``sl_out_ready`` selects the incremented count, the same value in every cycle
+
+A top that takes either grade balances its ``clk`` tree to the grade's mean
+insertion delay at the port registers (the budgets count from it), which is
+13 ps earlier than in 1.1 at the slow corner and 6 ps earlier at the fast one.
+The scan chains are stitched anew by location, so their lengths differ from
+1.1, and the longest has 2,597 flops. The power of the grade is taken
+at its own rate, with the macros at 3.34 mW each at full rate, and like every
+power figure of the block it rests on the SRAMs' typical views.
+
 Open items
 ----------
 

@@ -29,3 +29,7 @@ drc_eco_1,2026-12-23,827e594,eco,,,,,0,,"sign-off DRC on the ECO layout of relea
 reset_format_1,2026-12-23,1c697a3,rtl,,,,,,,"reset_core with core resets against a format error in flight: release 1.0 fails 23 of 38 trials with format_error set and core_abort clear (erratum), release 1.1 passes; a 1.1 copy without the core-abort term fails 22"
 models_1,2026-12-23,1908077,views,,,,,,,"Liberty models against the routed block: the writer's joint input timing (up to 14.4 ps), untimed registers behind clock gates in the shift mode and the wire behind long pins (13 ps from the driving cell) found and fixed; four models per release within 0.8 ps from an ideal source and 0.65 ps from the driving cell; read-back fails on one arc moved by 3 ps"
 release_1_2,2026-12-24,b1462f4,eco,40.7,0.0,4.8,0,0,15901,"make signoff --release VIEWS_RELEASE=1 in a clean clone beside the lock, 143 min: SIGNOFF PASS osem_engine (29) and osem_engine-eco1 (30), layouts as in release_1_1; both view sets read back 12 of 12, models within 0.80 ps (ideal source) and 0.65 ps (driving cell); views-readback-fault fails the moved arc as it must; working tree clean"
+grade_start_1,2026-12-24,54dd31c,eco,-48.3,-5164,4.8,,,,"routed layout of release 1.1 timed by sign-off under the grade's 800 ps constraints: 361 endpoints miss at func SS (updaters -48.3, image bank write data -42.7, lane accumulators -41.6, sl_out_ready -20.3 ps); no SRAM read fails; hold holds"
+grade_place_1,2026-12-24,54dd31c,place,-26.2,-71.2,0.0,,,,"grade synthesized at 800 ps (93367 cells) and placed with the 1.0 settings; 8 endpoints miss, sl_out_ready to the unload count at -11.2 ps through an 8-stage ripple carry; SLVT 3.4%"
+grade_place_2,2026-12-24,54dd31c,place,-26.0,-143.2,0.0,,,,"with the unload count patch: no port path fails (sl_out_ready +26.5, mat_valid +73.5 ps); 12 register-to-register endpoints in the reciprocal, ratio store and queues; SLVT 6.2%"
+grade_1,2026-12-24,897780f,final,24.5,0.0,4.5,0,0,15917,"first routed grade: every sign-off check passes but record (no row yet); own checks, equivalence (also to the 1.1 RTL), crossings at 0.7995 ns and all view read-backs pass; SLVT 3.09%, clk insertion 278.5 ps, skew 27.2 ps"
