@@ -169,3 +169,33 @@ checks), with every figure of the layouts as in release 1.1. Both view sets
 read back 12 of 12, the models of both releases within 0.8 ps of the block
 from an ideal source and 0.65 ps from the SDC's driving cell, and the
 read-back failed on a model with one arc moved by 3 ps (run release_1_2).
+
+Release 1.3
+-----------
+
+Release 1.3 adds a speed grade of 1.25 GHz, ``osem_engine_1250mhz``, its own
+sign-off level with its own locked limits. It is the engine of release 1.1
+laid out again for an 800 ps core cycle, in the outline of release 1.0 and
+with every pin of 1.0 in the same layer, shape, place and order, so the chip's
+floorplan takes either grade in the same place. Releases 1.0 and 1.1 and
+their views are unchanged and rebuild from the same scripts.
+
+The grade's RTL is that of 1.1 with one patch: the slice port's unload beat
+count is incremented under the port's ready rather than with the ready as
+the increment's carry-in, which took the ``sl_out_ready`` path from -11.2 ps
+to +26.5 ps at placement (finding G1, ``runs/grade_place_1.rst``). The count
+has the same value in every cycle, and the grade's final netlist is proven
+equal to the RTL of 1.1 as well as to its own. The layout uses the settings of
+1.0 with only the period changed. *Integration of the OSEM engine*, section
+1.25 GHz grade, gives its port margins, clock insertion and power, and what
+differs from 1.1 for a top that takes either grade.
+
+The register port's status age bound is now stated as 6 ``cfg_clk`` plus 7
+``clk`` cycles (finding G2). At 889 ps this is the same 30.22 ns as the 16
+``clk`` plus 4 ``cfg_clk`` cycles stated before, so releases 1.0 and 1.1
+behave as documented, and at 800 ps it is 29.6 ns. The crossing bench takes
+its period and late window from the run and checks the new bound at both
+periods.
+
+The make targets of the equivalence step are named by the step
+(``equivalence``, ``equivalence-eco`` and their fault runs).

@@ -33,3 +33,4 @@ grade_start_1,2026-12-24,54dd31c,eco,-48.3,-5164,4.8,,,,"routed layout of releas
 grade_place_1,2026-12-24,54dd31c,place,-26.2,-71.2,0.0,,,,"grade synthesized at 800 ps (93367 cells) and placed with the 1.0 settings; 8 endpoints miss, sl_out_ready to the unload count at -11.2 ps through an 8-stage ripple carry; SLVT 3.4%"
 grade_place_2,2026-12-24,54dd31c,place,-26.0,-143.2,0.0,,,,"with the unload count patch: no port path fails (sl_out_ready +26.5, mat_valid +73.5 ps); 12 register-to-register endpoints in the reciprocal, ratio store and queues; SLVT 6.2%"
 grade_1,2026-12-24,897780f,final,24.5,0.0,4.5,0,0,15917,"first routed grade: every sign-off check passes but record (no row yet); own checks, equivalence (also to the 1.1 RTL), crossings at 0.7995 ns and all view read-backs pass; SLVT 3.09%, clk insertion 278.5 ps, skew 27.2 ps"
+grade_record,2026-12-24,a6af6cf,final,24.5,0.0,4.5,0,0,15917,"signoff run --record on the layout of grade_1: SIGNOFF PASS osem_engine_1250mhz (29 passed, record written: 18 figures in runs/signoff.csv)"

@@ -35,3 +35,21 @@ osem_engine-eco1,setup_slack_ns,0.040709
 osem_engine-eco1,synth_cells,92341
 osem_engine-eco1,timed_endpoints,74978
 osem_engine-eco1,wire_length_um,771216
+osem_engine_1250mhz,bench_cycles,4925
+osem_engine_1250mhz,bench_drain_cycles,39
+osem_engine_1250mhz,bench_entries_per_cycle,4
+osem_engine_1250mhz,bench_workload_end_ns,3003.67
+osem_engine_1250mhz,bench_workload_start_ns,942.438
+osem_engine_1250mhz,cell_area_um2,15917.4
+osem_engine_1250mhz,core_area_um2,44687.1
+osem_engine_1250mhz,die_area_um2,46569.5
+osem_engine_1250mhz,excepted_endpoints,308
+osem_engine_1250mhz,exceptions,15
+osem_engine_1250mhz,hold_slack_ns,0.004465
+osem_engine_1250mhz,max_delays_ns,14.8
+osem_engine_1250mhz,period_ns,0.8
+osem_engine_1250mhz,power_mw,104.127
+osem_engine_1250mhz,setup_slack_ns,0.024523
+osem_engine_1250mhz,synth_cells,93153
+osem_engine_1250mhz,timed_endpoints,74978
+osem_engine_1250mhz,wire_length_um,762615

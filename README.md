@@ -4,8 +4,9 @@
 reconstruction accelerator: one flat ASAP7 hard macro that runs the forward projection, ratio and
 backprojection update of one 64x64 slice. The matrix stream brings four entries a beat, the slice
 port loads and unloads the image, and a register port on a 250 MHz configuration clock controls it.
-The core clock is 1.125 GHz. The image lives in four 256x64 SRAM banks and the ratios in four
-64x256 copies.
+The core clock is 1.125 GHz, and a speed grade of 1.25 GHz (`osem_engine_1250mhz`) is the same
+engine laid out again in the same outline with the same pins. The image lives in four 256x64 SRAM
+banks and the ratios in four 64x256 copies.
 
 <img src="doc/osem_engine_layout.png" alt="Routed layout of release 1.0" width="420"> <img src="doc/osem_engine_eco1_layout.png" alt="Release 1.1 ECO cells marked" width="420">
 
@@ -14,6 +15,8 @@ signoff_5): the four ratio copies along the north edge, the four image banks alo
 and the logic in the band between them. The right picture shows the layout of release 1.1 with its
 fill and wires left out and the cells of the ECO marked in green, most of them by the register file
 at the west end of the north edge. `doc/osem_engine_placed.png` shows release 1.0 after placement.
+`doc/osem_engine_1250mhz_layout.png` and `doc/osem_engine_1250mhz_placed.png` show the 1.25 GHz grade
+routed and placed (run grade_1), with the macros where 1.0 has them.
 
 ## Releases
 
@@ -22,17 +25,25 @@ at the west end of the north edge. `doc/osem_engine_placed.png` shows release 1.
 | 1.0 | 9be51d4 | the block as specified, from the frozen RTL and two patches | `runs/release_1_0.rst` |
 | 1.1 | 3679d4a | 1.0 with the register SATURATION_COUNT, made as a functional ECO on the routed layout of 1.0 | `runs/release_1_1.rst` |
 | 1.2 | b1462f4 | 1.1 with new hand-off views: a Liberty model for each mode and corner within 2 ps of the block, and the shift SDC view counting the registers behind clock gates | `runs/release_1_2.rst` |
+| 1.3 | in preparation | 1.1 and its views unchanged, and the 1.25 GHz grade `osem_engine_1250mhz`: the RTL of 1.1 with one patch of its own, laid out for 800 ps in the outline and pins of 1.0 | |
 
 A release is named by its commit on the main branch. Release 1.1 keeps the RTL, scripts and
 settings of 1.0, so `make` still rebuilds the 1.0 database, and carries its change as the patches
 in `eco/` (`eco/series`), which `make eco` applies to a copy and builds on the 1.0 database. Its
 sign-off configuration is `signoff/osem_engine_eco1.toml` (`osem_engine-eco1`), which includes
 the locked limits unchanged and holds the layout's ports, pins, pin order and outline to 1.0's.
-`doc/release_notes.rst` sums up both releases.
+The 1.25 GHz grade builds from the sources of 1.1 with the patches of `grade/series` (the design
+description at the grade's period and the unload beat count of the slice port) in `build/grade`,
+with the settings of `flow/config_1250mhz.mk`, which include those of 1.0 and set the core period.
+Its sign-off configuration is `signoff/osem_engine_1250mhz.toml`, which includes its own locked
+limits and holds the layout's ports, pins, pin order and outline to 1.0's. `doc/release_notes.rst`
+sums up the releases.
 
 ## Targets and measured results
 
-The release run of 1.2 (`runs/release_1_2.rst`), one `make signoff SIGNOFF_ARGS=--release
+The column of the 1.25 GHz grade comes from run grade_1 (`runs/grade_1.rst`), its first routed
+layout, which passed every check of its sign-off configuration but `record`. The release run of
+1.2 (`runs/release_1_2.rst`), one `make signoff SIGNOFF_ARGS=--release
 VIEWS_RELEASE=1` of a clean clone of commit b1462f4 beside the lock folder, gives **SIGNOFF PASS**
 for both configurations: release 1.0 (`osem_engine`, 29 checks, lock and record included) and
 release 1.1 (`osem_engine-eco1`, 30 checks, lock, frozen, goals and record included), and both
@@ -41,32 +52,39 @@ release run of 1.1 (`runs/release_1_1.rst`, commit 3679d4a, and its repeat relea
 for the views; release 1.0's equal those of signoff_4, signoff_5 and the release run of 1.0, and
 the ECO's those of signoff_6 (`runs/eco1_1.rst`).
 
-| Target | Limit | Release 1.0 | Release 1.1 (ECO) | Source |
-| --- | --- | --- | --- | --- |
-| entries per cycle, sustained workload | at least 4.0 | 4.000 | 4.000 | testbench run workload, sign-off `bench` |
-| drain cycles per subset | at most 59 | 39 | 39 | same run |
-| ratio latency, full-rate phases | at most 18 cycles | 17 | 17 | `make check-latency`, `make eco-check-rtl` |
-| update latency, full-rate phases | at most 20 cycles | 20 | 20 | same |
-| testbench runs | all pass | 12 of 12, on the RTL and both netlists | 12 of 12, on the patched RTL and both netlists | sign-off `bench`, `gatesim` |
-| line and branch coverage of the RTL | at least 90% each | 100%, 100% | 100%, 100% | sign-off `coverage` (the updater's quotient saturation excluded, with its reason) |
-| mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | 30 of 30, 18 of 20 | sign-off `mutants` |
-| synthesized cells | at most 100,000 | 91,845 | 92,341 | sign-off `size` |
-| die area | at most 46,570 um2 | 46,569.5 um2 | 46,569.5 um2, outline held | sign-off `goals`, `frozen` |
-| ECO: cells added, removed, moved, nets rerouted | at most 2,600, 1,800, 0, 1,500 | | 384, 99, 0, 787 | sign-off `frozen`, `goals` |
-| setup slack at 889 ps, both modes, all corners, 5% OCV | at least 0 | +40.7 ps | +40.7 ps | sign-off `slack` |
-| hold slack | at least 0, and 1.1 not below 1.0 | +4.3 ps (`sl_in_data[20]`, fast) | +4.8 ps (`sl_in_data[20]`, fast) | sign-off `slack` |
-| insertion delay, skew at every flop and SRAM | 350 ps, 80 ps | 310.7 ps, 46.2 ps (clk, slow); 183.1 ps, 27.8 ps (clk, fast) | 310.7 ps, 55.1 ps (clk, slow); 183.1 ps, 32.2 ps (clk, fast) | `make check-clocks`, `make eco-checks`, on the extracted final layouts |
-| clock slew at registers, typical corner | at most 60 ps | 57.7 ps | 57.7 ps | sign-off `clocks` |
-| port register skew, clk | at most 44.45 ps | 11.4 ps | 11.3 ps | sign-off `clocks` |
-| SLVT share | at most 28% of cells | 1.12% of 105,114 | 1.10% of 105,399 | `make check-slvt` |
-| static IR drop | 2% per rail | 1.37% (worst rail) | 1.37% (worst rail) | sign-off `ir` |
-| power, workload | estimate | 93.4 mW (SRAM views typical only) | 93.5 mW (SRAM views typical only) | sign-off `power` |
-| DRC, LVS | clean | pass (LVS traces metal to cell pins; ASAP7 has no device extraction) | pass | sign-off `drc`, `lvs` |
-| scan shift through all 8 chains | no wrong bit | 0 wrong bits | 0 wrong bits, chain 0 of 2,624 and chain 7 of 119 flops | `make check-scan` on the final netlists |
-| four-state control outputs after reset | none unknown | none unknown | none unknown | `make check-xprop`, `make eco-check-rtl` |
-| status crossing under late synchronizers | all reads in bound | | pass, 3 seeds; both faults seen | `make eco-check-crossing`, `eco-check-crossing-faults` |
-| equivalence, netlist to RTL | proven | placed netlist proven (exit 0), one changed gate found (exit 1) | ECO final netlist proven against the patched RTL, one changed ECO gate found | `make equivalence`, `make equivalence-eco`, and their fault runs |
-| hand-off views | each read back; each Liberty model within 2 ps of the block at every port | all twelve read-backs pass; four models within 0.80 ps from an ideal source and 0.65 ps from the SDC's driving cell | all twelve pass; within 0.53 ps and 0.65 ps | `make views`, `make views VIEWS_OF=eco1`, in the release run of 1.2 |
+| Target | Limit | Release 1.0 | Release 1.1 (ECO) | 1.25 GHz grade | Source |
+| --- | --- | --- | --- | --- | --- |
+| entries per cycle, sustained workload | at least 4.0 | 4.000 | 4.000 | 4.000 | testbench run workload, sign-off `bench` |
+| drain cycles per subset | at most 59 | 39 | 39 | 39 | same run |
+| ratio latency, full-rate phases | at most 18 cycles | 17 | 17 | 17 | `make check-latency`, `make eco-check-rtl` |
+| update latency, full-rate phases | at most 20 cycles | 20 | 20 | 20 | same |
+| testbench runs | all pass | 12 of 12, on the RTL and both netlists | 12 of 12, on the patched RTL and both netlists | 12 of 12 at 0.798 ns, on its RTL and both netlists | sign-off `bench`, `gatesim` |
+| line and branch coverage of the RTL | at least 90% each | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` (the updater's quotient saturation excluded, with its reason) |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | sign-off `mutants` |
+| synthesized cells | at most 100,000 | 91,845 | 92,341 | 93,153 | sign-off `size` |
+| die area | at most 46,570 um2 | 46,569.5 um2 | 46,569.5 um2, outline held | 46,569.5 um2, outline of 1.0 held | sign-off `goals`, `frozen` |
+| ECO: cells added, removed, moved, nets rerouted | at most 2,600, 1,800, 0, 1,500 | | 384, 99, 0, 787 | not an ECO; ports, pins, order and outline held to 1.0 | sign-off `frozen`, `goals` |
+| setup slack at 889 ps (grade 800 ps), both modes, all corners, 5% OCV | at least 0 | +40.7 ps | +40.7 ps | +24.5 ps at 800 ps | sign-off `slack` |
+| hold slack | at least 0, and 1.1 not below 1.0 | +4.3 ps (`sl_in_data[20]`, fast) | +4.8 ps (`sl_in_data[20]`, fast) | +4.5 ps (fast) | sign-off `slack` |
+| insertion delay, skew at every flop and SRAM | 350 ps, 80 ps | 310.7 ps, 46.2 ps (clk, slow); 183.1 ps, 27.8 ps (clk, fast) | 310.7 ps, 55.1 ps (clk, slow); 183.1 ps, 32.2 ps (clk, fast) | 278.5 ps, 27.2 ps (clk, slow); 173.7 ps, 26.3 ps (clk, fast) | `make check-clocks`, `make eco-checks`, on the extracted final layouts |
+| clock slew at registers, typical corner | at most 60 ps | 57.7 ps | 57.7 ps | 39.1 ps | sign-off `clocks` |
+| port register skew, clk | at most 44.45 ps | 11.4 ps | 11.3 ps | 10.2 ps (limit 40 ps) | sign-off `clocks` |
+| SLVT share | at most 28% of cells | 1.12% of 105,114 | 1.10% of 105,399 | 3.09% of 106,156 | `make check-slvt` |
+| static IR drop | 2% per rail | 1.37% (worst rail) | 1.37% (worst rail) | 1.56% (worst rail) | sign-off `ir` |
+| power, workload | estimate | 93.4 mW (SRAM views typical only) | 93.5 mW (SRAM views typical only) | 104.1 mW at 798 ps (SRAM views typical only) | sign-off `power` |
+| DRC, LVS | clean | pass (LVS traces metal to cell pins; ASAP7 has no device extraction) | pass | pass | sign-off `drc`, `lvs` |
+| scan shift through all 8 chains | no wrong bit | 0 wrong bits | 0 wrong bits, chain 0 of 2,624 and chain 7 of 119 flops | 0 wrong bits, chains of 2,596 to 2,597 flops and 119 | `make check-scan` on the final netlists |
+| four-state control outputs after reset | none unknown | none unknown | none unknown | none unknown | `make check-xprop`, `make eco-check-rtl` |
+| status crossing under late synchronizers | all reads in bound (6 `cfg_clk` plus 7 `clk` cycles) | | pass, 3 seeds; both faults seen | pass at 0.7995 ns, 3 seeds; both faults seen | `make eco-check-crossing`, `make grade-check-crossing`, and their fault runs |
+| equivalence, netlist to RTL | proven | placed netlist proven (exit 0), one changed gate found (exit 1) | ECO final netlist proven against the patched RTL, one changed ECO gate found | final netlist proven against its RTL and against the RTL of 1.1, one changed gate found | `make equivalence`, `make equivalence-eco`, and their fault runs |
+| hand-off views | each read back; each Liberty model within 2 ps of the block at every port | all twelve read-backs pass; four models within 0.80 ps from an ideal source and 0.65 ps from the SDC's driving cell | all twelve pass; within 0.53 ps and 0.65 ps | all twelve pass; abstract pins equal to 1.0's | `make views`, `make views VIEWS_OF=eco1`, in the release run of 1.2 |
+
+Sign-off's `record` check holds each run's main figures within 2% of `runs/signoff.csv`. The
+rows of `osem_engine` and `osem_engine-eco1` there were written by run signoff_5
+(`runs/signoff_5.rst`), and every release run since has held its figures within 2% of them. The rows of
+`osem_engine_1250mhz` by run grade_record, a `--record` run on the layout of grade_1. Sign-off
+refuses `--record` together with `--release` ("CI and releases compare figures with the record;
+write it in a run of your own"), so a release run compares with these rows and cannot write them.
 
 The outline is 262.926 um by 177.120 um (46,569.5 um2), with a core of 258.606 um by 172.800 um,
 frozen with the RTL; the plan's Floorplan section gives its derivation. The update queues and the
@@ -83,21 +101,22 @@ the ECO of release 1.1 against release 1.0.
 | `doc/` | the plan (specification), the interface, the model's arithmetic, the review table of the plan and of the ECO, the integration notes for the chip team, the release notes |
 | `rtl/` | SystemVerilog of release 1.0, one module per file; `rtl/files.f` lists them in order |
 | `eco/` | the patches of release 1.1 (RTL, model, cases, testbench, crossing bench), `eco/series` and `eco/copy.py`, which applies them to a copy under `build/eco/src` |
+| `grade/` | the series of the 1.25 GHz grade (the patches of 1.1 and two of its own), applied by `eco/copy.py` to a copy under `build/grade/src` |
 | `model/` | bit-exact reference model, its self-test, the case generator and the seed table generator |
 | `tests/cases/` | test inputs generated by `model/make_cases.py` |
 | `tb/` | the self-checking testbench, its shared port declarations, and the project's own macro and clock gate models |
 | `constraints/` | the SDC of both modes (`func`, `shift`) |
 | `flow/` | floorplan, power grid, scan, clock tree, extraction, ECO and hand-off view scripts and settings |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `signoff/` | the locked limits and the sign-off configurations of both releases, with their common part |
+| `signoff/` | the locked limits and the sign-off configurations of both releases and of the 1.25 GHz grade, with their common part |
 | `runs/` | the run table and records |
 
 ## Commands
 
 | Command | What it does |
 | --- | --- |
-| `make test` | what CI runs: the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`, the patched copy of release 1.1 with `signoff run --only lock,design,bench`, its four-state, latency and crossing checks, the flow through placement with its checks, the equivalence check and its run with one gate changed, the own SLVT, scan, four-state and latency checks, and `signoff run --early` on the placed DEF |
-| `make signoff` | release 1.0: the flow from RTL to GDS, the own checks on the final layout, the whole sign-off run and the hand-off views; then release 1.1: the ECO, its own checks, equivalence, its sign-off run and its views (`SIGNOFF_ARGS` is added to both sign-off commands, for example `--record` or `--release`; the two run one after the other: `make -j 2 signoff` stopped in the stock flow's floorplan from a clean checkout, and has not run since the fix) |
+| `make test` | what CI runs: the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`, the patched copy of release 1.1 with `signoff run --only lock,design,bench`, its four-state, latency and crossing checks, the flow through placement with its checks, the equivalence check and its run with one gate changed, the own SLVT, scan, four-state and latency checks, `signoff run --early` on the placed DEF, and for the 1.25 GHz grade `signoff run --only lock,design,bench` and `signoff run --early` on its placed DEF |
+| `make signoff` | release 1.0: the flow from RTL to GDS, the own checks on the final layout, the whole sign-off run and the hand-off views; then release 1.1: the ECO, its own checks, equivalence, its sign-off run and its views; then the 1.25 GHz grade by `make grade-signoff` (`SIGNOFF_ARGS` is added to the three sign-off commands, for example `--record` or `--release`; the three run one after the other: `make -j 2 signoff` stopped in the stock flow's floorplan from a clean checkout, and has not run since the fix) |
 | `make views` | the hand-off views under `build/views/` (GDS, LEF, Liberty of each mode at the slow and fast corners, netlists, SPEF, SDC of each mode, the model, the sign-off report), each read back once, the models within 2 ps of the block at every port, and `views-readback-fault`, which passes when the read-back fails on a model with one arc moved by 3 ps; `VIEWS_OF=eco1` builds those of release 1.1 under `build/views_eco1/`; `VIEWS_RELEASE=1` requires the report of a passing release run |
 | `make model-paths` | the worst paths from one input of each group under the func SDC view at each corner, beside the func model's arcs (`runs/models_1.rst`) |
 | `make check-reset-format` | the reset_core run with core resets against a format error in flight, on release 1.0 (which fails, an erratum of 1.0); with the ECO's file lists, as `eco-check-rtl` passes them, on release 1.1 |
@@ -114,11 +133,19 @@ the ECO of release 1.1 against release 1.0.
 | `make eco-src`, `make eco-synth` | the copy of the sources with the patches of `eco/series` under `build/eco/src`, and its synthesis under `build/eco/flow` |
 | `make eco` | release 1.1: the patch found between the 1.0 netlist and the patched synthesis (`flow/eco_patch.py`), applied to the routed 1.0 database by `flow/eco.tcl`, with final report, GDS and `doc/osem_engine_eco1_layout.png`, under `build/eco/flow` |
 | `$PYTHON_EXE flow/drc_windows.py RUN...` | counts the distinct DRC windows that the sign-off runs in the given `--out` folders checked |
-| `make port-margins` | times every port of a view set under each mode's SDC view, one corner a session, and prints each port group's worst setup and hold margin over both corners (`VIEWS_OF=eco1` for release 1.1) |
+| `make port-margins` | times every port of a view set under each mode's SDC view, one corner a session, and prints each port group's worst setup and hold margin over both corners (`VIEWS_OF=eco1` for release 1.1, `VIEWS_OF=1250mhz` for the grade) |
 | `make eco-checks` | the floorplan, SLVT, clock and scan checks on the ECO layout |
 | `make eco-check-rtl` | the four-state and latency checks on the patched copy, with the copy's testbench |
 | `make eco-check-crossing` | the register file and its crossings of the patched copy under synchronizers that may resolve a cycle late, with clipped bursts and both resets; `eco-check-crossing-faults` runs it on two faulty copies and passes when each fails |
 | `make equivalence-eco` | equivalence of the ECO's final database (or `ECO_EQ_DATABASE`) and the patched RTL; `make equivalence-eco-fault` changes one ECO gate and passes on a difference found |
+| `make grade-src`, `make grade-synth`, `make grade-place` | the copy of the sources with the patches of `grade/series` under `build/grade/src`, and its synthesis and placement at 800 ps under `build/grade/flow` |
+| `make grade` | the 1.25 GHz grade to GDS, with `doc/osem_engine_1250mhz_layout.png` |
+| `make grade-signoff` | the grade's layout, `grade-checks`, `grade-check-rtl`, the crossings at its period, equivalence, its sign-off run, its views (`make views VIEWS_OF=1250mhz`, under `build/views_1250mhz/`) and `grade-lef-pins` |
+| `make grade-checks` | the floorplan, SLVT, clock and scan checks on the grade's final layout |
+| `make grade-check-rtl` | the four-state check and the latency probes of every bench run on the grade's copy, at the period of its design description (0.798 ns) |
+| `make grade-check-crossing` | the crossing bench on the grade's copy at 0.7995 ns with an 800 ps late window; `grade-check-crossing-faults` runs its two faulty copies |
+| `make equivalence-grade` | equivalence of the grade's final database and its RTL; `make equivalence-grade-fault` changes one gate and passes on a difference found |
+| `make grade-lef-pins` | holds the pins of the grade's abstract to those of release 1.0 (`flow/lef_pins.py`) |
 | `python3 model/make_cases.py` | regenerates the test cases |
 
 `CHECK_DEF` names another layout for `check-floorplan` and `check-slvt`, `RTL_LIST` another file list
@@ -134,8 +161,10 @@ on the RTL list and files, the SDC with the files it sources, the synthesis scri
 their own scripts and on the lines of `flow/config.mk` that set their variables, as the Makefile
 lists them in `CTS_SETTINGS`, `ROUTE_SETTINGS` and `FINAL_SETTINGS`. Every other line counts for
 the floorplan, and so does `flow/global_route.tcl`, because the floorplan step reads the router's
-layer settings into the database. A changed key removes the results of its stage and of every
-later stage, while a new checkout or a touched file reruns nothing.
+layer settings into the database. The grade's stages under `build/grade/flow` are keyed the same
+way, on the lines of `flow/config.mk` and `flow/config_1250mhz.mk`, and its synthesis also on the
+core period (`CORE_PERIOD_PS`), which the constraints read. A changed key removes the results of
+its stage and of every later stage, while a new checkout or a touched file reruns nothing.
 
 The sign-off command `signoff` (installed on the machine) is the project's sign-off; only its
 SIGNOFF PASS counts. Besides it, the project needs the tools listed in `tools/README.rst`,
@@ -223,10 +252,22 @@ with every figure equal (run release_1_1b, `runs/release_1_1.rst`).
   the ratio queue's reads past its last entry as don't-care, and do not look for glitches on
   clocks and resets. A comparison register by register fails on the library's flops, which store
   the complement of their data (`runs/eq_real_2.rst`).
-- The status age bound is counted to the cycle in which a read request is sampled. The crossing
-  bench with synchronizers that resolve a change a cycle late only within the crossing's 889 ps
-  bound reads at most 28.9 ns against 30.24 ns; with a change late by a whole cycle it reads up
-  to 32.0 ns. Release 1.0 has the same bound.
+- The status age bound (6 `cfg_clk` plus 7 `clk` cycles, 30.22 ns at 889 ps and 29.6 ns at 800
+  ps) is counted to the cycle in which a read request is sampled. The crossing bench with
+  synchronizers that resolve a change a cycle late only within the crossing's one-period bound
+  reads at most 28.9 ns at 889 ps and 24.8 ns at 0.7995 ns; with a change late by a whole cycle it
+  reads up to 32.0 ns at 889 ps. Releases 1.0 and 1.1 have the same bound in time, stated before
+  as 16 `clk` plus 4 `cfg_clk` cycles. A clock ratio just under 5, where the sum of the stages
+  reaches 28.8 ns, is run by no target: at 0.81 ns three seeds read at most 26.6 ns.
+- The grade's testbench runs use a `clk` period of 0.798 ns, not the 0.7995 ns of the crossing
+  bench, because the testbench resolves time to 1 ps and would run 0.7995 ns as 800.0 ps with
+  `cfg_clk` locked in phase. The testbench's own bounds of 34 `clk` cycles for the status age
+  and for a command to reach the core were written for 889 ps. At 800 ps the interface allows
+  37 and 36 cycles, so both checks are tighter than the interface there and pass. At the grade
+  the crossing bench does not require core resets near a `cfg_clk` edge, which its timing cannot
+  produce at 0.7995 ns with an 800 ps late window, and says so in its log.
+- In the grade, mutants 99 and 101 of the sign-off draw survive as they do in release 1.1 (18 of
+  20 in control logic).
 - The 33 new flops of `clk` all joined chain 0, which grew from 2,591 to 2,624 flops, so a full
   scan load takes 32 more shift cycles than in 1.0.
 - The clock trunk of the plan was built and measured (`runs/cts_trunk_1.rst`) and is switched
