@@ -905,7 +905,8 @@ while the cells, the repair buffers and the clock tree differ, so the grade
 has its own views, built by ``make views VIEWS_OF=1250mhz`` into
 ``build/views_1250mhz``. Its SDC views name reference registers of its own
 netlist and do not serve 1.1, nor the reverse. Figures of this section come
-from run grade_1 (``runs/grade_1.rst``).
+from the release run of 1.3 (``runs/release_1_3.rst``, commit 045f1bf), whose
+grade is the layout of run grade_1 byte for byte.
 
 The chip's constraints for the grade differ from those of 1.1 only in the
 period of ``clk`` (800 ps). The outside delays stay in absolute time (355 ps

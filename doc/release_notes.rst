@@ -199,3 +199,14 @@ periods.
 
 The make targets of the equivalence step are named by the step
 (``equivalence``, ``equivalence-eco`` and their fault runs).
+
+The release run built the commit from an empty build folder in a clean clone
+beside the lock folder with ``make signoff SIGNOFF_ARGS=--release
+VIEWS_RELEASE=1 SIGNOFF_JOBS=8`` and gave **SIGNOFF PASS** under the release
+bars for ``osem_engine`` (29 checks), ``osem_engine-eco1`` (30 checks) and
+``osem_engine_1250mhz`` (30 checks). The layouts of 1.0 and 1.1 came out byte
+for byte as in release 1.2. The grade has +24.5 ps of setup slack at 800 ps
+and +4.5 ps of hold, 3.09% SLVT, a ``clk`` insertion delay of at most 278.5
+ps with 27.2 ps of skew, and 104.1 mW on the sustained workload (estimate).
+The three view sets read back 12 of 12 each, and the grade's abstract has the
+pins of 1.0 (run release_1_3).

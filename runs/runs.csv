@@ -34,3 +34,5 @@ grade_place_1,2026-12-24,54dd31c,place,-26.2,-71.2,0.0,,,,"grade synthesized at 
 grade_place_2,2026-12-24,54dd31c,place,-26.0,-143.2,0.0,,,,"with the unload count patch: no port path fails (sl_out_ready +26.5, mat_valid +73.5 ps); 12 register-to-register endpoints in the reciprocal, ratio store and queues; SLVT 6.2%"
 grade_1,2026-12-24,897780f,final,24.5,0.0,4.5,0,0,15917,"first routed grade: every sign-off check passes but record (no row yet); own checks, equivalence (also to the 1.1 RTL), crossings at 0.7995 ns and all view read-backs pass; SLVT 3.09%, clk insertion 278.5 ps, skew 27.2 ps"
 grade_record,2026-12-24,a6af6cf,final,24.5,0.0,4.5,0,0,15917,"signoff run --record on the layout of grade_1: SIGNOFF PASS osem_engine_1250mhz (29 passed, record written: 18 figures in runs/signoff.csv)"
+grade_crossing_1,2026-12-24,cc17af8,rtl,,,,,,,"crossing bench with the status age bound of 6 cfg_clk plus 7 clk cycles and its period from the run: 1.1 at 889 ps worst 28.9 ns, grade at 0.7995 ns worst 24.8 ns, faults seen at both; bound cut to 6 cfg_clk fails on every seed"
+release_1_3,2026-12-24,045f1bf,final,24.5,0.0,4.3,0,0,15917,"make signoff --release VIEWS_RELEASE=1 SIGNOFF_JOBS=8 in a clean clone beside the lock, 189 min: SIGNOFF PASS osem_engine (29), osem_engine-eco1 (30), osem_engine_1250mhz (30); layouts byte-equal to release_1_2 and grade_1; three view sets read back 12 of 12, grade pins equal to 1.0; working tree clean"

@@ -16,7 +16,7 @@ and the logic in the band between them. The right picture shows the layout of re
 fill and wires left out and the cells of the ECO marked in green, most of them by the register file
 at the west end of the north edge. `doc/osem_engine_placed.png` shows release 1.0 after placement.
 `doc/osem_engine_1250mhz_layout.png` and `doc/osem_engine_1250mhz_placed.png` show the 1.25 GHz grade
-routed and placed (run grade_1), with the macros where 1.0 has them.
+routed and placed (run grade_1, the layout of the release run of 1.3), with the macros where 1.0 has them.
 
 ## Releases
 
@@ -25,7 +25,7 @@ routed and placed (run grade_1), with the macros where 1.0 has them.
 | 1.0 | 9be51d4 | the block as specified, from the frozen RTL and two patches | `runs/release_1_0.rst` |
 | 1.1 | 3679d4a | 1.0 with the register SATURATION_COUNT, made as a functional ECO on the routed layout of 1.0 | `runs/release_1_1.rst` |
 | 1.2 | b1462f4 | 1.1 with new hand-off views: a Liberty model for each mode and corner within 2 ps of the block, and the shift SDC view counting the registers behind clock gates | `runs/release_1_2.rst` |
-| 1.3 | in preparation | 1.1 and its views unchanged, and the 1.25 GHz grade `osem_engine_1250mhz`: the RTL of 1.1 with one patch of its own, laid out for 800 ps in the outline and pins of 1.0 | |
+| 1.3 | 045f1bf | 1.0, 1.1 and their views unchanged, and the 1.25 GHz grade `osem_engine_1250mhz`: the RTL of 1.1 with one patch of its own, laid out for 800 ps in the outline and pins of 1.0 | `runs/release_1_3.rst` |
 
 A release is named by its commit on the main branch. Release 1.1 keeps the RTL, scripts and
 settings of 1.0, so `make` still rebuilds the 1.0 database, and carries its change as the patches
@@ -41,14 +41,15 @@ sums up the releases.
 
 ## Targets and measured results
 
-The column of the 1.25 GHz grade comes from run grade_1 (`runs/grade_1.rst`), its first routed
-layout, which passed every check of its sign-off configuration but `record`. The release run of
-1.2 (`runs/release_1_2.rst`), one `make signoff SIGNOFF_ARGS=--release
-VIEWS_RELEASE=1` of a clean clone of commit b1462f4 beside the lock folder, gives **SIGNOFF PASS**
-for both configurations: release 1.0 (`osem_engine`, 29 checks, lock and record included) and
-release 1.1 (`osem_engine-eco1`, 30 checks, lock, frozen, goals and record included), and both
-view sets read back 12 of 12. The figures below come from that run. They equal those of the
-release run of 1.1 (`runs/release_1_1.rst`, commit 3679d4a, and its repeat release_1_1b) except
+The release run of 1.3 (`runs/release_1_3.rst`), one `make signoff SIGNOFF_ARGS=--release
+VIEWS_RELEASE=1 SIGNOFF_JOBS=8` of a clean clone of commit 045f1bf beside the lock folder, gives
+**SIGNOFF PASS** for all three configurations: release 1.0 (`osem_engine`, 29 checks, lock and
+record included), release 1.1 (`osem_engine-eco1`, 30 checks, lock, frozen, goals and record
+included) and the 1.25 GHz grade (`osem_engine_1250mhz`, 30 checks, lock, frozen, goals and record
+included), and the three view sets read back 12 of 12. The figures below come from that run. Its
+layouts of 1.0 and 1.1 are byte for byte those of the release run of 1.2 (`runs/release_1_2.rst`,
+commit b1462f4), and its grade that of run grade_1 (`runs/grade_1.rst`). The figures of 1.0 and
+1.1 equal those of the release run of 1.1 (`runs/release_1_1.rst`, commit 3679d4a, and its repeat release_1_1b) except
 for the views; release 1.0's equal those of signoff_4, signoff_5 and the release run of 1.0, and
 the ECO's those of signoff_6 (`runs/eco1_1.rst`).
 
@@ -82,7 +83,8 @@ the ECO's those of signoff_6 (`runs/eco1_1.rst`).
 Sign-off's `record` check holds each run's main figures within 2% of `runs/signoff.csv`. The
 rows of `osem_engine` and `osem_engine-eco1` there were written by run signoff_5
 (`runs/signoff_5.rst`), and every release run since has held its figures within 2% of them. The rows of
-`osem_engine_1250mhz` by run grade_record, a `--record` run on the layout of grade_1. Sign-off
+`osem_engine_1250mhz` by run grade_record, a `--record` run on the layout of grade_1, which the
+release run of 1.3 rebuilt byte for byte. Sign-off
 refuses `--record` together with `--release` ("CI and releases compare figures with the record;
 write it in a run of your own"), so a release run compares with these rows and cannot write them.
 
