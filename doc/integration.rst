@@ -1004,7 +1004,8 @@ constraints are those of 1.1, and a chip takes it in place of 1.1 with no
 change to its floorplan, pin assignment or SDC. The cells, the clock tree and
 the scan chains differ, so it has its own views (``make views VIEWS_OF=lp``,
 ``build/views_lp``). Figures of this section come from run lp_3
-(``runs/lp_1.rst``), the build's sign-off run, which is not a release yet.
+(``runs/lp_1.rst``), the build's sign-off run, whose layout the release run
+of 1.4 (run release_1_4) rebuilt byte for byte.
 
 Power
 ~~~~~

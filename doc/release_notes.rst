@@ -210,3 +210,58 @@ and +4.5 ps of hold, 3.09% SLVT, a ``clk`` insertion delay of at most 278.5
 ps with 27.2 ps of skew, and 104.1 mW on the sustained workload (estimate).
 The three view sets read back 12 of 12 each, and the grade's abstract has the
 pins of 1.0 (run release_1_3).
+
+Release 1.4
+-----------
+
+Release 1.4 adds the low-power build ``osem_engine_lp``, a sign-off level of
+its own with its own locked limits. It is the engine of release 1.1 with
+clock gates in front of the register groups that load at most once a voxel,
+laid out again at 889 ps in the outline of release 1.0 with every pin of 1.0
+in the same layer, shape, place and order, and with spare cells in its base
+for a later metal-only change. Its function, register map, latencies, clocks
+and constraints are those of 1.1, so a chip takes it in place of 1.1 with no
+change to its floorplan, pin assignment or SDC. Releases 1.0 and 1.1, the
+1.25 GHz grade and their views are unchanged and rebuild from the same
+scripts.
+
+The build's RTL is that of 1.1 with the patches of ``lp/series``: 128
+``osem_clock_gate`` instances, each with ``scan_en`` as its test enable and
+exactly the load enable that 1.1 gives its group, on the update queues'
+entries, the bank ports' lines, the ratio stores' lines and visited maps and
+the ratio queue's entries (9,264 registers); the core reset enters only the
+visited maps' gates. Each gated entry and line is a register of its own. The
+layout adds 900 spare cells in 60 groups of 15 over the logic band, placed
+after global placement and before scan stitching and the clock tree, with
+their inputs tied and outputs open; the spare flops are scan flops on ``clk``
+and on the chains. Each SRAM clock pin has a clock driver of its own.
+*Plan of the OSEM engine*, section Low-power build, gives the groups, the
+gates and the spare cell plan; *Integration of the OSEM engine*, section
+Low-power build, gives its power by group, its port margins and what differs
+from 1.1 for a top; ``make spare-list`` writes the list of the spare cells
+for a metal-only change.
+
+On the sign-off workload at 889 ps the build's logic draws 26.63 mW against
+the goal of 30.0 mW (release 1.1: 43.21 mW), and the block 77.40 mW against
+93.54 mW (estimates on the SRAMs' typical views). For a top that takes either
+build: the ``clk`` insertion delay at the slow corner rises from 310.7 ps to
+341.2 ps, each scan chain on ``clk`` has 2,613 or 2,614 flops with the spare
+flops, and the build has views of its own.
+
+The release run (release_1_4) built the commit from an empty build folder in
+a clean clone beside the lock folder with ``make signoff
+SIGNOFF_ARGS=--release VIEWS_RELEASE=1 SIGNOFF_JOBS=8`` and gave **SIGNOFF
+PASS** under the release bars for ``osem_engine`` (29 checks),
+``osem_engine-eco1`` (30 checks), ``osem_engine_1250mhz`` (30 checks) and
+``osem_engine_lp`` (30 checks). The final DEFs of 1.0, 1.1 and
+the grade came out byte for byte as in release 1.3, and the build's as in its
+sign-off run lp_3. The four view sets read back 12 of 12 each, and the
+abstracts of the grade and of the build have the pins of 1.0.
+
+Open at this release, besides those of 1.3: the build's ``clk`` insertion
+delay leaves 8.8 ps to the limit of 350 ps; the equivalence of the build's
+RTL with one gate's reset term removed ends undecided, and its fault run
+passes on the differing point that the report names; the gate activity
+check's window has no reset, so the visited maps' reset term is not
+exercised; the spare flops are not held from repair, and the spare check's
+fault run moves only a gate input. The README lists each with its reason.

@@ -232,7 +232,7 @@ the same settings, and it was not worked on further.
 
 The own checks on the lp_3 layout (``make lp-checks``) pass: floorplan 84 of
 84, check-clocks in both modes at both corners, scan shift through all eight
-chains with no wrong bit, 900 spare cells (0.88%) with 12 of 12 items and the
+chains with no wrong bit, 900 spare cells (0.89%) with 12 of 12 items and the
 fault run failing. The final netlist is equal to the build's RTL
 (``make equivalence-lp``) and its fault run finds ``cfg_ack``. The gate
 activity check passes with the figures of lp_1.

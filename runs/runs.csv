@@ -6,7 +6,7 @@ checks_1,2026-12-22,47be911,place,,,,,,15325.3,own checks; layout from a working
 place_real_1,2026-12-22,391dc14,place,-59.7,-193.1,,,,15325.3,full-size RTL; 91930 synthesized and 104261 placed cells; worst path sl_in_valid to u_slice_port.load_count
 place_real_2,2026-12-22,849e466,place,16.7,0.0,,,,15405.3,load count from the registered beat; 105374 placed cells; SLVT 4.4%; floorplan check 84 of 84
 cts_real_1,2026-12-22,e7f490c,cts,-101.4,-6996.1,5.0,,,,test_mode paths timed at the stream budget; 3383 hold buffers
-cts_real_2,2026-12-22,f477390,cts,30.4,0.0,6.0,,,,test controls bounded by the tester cycle; 4017 hold buffers; clk insertion 278.8 to 334.9 ps, skew 56.0 ps at slow
+cts_real_2,2026-12-22,f477390,cts,30.4,0.0,6.0,,,,"test controls bounded by the tester cycle; 4017 hold buffers; clk insertion 278.8 to 334.9 ps, skew 56.0 ps at slow"
 cts_trunk_1,2026-12-22,8f0fd5a,cts,43.7,0.0,5.3,,,,own clk trunk: 300.5 to 347.4 ps at slow (skew 46.8) against the stock tree 281.8 to 307.6 (25.8); 4106 hold buffers against 3261; trunk left off
 eq_real_1,2026-12-22,2bd5854,place,,,,,,,real RTL; paired comparison ends undecided in 50 s on one unpaired register (cfg_pending); free-register modes ran out of budget; one gate changed gives exit 1
 route_real_3,2026-12-22,e342b16,final,31.9,0.0,5.9,0,0,15793.2,"signoff_2: 27 of 28 checks pass; clock slew 64.6 ps at TT on 27 pins; global route overflow 0 (no gcell edge short of tracks); 9 tracks above the adjusted capacity, which holds back a margin per layer for detailed routing"
@@ -14,7 +14,7 @@ cts_real_3,2026-12-22,f09e603,final,35.7,0.0,7.1,0,0,16006.1,"long clock leaves 
 signoff_3,2026-12-22,f09e603,final,35.7,0.0,7.1,0,0,15840,"SIGNOFF PASS: 28 checks pass; own checks pass on the final layout; clock slew 55.0 ps at TT; IR 1.40%; global route overflow 0 (no gcell edge short of tracks); 3 tracks above the adjusted capacity, which holds back a margin per layer for detailed routing"
 units_1,2026-12-22,83a6316,synth,,,,,,,cells by unit of the frozen synthesis (92397) by the unit of each cell's loads; update queue 17626 and bank ports 24239 cells; signoff_1 power split 50.2 mW macros
 clocks_routed_1,2026-12-22,c32cd5e,final,,,,,,,current final layout (DEF 09a2748f) on its own SPEF files; clk 260.5 to 286.2 ps skew 25.6 at slow and 157.0 to 178.3 skew 21.3 at fast; cfg_clk within 123.3 and 3.9; both modes; estimate was 281.8 to 307.6; extraction 9.2% over the sign-off files
-eq_real_2,2026-12-22,e55b805,place,,,,,,,real RTL; flop views turned to the true value, registers free from power-up, x of the ratio queue as don't-care: placed netlist equal in 16 s on 4 threads; one gate changed gives exit 1; paired job unpaired all 18148 registers at 4 threads; RTL unchanged
+eq_real_2,2026-12-22,e55b805,place,,,,,,,"real RTL; flop views turned to the true value, registers free from power-up, x of the ratio queue as don't-care: placed netlist equal in 16 s on 4 threads; one gate changed gives exit 1; paired job unpaired all 18148 registers at 4 threads; RTL unchanged"
 signoff_4,2026-12-23,5cb0238,final,40.7,0.0,4.3,0,0,15860.6,"SIGNOFF PASS: 27 checks pass in a clean clone; own checks pass on the final layout; frozen outline; clk 310.7 ps latest, 46.2 ps skew at slow (extracted); clock slew 57.7 ps at TT; IR 1.37%; 1 gcell edge 1 track above the adjusted capacity, with free tracks"
 drc_seeds_1,2026-12-23,5cb0238,final,,,,,0,,"sign-off DRC on the layout of signoff_4 with --seed 2, 3, 4 and 5: 98 of 486 windows each, no marker"
 release_1_0,2026-12-23,9be51d4,final,40.7,0.0,4.3,0,0,15860.6,"release 1.0: make signoff SIGNOFF_ARGS=--release VIEWS_RELEASE=1 in a clean clone; SIGNOFF PASS under the release bars, 28 checks; figures and final DEF equal to signoff_4; 10 of 10 view read-backs pass"
@@ -40,6 +40,8 @@ lp_start_1,2026-12-24,1aa5997,final,,,,,,,"signoff run --only power on the layou
 lp_rtl_1,2026-12-24,ddf8b09,synth,,,,,,21529.7,"low-power build with 128 clock gates on 9,292 registers: four-state, latency, crossing and sign-off RTL checks pass, RTL equal to 1.1 register by register, synthesized netlist equal to its RTL, each fault seen; 85,152 cells against 92,349 of 1.1"
 lp_trial_1,2026-12-24,500d42e,cts,,,,,,,"low-power build without spare cells: clk insertion 298.5 to 374.6 ps at SS, the SRAM clock pins late with 63 to 148 ps of slew on small leaves; fixed by a driver of their own for each (CLOCK_SRAM_CELL)"
 lp_1,2026-12-24,f08b76b,final,56.4,0.0,,0,0,,"low-power build with 900 spare cells: own checks pass (clk insertion 271.4 to 308.7 ps, skew 37.3 ps at SS), final netlist equal to its RTL; signoff --only power 77.244 mW, logic 26.456 mW against 30.0 (release 1.1 43.214)"
-lp_2,2026-12-24,5a73561,final,41.5,0.0,,0,0,,"low-power build with the gated entries as packed arrays (sign-off RTL reader mapped no memory from the unpacked ones: rtl check ERROR $mem_v2 on lp_1); coverage build of the testbench failed result_held in the workload run; not signed off"
+lp_2,2026-12-24,5a73561,final,41.5,0.0,,0,0,,low-power build with the gated entries as packed arrays (sign-off RTL reader mapped no memory from the unpacked ones: rtl check ERROR $mem_v2 on lp_1); coverage build of the testbench failed result_held in the workload run; not signed off
 lp_3,2026-12-24,1a7d7b9,final,44.1,0.0,4.9,0,0,15469,"low-power build with each gated entry and line a register of its own: signoff --record SIGNOFF PASS osem_engine_lp (29 passed), logic power 26.633 mW against 30.0, total 77.404 mW, clk insertion up to 341.2 ps and skew 60.0 ps at SS; own checks, equivalence and spare checks pass"
 record_2,2026-12-24,fb77af1,final,,,,,,,"signoff --record on the layouts of release 1.3, one after the other: SIGNOFF PASS osem_engine (rows unchanged) and osem_engine-eco1 (hold 0.004813, power 93.5385, cell area and wire length moved; rows of signoff_5 were of an older ECO layout)"
+drc_lp_1,2026-12-24,8e11759,final,,,,,0,,"signoff --only drc --seed 2 to 5 on the low-power build's layout (DEF aec1e88f): every draw passes; with the default draw 273 of 486 windows checked"
+release_1_4,2026-12-24,8e11759,final,44.1,0.0,4.9,0,0,15469,"release run of four levels from a clean clone: SIGNOFF PASS osem_engine (29), osem_engine-eco1 (30), osem_engine_1250mhz (30), osem_engine_lp (30, logic power 26.633 mW); final DEFs byte-equal to release 1.3's and lp_3's; figures of the low-power build"

@@ -20,7 +20,7 @@ at the west end of the north edge. `doc/osem_engine_placed.png` shows release 1.
 `doc/osem_engine_1250mhz_layout.png` and `doc/osem_engine_1250mhz_placed.png` show the 1.25 GHz grade
 routed and placed (run grade_1, the layout of the release run of 1.3), with the macros where 1.0 has them.
 `doc/osem_engine_lp_layout.png` and `doc/osem_engine_lp_placed.png` show the low-power build routed and
-placed (run lp_3).
+placed (run lp_3, the layout of the release run of 1.4).
 
 ## Releases
 
@@ -30,6 +30,7 @@ placed (run lp_3).
 | 1.1 | 3679d4a | 1.0 with the register SATURATION_COUNT, made as a functional ECO on the routed layout of 1.0 | `runs/release_1_1.rst` |
 | 1.2 | b1462f4 | 1.1 with new hand-off views: a Liberty model for each mode and corner within 2 ps of the block, and the shift SDC view counting the registers behind clock gates | `runs/release_1_2.rst` |
 | 1.3 | 045f1bf | 1.0, 1.1 and their views unchanged, and the 1.25 GHz grade `osem_engine_1250mhz`: the RTL of 1.1 with one patch of its own, laid out for 800 ps in the outline and pins of 1.0 | `runs/release_1_3.rst` |
+| 1.4 | 8e11759 | 1.0, 1.1, the grade and their views unchanged, and the low-power build `osem_engine_lp`: the RTL of 1.1 with 128 clock gates, laid out at 889 ps with 900 spare cells in the outline and pins of 1.0 | `runs/release_1_4.rst` |
 
 A release is named by its commit on the main branch. Release 1.1 keeps the RTL, scripts and
 settings of 1.0, so `make` still rebuilds the 1.0 database, and carries its change as the patches
@@ -44,78 +45,64 @@ limits and holds the layout's ports, pins, pin order and outline to 1.0's. The l
 builds from the sources of 1.1 with the patches of `lp/series` (the design description and 128
 clock gates) in `build/lp`, with the settings of `flow/config_lp.mk` (those of 1.0, the spare cells
 and a clock driver for each SRAM), and signs off as `signoff/osem_engine_lp.toml` against its own
-locked limits, which add a goal of at most 30.0 mW of logic power. It is not released yet.
+locked limits, which add a goal of at most 30.0 mW of logic power.
 `doc/release_notes.rst` sums up the releases.
 
 ## Targets and measured results
 
-The release run of 1.3 (`runs/release_1_3.rst`), one `make signoff SIGNOFF_ARGS=--release
-VIEWS_RELEASE=1 SIGNOFF_JOBS=8` of a clean clone of commit 045f1bf beside the lock folder, gives
-**SIGNOFF PASS** for all three configurations: release 1.0 (`osem_engine`, 29 checks, lock and
+The release run of 1.4 (`runs/release_1_4.rst`), one `make signoff SIGNOFF_ARGS=--release
+VIEWS_RELEASE=1 SIGNOFF_JOBS=8` of a clean clone of commit 8e11759 beside the lock folder, gives
+**SIGNOFF PASS** for all four configurations: release 1.0 (`osem_engine`, 29 checks, lock and
 record included), release 1.1 (`osem_engine-eco1`, 30 checks, lock, frozen, goals and record
-included) and the 1.25 GHz grade (`osem_engine_1250mhz`, 30 checks, lock, frozen, goals and record
-included), and the three view sets read back 12 of 12. The figures below come from that run. Its
-layouts of 1.0 and 1.1 are byte for byte those of the release run of 1.2 (`runs/release_1_2.rst`,
-commit b1462f4), and its grade that of run grade_1 (`runs/grade_1.rst`). The figures of 1.0 and
-1.1 equal those of the release run of 1.1 (`runs/release_1_1.rst`, commit 3679d4a, and its repeat release_1_1b) except
-for the views; release 1.0's equal those of signoff_4, signoff_5 and the release run of 1.0, and
-the ECO's those of signoff_6 (`runs/eco1_1.rst`).
+included), the 1.25 GHz grade (`osem_engine_1250mhz`, 30 checks) and the low-power build
+(`osem_engine_lp`, 30 checks, lock, frozen, goals with the logic power and record included),
+and the four view sets read back 12 of 12. The figures below come from that run of commit
+8e11759. Its final DEFs of 1.0, 1.1 and the grade are byte for byte those of the release run of
+1.3 (`runs/release_1_3.rst`, commit 045f1bf), which were those of the release run of 1.2 and of run
+grade_1, and the build's is that of its sign-off run lp_3 (`runs/lp_1.rst`). The figures of 1.0 and
+1.1 equal those of the release run of 1.1 (`runs/release_1_1.rst`, commit 3679d4a, and its repeat
+release_1_1b) except for the views; release 1.0's equal those of signoff_4, signoff_5 and the
+release run of 1.0, and the ECO's those of signoff_6 (`runs/eco1_1.rst`).
 
-| Target | Limit | Release 1.0 | Release 1.1 (ECO) | 1.25 GHz grade | Source |
-| --- | --- | --- | --- | --- | --- |
-| entries per cycle, sustained workload | at least 4.0 | 4.000 | 4.000 | 4.000 | testbench run workload, sign-off `bench` |
-| drain cycles per subset | at most 59 | 39 | 39 | 39 | same run |
-| ratio latency, full-rate phases | at most 18 cycles | 17 | 17 | 17 | `make check-latency`, `make eco-check-rtl` |
-| update latency, full-rate phases | at most 20 cycles | 20 | 20 | 20 | same |
-| testbench runs | all pass | 12 of 12, on the RTL and both netlists | 12 of 12, on the patched RTL and both netlists | 12 of 12 at 0.798 ns, on its RTL and both netlists | sign-off `bench`, `gatesim` |
-| line and branch coverage of the RTL | at least 90% each | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` (the updater's quotient saturation excluded, with its reason) |
-| mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | sign-off `mutants` |
-| synthesized cells | at most 100,000 | 91,845 | 92,341 | 93,153 | sign-off `size` |
-| die area | at most 46,570 um2 | 46,569.5 um2 | 46,569.5 um2, outline held | 46,569.5 um2, outline of 1.0 held | sign-off `goals`, `frozen` |
-| ECO: cells added, removed, moved, nets rerouted | at most 2,600, 1,800, 0, 1,500 | | 384, 99, 0, 787 | not an ECO; ports, pins, order and outline held to 1.0 | sign-off `frozen`, `goals` |
-| setup slack at 889 ps (grade 800 ps), both modes, all corners, 5% OCV | at least 0 | +40.7 ps | +40.7 ps | +24.5 ps at 800 ps | sign-off `slack` |
-| hold slack | at least 0, and 1.1 not below 1.0 | +4.3 ps (`sl_in_data[20]`, fast) | +4.8 ps (`sl_in_data[20]`, fast) | +4.5 ps (fast) | sign-off `slack` |
-| insertion delay, skew at every flop and SRAM | 350 ps, 80 ps | 310.7 ps, 46.2 ps (clk, slow); 183.1 ps, 27.8 ps (clk, fast) | 310.7 ps, 55.1 ps (clk, slow); 183.1 ps, 32.2 ps (clk, fast) | 278.5 ps, 27.2 ps (clk, slow); 173.7 ps, 26.3 ps (clk, fast) | `make check-clocks`, `make eco-checks`, on the extracted final layouts |
-| clock slew at registers, typical corner | at most 60 ps | 57.7 ps | 57.7 ps | 39.1 ps | sign-off `clocks` |
-| port register skew, clk | at most 44.45 ps | 11.4 ps | 11.3 ps | 10.2 ps (limit 40 ps) | sign-off `clocks` |
-| SLVT share | at most 28% of cells | 1.12% of 105,114 | 1.10% of 105,399 | 3.09% of 106,156 | `make check-slvt` |
-| static IR drop | 2% per rail | 1.37% (worst rail) | 1.37% (worst rail) | 1.56% (worst rail) | sign-off `ir` |
-| power, workload | estimate | 93.4 mW (SRAM views typical only) | 93.5 mW (SRAM views typical only) | 104.1 mW at 798 ps (SRAM views typical only) | sign-off `power` |
-| DRC, LVS | clean | pass (LVS traces metal to cell pins; ASAP7 has no device extraction) | pass | pass | sign-off `drc`, `lvs` |
-| scan shift through all 8 chains | no wrong bit | 0 wrong bits | 0 wrong bits, chain 0 of 2,624 and chain 7 of 119 flops | 0 wrong bits, chains of 2,596 to 2,597 flops and 119 | `make check-scan` on the final netlists |
-| four-state control outputs after reset | none unknown | none unknown | none unknown | none unknown | `make check-xprop`, `make eco-check-rtl` |
-| status crossing under late synchronizers | all reads in bound (6 `cfg_clk` plus 7 `clk` cycles) | | pass, 3 seeds; both faults seen | pass at 0.7995 ns, 3 seeds; both faults seen | `make eco-check-crossing`, `make grade-check-crossing`, and their fault runs |
-| equivalence, netlist to RTL | proven | placed netlist proven (exit 0), one changed gate found (exit 1) | ECO final netlist proven against the patched RTL, one changed ECO gate found | final netlist proven against its RTL and against the RTL of 1.1, one changed gate found | `make equivalence`, `make equivalence-eco`, and their fault runs |
-| hand-off views | each read back; each Liberty model within 2 ps of the block at every port | all twelve read-backs pass; four models within 0.80 ps from an ideal source and 0.65 ps from the SDC's driving cell | all twelve pass; within 0.53 ps and 0.65 ps | all twelve pass; abstract pins equal to 1.0's | `make views`, `make views VIEWS_OF=eco1`, in the release run of 1.2 |
+| Target | Limit | Release 1.0 | Release 1.1 (ECO) | 1.25 GHz grade | Low-power build (release 1.4) | Source |
+| --- | --- | --- | --- | --- | --- | --- |
+| entries per cycle, sustained workload | at least 4.0 | 4.000 | 4.000 | 4.000 | 4.000 | testbench run workload, sign-off `bench` |
+| drain cycles per subset | at most 59 | 39 | 39 | 39 | 39 | same run |
+| ratio latency, full-rate phases | at most 18 cycles | 17 | 17 | 17 | 17 | `make check-latency`, `make eco-check-rtl`, `make lp-check-rtl` |
+| update latency, full-rate phases | at most 20 cycles | 20 | 20 | 20 | 20 | same |
+| testbench runs | all pass | 12 of 12, on the RTL and both netlists | 12 of 12, on the patched RTL and both netlists | 12 of 12 at 0.798 ns, on its RTL and both netlists | 12 of 12, on its RTL and both netlists | sign-off `bench`, `gatesim` |
+| line and branch coverage of the RTL | at least 90% each | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` (the updater's quotient saturation excluded, with its reason) |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | sign-off `mutants` |
+| synthesized cells | at most 100,000 | 91,845 | 92,341 | 93,153 | 85,144 | sign-off `size` |
+| die area | at most 46,570 um2 | 46,569.5 um2 | 46,569.5 um2, outline held | 46,569.5 um2, outline of 1.0 held | 46,569.5 um2, outline of 1.0 held | sign-off `goals`, `frozen` |
+| ECO: cells added, removed, moved, nets rerouted | at most 2,600, 1,800, 0, 1,500 | | 384, 99, 0, 787 | not an ECO; ports, pins, order and outline held to 1.0 | not an ECO; ports, pins, order and outline held to 1.0 | sign-off `frozen`, `goals` |
+| setup slack at 889 ps (grade 800 ps), both modes, all corners, 5% OCV | at least 0 | +40.7 ps | +40.7 ps | +24.5 ps at 800 ps | +44.1 ps | sign-off `slack` |
+| hold slack | at least 0, and 1.1 not below 1.0 | +4.3 ps (`sl_in_data[20]`, fast) | +4.8 ps (`sl_in_data[20]`, fast) | +4.5 ps (fast) | +4.9 ps (fast) | sign-off `slack` |
+| insertion delay, skew at every flop and SRAM | 350 ps, 80 ps | 310.7 ps, 46.2 ps (clk, slow); 183.1 ps, 27.8 ps (clk, fast) | 310.7 ps, 55.1 ps (clk, slow); 183.1 ps, 32.2 ps (clk, fast) | 278.5 ps, 27.2 ps (clk, slow); 173.7 ps, 26.3 ps (clk, fast) | 341.2 ps, 60.0 ps (clk, slow); 196.1 ps, 28.2 ps (clk, fast), clock gates and SRAM pins included | `make check-clocks`, `make eco-checks`, `make lp-checks`, on the extracted final layouts |
+| clock slew at registers, typical corner | at most 60 ps | 57.7 ps | 57.7 ps | 39.1 ps | 24.3 ps | sign-off `clocks` |
+| port register skew, clk | at most 44.45 ps | 11.4 ps | 11.3 ps | 10.2 ps (limit 40 ps) | 12.1 ps | sign-off `clocks` |
+| SLVT share | at most 28% of cells | 1.12% of 105,114 | 1.10% of 105,399 | 3.09% of 106,156 | 1.12% of 101,106 | `make check-slvt` |
+| static IR drop | 2% per rail | 1.37% (worst rail) | 1.37% (worst rail) | 1.56% (worst rail) | 1.39% (worst rail) | sign-off `ir` |
+| power, workload | estimate | 93.4 mW (SRAM views typical only) | 93.5 mW (SRAM views typical only) | 104.1 mW at 798 ps (SRAM views typical only) | 77.4 mW (SRAM views typical only) | sign-off `power` |
+| DRC, LVS | clean | pass (LVS traces metal to cell pins; ASAP7 has no device extraction) | pass | pass | pass | sign-off `drc`, `lvs` |
+| scan shift through all 8 chains | no wrong bit | 0 wrong bits | 0 wrong bits, chain 0 of 2,624 and chain 7 of 119 flops | 0 wrong bits, chains of 2,596 to 2,597 flops and 119 | 0 wrong bits, chains of 2,613 or 2,614 flops with the spare flops, and 119 | `make check-scan` on the final netlists (`make lp-checks` for the build) |
+| four-state control outputs after reset | none unknown | none unknown | none unknown | none unknown | none unknown | `make check-xprop`, `make eco-check-rtl`, `make lp-check-rtl` |
+| status crossing under late synchronizers | all reads in bound (6 `cfg_clk` plus 7 `clk` cycles) | | pass, 3 seeds; both faults seen | pass at 0.7995 ns, 3 seeds; both faults seen | pass, 3 seeds; both faults seen | `make eco-check-crossing`, `make grade-check-crossing`, `make lp-check-crossing`, and their fault runs |
+| equivalence, netlist to RTL | proven | placed netlist proven (exit 0), one changed gate found (exit 1) | ECO final netlist proven against the patched RTL, one changed ECO gate found | final netlist proven against its RTL and against the RTL of 1.1, one changed gate found | final netlist proven against its RTL, its RTL against 1.1's register by register with the gates as enables; faults found | `make equivalence`, `make equivalence-eco`, `make equivalence-lp`, `make equivalence-lp-rtl`, and their fault runs |
+| hand-off views | each read back; each Liberty model within 2 ps of the block at every port | all twelve read-backs pass; four models within 0.80 ps from an ideal source and 0.65 ps from the SDC's driving cell | all twelve pass; within 0.53 ps and 0.65 ps | all twelve pass; within 0.56 ps and 0.70 ps; abstract pins equal to 1.0's | all twelve pass; within 1.10 ps and 0.60 ps; abstract pins equal to 1.0's | `make views` with `VIEWS_OF` unset, `eco1`, `1250mhz` and `lp` |
+| logic power (power less macros), workload at 889 ps | at most 30.0 mW (low-power build) | | | | 26.63 mW (release 1.1: 43.21 mW) | sign-off `power`, `goals` |
+| spare cells | about 1% (low-power build) | | | | 900 (0.89%) in 60 groups, every point of the logic band within 22 um of one | `make check-spares` |
+| clock gate activity | no gate open without loads (low-power build) | | | | 128 gates pass, open 0.4 to 9.4% of the workload | `make check-gate-activity` |
 
 Sign-off's `record` check holds each run's main figures within 2% of `runs/signoff.csv`. The
 rows of `osem_engine` and `osem_engine-eco1` there were written again by `--record` runs on the
 layouts of release 1.3 (`runs/record_2.rst`), which left the rows of 1.0 unchanged and moved four
 of 1.1 (its hold slack from +2.8 ps of the older layout of run signoff_5 to +4.8 ps). The rows of
 `osem_engine_1250mhz` come from run grade_record, a `--record` run on the layout of grade_1, which
-the release run of 1.3 rebuilt byte for byte, and those of `osem_engine_lp` from its sign-off run
-lp_3. Sign-off refuses `--record` together with `--release` ("CI and releases compare figures with
+the release runs of 1.3 and 1.4 rebuilt byte for byte, and those of `osem_engine_lp` from its sign-off
+run lp_3, whose layout the release run of 1.4 rebuilt byte for byte. Sign-off refuses `--record` together with `--release` ("CI and releases compare figures with
 the record; write it in a run of your own"), so a release run compares with these rows and cannot
 write them.
-
-The low-power build is signed off but not released. Its sign-off run lp_3 (`runs/lp_1.rst`,
-`signoff run signoff/osem_engine_lp.toml --record` on the layout of commit 1a7d7b9) gives
-**SIGNOFF PASS** for `osem_engine_lp` with 29 checks and wrote its rows of `runs/signoff.csv`:
-
-| Target | Limit | Low-power build (lp_3) | Source |
-| --- | --- | --- | --- |
-| logic power, workload at 889 ps | at most 30.0 mW | 26.63 mW (release 1.1: 43.21 mW); total 77.40 mW (93.54 mW) | sign-off `power`, `goals` |
-| setup, hold slack | at least 0 | +44.1 ps, +4.9 ps | sign-off `slack` |
-| insertion delay, skew at every flop, clock gate and SRAM | 350 ps, 80 ps | 341.2 ps, 60.0 ps (clk, slow); 196.1 ps, 28.2 ps (clk, fast) | `make lp-checks` on the extracted layout |
-| clock slew at registers, typical corner | at most 60 ps | 24.3 ps | sign-off `clocks` |
-| SLVT share, IR drop | 28%, 2% | 1.12% of 101,106 cells, 1.39% (worst rail) | `make check-slvt`, sign-off `ir` |
-| outline and pins | those of 1.0 | held; abstract's 442 pins equal to 1.0's | sign-off `frozen`, `make lp-lef-pins` |
-| rate, drain, latencies | 4.0, 59, 18, 20 | 4.000, 39, 17, 20 | sign-off `bench`, `make lp-check-rtl` |
-| mutants caught | 85%, 70% in control | 30 of 30, 18 of 20 (survivors those of 1.1) | sign-off `mutants` |
-| equivalence | proven | final netlist to its RTL, its RTL to 1.1's register by register; faults found | `make equivalence-lp`, `make equivalence-lp-rtl` |
-| spare cells | about 1% | 900 (0.88%) in 60 groups, every point of the logic band within 22 um of one | `make check-spares` |
-| clock gate activity | no gate open without loads | 128 gates pass, open 0.4 to 9.4% of the workload | `make check-gate-activity` |
-| hand-off views | each read back | all twelve read-backs pass | `make views VIEWS_OF=lp` |
 
 The outline is 262.926 um by 177.120 um (46,569.5 um2), with a core of 258.606 um by 172.800 um,
 frozen with the RTL; the plan's Floorplan section gives its derivation. The update queues and the
@@ -331,9 +318,11 @@ with every figure equal (run release_1_1b, `runs/release_1_1.rst`).
   other 153 windows were checked by no draw.
   LVS traces the GDS's metal to the cells' pins, with no device extraction for ASAP7. Power and IR
   drop are estimates, because the SRAM views are typical only.
-- The low-power build is not released: release 1.4, one `make signoff` of all four levels from a
-  clean clone, has not run. Its run of about four hours did not fit beside the build's closure in
-  one working session.
+- The low-power build's `clk` insertion delay at the slow corner is 341.2 ps, 8.8 ps under the
+  limit of 350 ps, against 308.7 ps in its first routed layout with the same tree settings (run
+  lp_1, `runs/lp_1.rst`); the cause of the 32.5 ps was not traced. On the build's layout the DRC
+  deck's default draw and seeds 2 to 5 checked 273 of the 486 windows with no judged marker
+  (`runs/drc_lp_1.rst`); the other 213 were checked by no draw.
 - In the low-power build the update queue's and ratio queue's entries load with no condition of
   their own behind their gate, so a gate held open changes their contents and the bench fails,
   while a held-open bank line, ratio line or visited map gate changes only the power. The gate
