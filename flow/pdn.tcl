@@ -17,8 +17,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# pdngen can't stack vias from M6 straight to M8, so narrow M7 straps lie
-# under each M9 strap (the same pitch and centres) and take about 5% of M7
+# pdngen can't stack vias from M6 straight to M8, so a narrow M7 strap lies
+# under each M9 strap, at the same pitch: the offset places a strap's centre,
+# so each M7 strap's centre is 0.528 um east of its M9 strap's, inside that
+# strap and flush with its east edge; the M7 straps take about 5% of M7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 21.6 -offset 4.528
 
 # the default via arrays from M6 up break the V6 and V8 spacing rules, so
