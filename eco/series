@@ -3,3 +3,4 @@ model.patch
 cases.patch
 tb.patch
 crossing.patch
+port_mends.patch

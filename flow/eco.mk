@@ -121,18 +121,18 @@ crossing-check:
 
 # the same check on two scratch copies of the RTL with one fault each, which
 # passes only where every seed fails with the fault's own kind: a format error
-# taken from any copy, also the cleared one of a core reset, and a counter
-# that wraps past 0xFFFF
+# taken from every status copy, not only from one that carries an error, and a
+# counter that wraps past 0xFFFF
 CROSSING_FAULT_WORK ?= build/eco/crossing
 
 eco-check-crossing-faults: eco-src
 	@$(MAKE) --no-print-directory crossing-faults
 
 crossing-faults:
-	@status=0; for fault in any_copy_counts wrapping; do \
+	@status=0; for fault in any_copy_flags wrapping; do \
 	  copy=$(CROSSING_FAULT_WORK)/$$fault; rm -rf $$copy; mkdir -p $$copy; cp -r $(CROSSING_SRC)/rtl $$copy/rtl; \
 	  case $$fault in \
-	    any_copy_counts) edit='s/ \&\& core_ready \&\& arrived_ready \&\& arrived_error_count/ \&\& core_ready \&\& arrived_error_count/'; kind='format_error, copy in flight';; \
+	    any_copy_flags) edit='s/(status_take \&\& arrived_ready \&\& arrived_error)/(status_take \&\& arrived_ready)/'; kind='format_error, copy in flight';; \
 	    wrapping) edit="s/else if (ratio_clipped \&\& saturation_count != 16'hffff)/else if (ratio_clipped)/"; kind=saturation;; \
 	  esac; \
 	  sed -i "$$edit" $$copy/rtl/osem_regs.sv; \
