@@ -4,3 +4,4 @@ cases.patch
 tb.patch
 crossing.patch
 port_mends.patch
+port_tests.patch
