@@ -366,7 +366,7 @@ test-base:
 test-eco:
 	$(MAKE) --no-print-directory -j 1 eco-src
 	signoff run signoff/osem_engine_eco1.toml --only lock,design,bench --out build/signoff/ci_eco -j $(THREADS)
-	$(MAKE) --no-print-directory -j 1 eco-check-rtl eco-check-crossing eco-check-crossing-faults
+	$(MAKE) --no-print-directory -j 1 eco-check-rtl eco-check-crossing eco-check-crossing-faults eco-check-ports-unmended
 
 test-grade:
 	$(MAKE) --no-print-directory -j 1 grade-src

@@ -175,3 +175,34 @@ eco-signoff: eco
 	$(MAKE) --no-print-directory equivalence-eco equivalence-eco-fault
 	signoff run signoff/osem_engine_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory eco-views
+
+# The port checks of the release 1.1 bench on a copy without the port mends,
+# which passes only where each check fails with its own message: ports open at
+# the edge at which a reset acts, the count scale of a waiting first beat, a
+# command completed by a transfer across a configuration reset, and a format
+# error at ERROR_COUNT 0xFFFF and just after a configuration reset.
+UNMENDED_WORK = build/eco/unmended
+UNMENDED_SRC = $(UNMENDED_WORK)/src
+
+.PHONY: eco-check-ports-unmended
+eco-check-ports-unmended: TESTBENCH = $(UNMENDED_SRC)/tb
+eco-check-ports-unmended:
+	rm -rf $(UNMENDED_WORK) && mkdir -p $(UNMENDED_WORK)
+	grep -v -x 'port_mends.patch' eco/series | sed 's|^|$(CURDIR)/eco/|' > $(UNMENDED_WORK)/series
+	python3 eco/copy.py $(UNMENDED_WORK)/series $(UNMENDED_SRC)
+	@status=0; for check in \
+	  'registers 8:port open at the third clk edge' \
+	  'registers 8:cfg_ack high at the third cfg_clk edge' \
+	  'reset_core 6:count scale pass' \
+	  'reset_cfg 7:ran across a configuration reset' \
+	  'reset_cfg 7:after four errors taken' \
+	  'errors 3:with ERROR_COUNT at 0xffff'; do \
+	  run=$${check%%:*}; message=$${check#*:}; test=$${run% *}; seed=$${run#* }; log=$(UNMENDED_WORK)/$$test.log; \
+	  if [ ! -s $$log ]; then \
+	    timeout $(SIM_TIMEOUT) $(call simulate,osem_engine_tb,$$(cat $(UNMENDED_SRC)/rtl/files.f) $(MACRO_MODELS) \
+	      $(UNMENDED_SRC)/tb/models/ICGx2_ASAP7_75t_L.sv $(UNMENDED_SRC)/tb/osem_engine_tb.sv,+cases=$(UNMENDED_SRC)/tests/cases +test=$$test,$$seed) \
+	      > $$log 2>&1; \
+	  fi; \
+	  if grep -q -F "$$message" $$log; then echo "$$test: fails as it must: $$(grep -m 1 -F "$$message" $$log | cut -c1-160)"; \
+	  else echo "$$test: no failure with '$$message'"; status=1; fi; \
+	done; [ $$status -eq 0 ] || { echo "port checks: a check passed on the copy without the mends"; exit 1; }
