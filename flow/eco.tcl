@@ -82,11 +82,39 @@ proc eco_move {inst_name pin net_name} {
   eco_connect $inst_name $pin $net_name
 }
 
+# An output port keeps its net and its buffer, which are held from change,
+# so that the port's name, pin and drive stay. The new driver takes the
+# buffer's input.
 proc eco_port {port net_name} {
-  error "eco: a changed output port ($port) is not supported by this stage"
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} { error "eco: no port $port" }
+  set buffer NULL
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+  }
+  if {$buffer eq "NULL" || ![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+    error "eco: port $port is not driven by a buffer"
+  }
+  set input [$buffer findITerm A]
+  set held [$buffer isDoNotTouch]
+  $buffer setDoNotTouch 0
+  dict set ::eco_touched [[$input getNet] getName] 1
+  $input disconnect
+  $input connect [eco_find_net $net_name]
+  $buffer setDoNotTouch $held
+  dict set ::eco_touched $net_name 1
+  dict set ::eco_port_buffers [$buffer getName] 1
 }
 
+# the patch removes a port's buffer with the port's old driver, but the
+# buffer stays in front of the port
+set ::eco_port_buffers [dict create]
 proc eco_remove {inst_name} {
+  if {[dict exists $::eco_port_buffers $inst_name]} {
+    puts "eco: $inst_name stays as its port's buffer"
+    return
+  }
   set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
   if {$inst eq "NULL"} { error "eco: no cell $inst_name to remove" }
   foreach iterm [$inst getITerms] {
