@@ -71,8 +71,9 @@ if {[info exists ::env(OUTLINE_RECORD)] && [file exists $::env(OUTLINE_RECORD)]}
   set start [lindex [regexp -inline -line {^utilization_pct (\S+)} [read $record]] 1]
   close $record
   # the outline of release 1.0 was sized at 53%; a later build in that
-  # outline with fewer cells (the low-power build: 51.6%) starts lower
-  expect {$start >= 50.0 && $start <= 53.5} "floorplan utilization $start% from the synthesized area with scan flops (50 to 53.5% in the outline of release 1.0)"
+  # outline starts where its area puts it (the low-power build 51.6%, the
+  # grade with the port mends 53.6%)
+  expect {$start >= 50.0 && $start <= 54.0} "floorplan utilization $start% from the synthesized area with scan flops (50 to 54% in the outline of release 1.0)"
 }
 
 # macros: two rows of four, R0, flush with their edges, columns aligned
