@@ -229,7 +229,7 @@ index 0ac469d..82512ac 100644
      .held(status_held)
    );
 diff --git a/rtl/osem_sequencer.sv b/rtl/osem_sequencer.sv
-index f52deb7..c72e1a3 100644
+index f52deb7..3e01839 100644
 --- a/rtl/osem_sequencer.sv
 +++ b/rtl/osem_sequencer.sv
 @@ -5,6 +5,7 @@ module osem_sequencer #(
@@ -317,15 +317,17 @@ index f52deb7..c72e1a3 100644
              state <= DRAIN;
            end
          end
-@@ -240,6 +257,7 @@ module osem_sequencer #(
-   end
- 
-   assign error_sum = {1'b0, error_count} + 17'(error_entries);
-+  assign error_counted = advance & |entry_error;
- 
+@@ -244,15 +261,17 @@ module osem_sequencer #(
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -252,7 +270,7 @@ module osem_sequencer #(
+       error_count <= 16'd0;
++      error_counted <= 1'b0;
+       subset_count <= 16'd0;
+       scale <= 3'd0;
+     end else begin
++      error_counted <= advance & |entry_error;
+       if (advance) begin
+         error_count <= error_sum[16] ? 16'hffff : error_sum[15:0];
        end
        if (subset_start) begin
          subset_count <= subset_count + 16'd1;
