@@ -7,6 +7,7 @@ GRADE_FLOW = $(GRADE_WORK)/flow
 GRADE_RESULTS = $(GRADE_FLOW)/results/$(PLATFORM)/$(DESIGN)/base
 GRADE_DEF = $(GRADE_FLOW)/final/$(DESIGN).def
 GRADE_VARS = RTL_LIST=$(GRADE_SRC)/rtl/files.f FLOW_WORK=$(GRADE_FLOW) LAYOUT_CONFIG=flow/config_1250mhz.mk CORE_PERIOD_PS=800 \
+  EXTRA_FLOORPLAN_SCRIPTS=flow/port_buffers.tcl \
   PLACED_PICTURE=doc/osem_engine_1250mhz_placed.png LAYOUT_PICTURE=doc/osem_engine_1250mhz_layout.png
 
 .PHONY: grade-src grade-synth grade-place grade-cts grade-route grade
