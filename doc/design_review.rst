@@ -424,3 +424,65 @@ rule was narrowed. The goal was set from all four groups.
        clock power of all four groups less their gates. The total is
        recorded.
      - the sign-off command's ``power`` and ``goals`` checks on the build
+
+Port mends
+----------
+
+The plan's section *Port mends*, the interface's changed sections and the RTL
+patch were reviewed against the requirements by working cases through the RTL
+cycle by cycle, two of them in a directed simulation of the whole engine. The
+review read the first form of the port gates, which took the test
+multiplexer's output; the gates now take the synchronizers' outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - COMMAND 1 is sampled at edge 1 of a configuration reset and
+       acknowledged at edge 2. Its copy leaves before the hold, the core takes
+       it, and in the cycle after the core's link reset rises the sequencer
+       starts a load from the request level that the reset has not yet
+       cleared. After the reset COMMAND reads 0 while ``sl_in_ready`` is high,
+       and the stream waits for a load that software never saw accepted. The
+       interface said that such a write does not survive the reset.
+     - high
+     - The sequencer starts no transfer while the link reset lasts. The
+       interface says that a write acknowledged at edge 2 can still reach the
+       core, with its CONTROL value until the reset value follows and its
+       command dropped unless its transfer has started.
+     - no test; a COMMAND write at edge 1 is not among the bench's cases
+   * - P2
+     - An error is counted and its copy leaves in the same cycle, just before
+       ``cfg_rst_n`` falls. The register file would take the copy at the edge
+       at which its reset acts, so the flag it sets is cleared at once, and
+       the core had already dropped the event at the launch. STATUS reads
+       0x100 with ERROR_COUNT 1 after the reset.
+     - medium
+     - The core keeps the event until the copy is acknowledged and sends it
+       again after a link reset, and the register file takes no copy at an
+       edge at which its reset acts. Such an error can now set the flag twice.
+     - no test; the bench's reset_cfg case takes its error beats after the
+       reset
+   * - P3
+     - The derivation of the row for core_ready after a configuration reset
+       left out that the register file takes no copy until the cycle after
+       its own link reset ends, which comes up to 4 ``cfg_clk`` plus 1 ``clk``
+       cycle after the core's acknowledge falls. With that stage the sum is
+       above the row's 8 ``cfg_clk`` plus 14 ``clk``.
+     - low
+     - The row is 9 ``cfg_clk`` plus 14 ``clk`` cycles, with the stage in the
+       derivation.
+     - the crossing bench's worst measured times after each reset
+   * - P4
+     - The register port said that a request is sampled outside reset and
+       acknowledged in the next cycle, but a request first high at edge 2 is
+       sampled inside and never acknowledged.
+     - low
+     - The register port says that for it reset lasts from edge 2.
+     - document only

@@ -441,7 +441,8 @@ OSEM engine*, section Resets, with its subsections Core reset (``rst_n``)
 alone and Configuration reset (``cfg_rst_n``) alone. The two domains leave
 reset through a handshake that crosses both ways (*Plan of the OSEM engine*,
 section Resets), so both clocks must run while either reset is asserted and
-until the handshake ends.
+until the handshake ends. Outside resets either clock may stop. A crossing waits
+until both run.
 
 The resets can be released in either order. At power-up the following order
 lets software program CONTROL before the core takes its first copy of it:
@@ -1151,6 +1152,24 @@ none. The base layers then stay as released, and sign-off's frozen check can
 hold them against this layout. Timing, the clock tree and the scan chains must
 be checked again after such a change, since the spare flops join chains in
 the order of their place.
+
+Port mends
+----------
+
+The ECO level, the 1.25 GHz grade and the low-power build carry the port mends
+(*Plan of the OSEM engine*, section Port mends), and release 1.0 does not. For
+a top, the pins, outline, abstracts, clocks and SDC are unchanged, and the
+following differs:
+
+- ``mat_ready``, ``sl_in_ready``, ``sl_out_valid`` and ``cfg_ack`` are each
+  driven by their register through an AND gate with the output of the domain's
+  reset synchronizer, ahead of the port's buffer. They fall in the cycle before
+  a reset acts, from the second edge after the reset pin falls (*Interface of
+  the OSEM engine*, section Resets). No combinational path runs from
+  ``rst_n`` or ``cfg_rst_n`` to an output.
+- The interface gives three new bounds after a reset, for CONTROL's reset value
+  at the core and for STATUS.core_ready after each reset.
+- Each level has new views, because its netlist and layout changed.
 
 Open items
 ----------

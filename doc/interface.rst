@@ -190,7 +190,8 @@ count scale k is the CONTROL field of the register port, sampled when the
 subset's first beat is taken, and it holds for the whole subset.
 
 The ratio is written to the ray's bin in all four ratio copies. Two rays of one
-subset with the same bin leave the later ray's ratio. Bins that no ray of the
+subset with the same bin leave the later ray's ratio. A ray still open when its
+phase ends writes no ratio, and its sum is dropped. Bins that no ray of the
 current subset has written read as 0 in its backprojection.
 
 A ratio is written when the last of the four ratio copies' SRAM writes that
@@ -257,8 +258,9 @@ needs, and no entry is lost.
 
 ``mat_ready`` is a register, so the engine sees a change of phase only once it
 has taken the phase's first beat, and the drain stall follows the first one or
-two beats. The full rate therefore holds from the first beat taken after the
-drain to the phase's last beat, and the testbench measures
+two beats. ``mat_ready`` can also fall for one cycle between the phase's first
+and second beats. The full rate therefore holds from the first beat taken after
+the drain to the phase's last beat, and the testbench measures
 ``entries_per_cycle`` over that window.
 
 Format errors
@@ -310,12 +312,15 @@ Register port
 -------------
 
 A request is presented with ``cfg_req`` high and held, with ``cfg_we``,
-``cfg_addr`` and ``cfg_wdata``, until ``cfg_ack``. ``cfg_ack`` is high for one
-``cfg_clk`` cycle, in the cycle after the engine samples the request, and
-``cfg_rdata`` holds the read data in that cycle (0 for writes). A request still
-or again high in the cycle after ``cfg_ack`` is a new request. A write takes
-effect in the cycle of ``cfg_ack``. Addresses are word addresses. Unused
-addresses read 0 and ignore writes.
+``cfg_addr`` and ``cfg_wdata``, until ``cfg_ack``. The engine samples a request
+at the first ``cfg_clk`` edge at which ``cfg_req`` is high outside reset, so
+``cfg_ack`` is high for one ``cfg_clk`` cycle, the next, and ``cfg_rdata`` holds
+the read data in that cycle (0 for writes). For the register port, reset lasts
+from edge 2 of a configuration reset to the second edge after ``cfg_rst_n``
+rises (section Resets). A request
+still or again high in the cycle after ``cfg_ack`` is a new request. A write
+takes effect in the cycle of ``cfg_ack``. Addresses are word addresses. Unused
+addresses read 0 and ignore writes. Bits not listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -383,18 +388,21 @@ addresses read 0 and ignore writes.
        at 0xFFFF (added in release 1.1)
 
 All RW bits read back as written and are 0 after a configuration reset, as are
-COMMAND and the STATUS flags. ``stat_busy`` is COMMAND bit 0 OR bit 1.
+COMMAND and the STATUS flags. A STATUS flag set in the cycle of a write that
+clears it stays set. ``stat_busy`` is COMMAND bit 0 OR bit 1.
 ``stat_irq`` is (done AND irq_done) OR (format_error AND irq_error) OR
 ((core_abort OR command_abort) AND irq_abort).
 
-CONTROL and an accepted command reach the core within 4 ``cfg_clk`` cycles
-plus 16 ``clk`` cycles of the write, and a change of count_scale takes effect at
-the next subset's first beat. ERROR_COUNT, SUBSET_COUNT, SATURATION_COUNT,
-core_ready and the flags follow the core within 6 ``cfg_clk`` cycles plus 7
-``clk`` cycles (the age bound), so a read can show a count that is up to that
-much old. The age is counted to the ``cfg_clk`` cycle in which the read request
-is sampled, the cycle before ``cfg_ack``. In release 1.0, address 0x05 is unused
-and reads 0.
+CONTROL and an accepted command reach the core within 4 ``cfg_clk`` cycles plus
+16 ``clk`` cycles of the write, and a new count_scale holds for every subset
+whose first beat is taken after it has reached the core. ERROR_COUNT,
+SUBSET_COUNT, SATURATION_COUNT, core_ready and the flags follow the core within
+6 ``cfg_clk`` cycles plus 7 ``clk`` cycles (the age bound), so a read can show a
+count that is up to that much old. A beat's format errors, and a subset at its
+first beat, are counted when the beat leaves the input register, after any drain
+or credit wait that holds it, and the age bound runs from that cycle. The age is
+counted to the ``cfg_clk`` cycle in which the read request is sampled, the cycle
+before ``cfg_ack``. In release 1.0, address 0x05 is unused and reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -414,6 +422,21 @@ and reads 0.
      - 6 ``cfg_clk`` + 6 ``clk``
      - 30.22 ns
      - 29.6 ns
+   * - CONTROL's reset value to the core, from the end of a configuration reset
+     - 9 ``cfg_clk`` + 16 ``clk``
+     - 9 ``cfg_clk`` + 16 ``clk``
+     - 50.22 ns
+     - 48.8 ns
+   * - STATUS.core_ready, from the end of a configuration reset
+     - 9 ``cfg_clk`` + 14 ``clk``
+     - 9 ``cfg_clk`` + 14 ``clk``
+     - 48.44 ns
+     - 47.2 ns
+   * - STATUS.core_ready, from the end of a core reset
+     - 13 ``cfg_clk`` + 14 ``clk``
+     - 13 ``cfg_clk`` + 14 ``clk``
+     - 64.44 ns
+     - 63.2 ns
 
 The sums allow each synchronizer to resolve a change one cycle late, because
 the paths between the clocks are constrained to one ``clk`` period. A count
@@ -424,6 +447,27 @@ just misses a copy of CONTROL waits for that copy and the next (4 ``clk``
 cycles each) and for the acknowledge between them (3 ``cfg_clk`` cycles plus 1
 ``clk`` cycle). Both bounds therefore hold at any ratio of the two clocks, and
 the age bound leaves one ``clk`` cycle over its sum.
+
+The three reset rows count from the rise of the reset pin, for a reset of any
+length from two cycles on. The shortest reset gives the sums, because the side
+in reset holds the link reset until the other side has acknowledged its start.
+A reset pin reaches the first register behind its synchronizer in 4 cycles of
+its clock. After a two-cycle configuration reset, the configuration side's hold
+therefore falls at most 5 ``cfg_clk`` plus 7 ``clk`` cycles after the pin rises
+(4 ``cfg_clk`` from the pin's fall, 6 ``clk`` to the core's acknowledge and 3
+``cfg_clk`` plus 1 ``clk`` back, less the two cycles of the reset). The core
+then leaves its link reset (4 ``clk`` cycles), the register file leaves its own
+(3 ``cfg_clk`` plus 1 ``clk`` cycle), and CONTROL is sent (1 ``cfg_clk`` cycle)
+and taken (4 ``clk`` cycles). The core resends its status 2 ``clk`` cycles after
+its acknowledge falls, and the copy sets core_ready 3 ``cfg_clk`` plus 1
+``clk`` cycle later, but not before the ``cfg_clk`` cycle after the register
+file has left its link reset, so at most 4 ``cfg_clk`` plus 7 ``clk`` cycles
+after the hold falls. After a two-cycle core reset, the core's hold falls at
+most 5 ``cfg_clk`` plus 7 ``clk`` cycles after the pin rises, the register file
+leaves its link reset 4 ``cfg_clk`` plus 1 ``clk`` cycle later and sends CONTROL
+(1 ``cfg_clk`` cycle), the core takes it (4 ``clk`` cycles), and its first
+status copy leaves a cycle later and sets core_ready 3 ``cfg_clk`` plus 1
+``clk`` cycle after that.
 
 SATURATION_COUNT (added in release 1.1) counts the rays of forward projection
 whose ratio is clipped: the ratio's saturation at 0xFFFF (see Forward
@@ -442,7 +486,9 @@ Commands
 ~~~~~~~~
 
 If both command bits are pending, the unload runs first, then the load. A write
-of 1 to a bit that is already pending changes nothing. When a command is done,
+of 1 to a bit that is already pending changes nothing. A write of 1 in the
+``cfg_clk`` cycle in which the bit's command completes changes nothing, as for a
+pending bit. When a command is done,
 its COMMAND bit clears and STATUS.done is set.
 
 A command written while the core is in reset, or not yet ready after a reset,
@@ -452,9 +498,23 @@ Resets
 ------
 
 Each reset is active low and may be asserted at any time for at least two
-cycles of its own clock. While a domain is in reset, none of its ports takes a
-transfer: ``mat_ready``, ``sl_in_ready``, ``sl_out_valid`` and ``cfg_ack`` are
-low.
+cycles of its own clock. The edges below are rising edges of the reset's own
+clock, counted from the first after the pin falls (edge 1), for a pin that meets
+the synchronizer's setup time. A pin that changes within that window can be seen
+one edge later.
+
+The reset acts on the domain's logic from edge 3 to the second edge after the
+pin rises. From edge 2 until then, ``mat_ready``, ``sl_in_ready`` and
+``sl_out_valid`` (core reset) or ``cfg_ack`` (configuration reset) are low, so no
+port of the domain takes a transfer while the reset acts. A beat taken at edge 1
+or 2 belongs to the work that the reset aborts. A register write acknowledged at
+edge 2 takes effect in the register file, which the reset then clears, but the
+copy of CONTROL or the command that it sent can still reach the core. That
+CONTROL value then holds at the core until CONTROL's reset value follows, and
+that command is dropped unless the core has started its transfer, which then
+completes unreported (section Configuration reset alone). A register request
+without an acknowledge by edge 2 is sampled again from the third edge after the
+pin rises, and acknowledged then.
 
 Core reset (``rst_n``) alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -463,8 +523,10 @@ The subset in flight is aborted, and the image banks and ratio copies keep their
 contents, with the voxel updates that were written before the reset. A running
 load or unload is cancelled: the register file clears its COMMAND bit and sets
 STATUS.command_abort, and software must restart the DMA and write the command
-again. STATUS.core_abort is set. ERROR_COUNT, SUBSET_COUNT and SATURATION_COUNT
-(release 1.1) restart from 0.
+again. STATUS.core_abort is set if the register file sees the reset while
+core_ready is 1, so a core reset during power-up, or one that starts before
+core_ready is back after a configuration reset, leaves it clear. ERROR_COUNT,
+SUBSET_COUNT and SATURATION_COUNT (release 1.1) restart from 0.
 
 A format error or a command's completion that the core records less than the
 age bound before the reset can be lost from STATUS, because the status copy
@@ -482,12 +544,25 @@ Configuration reset (``cfg_rst_n``) alone
 
 The register file returns to its reset values (count_scale 0, no command, flags
 clear), and the core runs on: the subset in flight completes with its own count
-scale, and a running load or unload completes, although its completion is not
-reported. From the next subset on, the core uses the new CONTROL value. The core
-resends its counts, so ERROR_COUNT, SUBSET_COUNT and SATURATION_COUNT (release
-1.1) read the core's values again after the reset. Until STATUS.core_ready is 1
-again, the three counts read 0. The counts and core_ready arrive in one copy, and
-from then on the counts follow the core within the age bound above.
+scale. A subset whose first beat is taken before CONTROL's reset value reaches
+the core (section Register port gives the bound) keeps the old count scale.
+
+A load or unload that the core has started completes, although its completion
+is not reported: it neither completes a command written after the reset nor sets
+STATUS.done. A command whose transfer the core has not started is dropped. A
+transfer has started at the latest when ``sl_in_ready`` or ``sl_out_valid``
+rises.
+
+The core resends its counts, so ERROR_COUNT, SUBSET_COUNT and SATURATION_COUNT
+(release 1.1) read the core's values again after the reset. Until
+STATUS.core_ready is 1 again, the three counts read 0. The counts and core_ready
+arrive in one copy, and from then on the counts follow the core within the age
+bound above. The resent counts set no flag. The core keeps each error it counts
+until a status copy that carries it has been taken, and a copy is not taken at
+an edge at which the reset acts. An error counted during the reset, or before it
+and carried by no copy that the register file took before the reset, therefore
+sets STATUS.format_error after the reset. An error whose copy was taken within
+the age bound before the reset can set the flag again after it.
 
 Both halves of each crossing between the domains leave reset together, so a
 reset of one side neither repeats nor loses a register write: a write

@@ -501,7 +501,7 @@ command arrives. The beats in the input register and its spare are therefore
 processed first, and the drain starts only when both are empty. The slice port
 writes or reads all four banks once per four beats and takes the 1,024 beats of
 a load without a stall. ``mat_ready`` stays low until the last bank write of a
-load or the last bank read of an unload, so the first forward read after a load
+load or the last beat of an unload, so the first forward read after a load
 sees the new image. When both commands are pending, the unload runs first.
 
 ``mat_ready`` is low only in these cases:
@@ -1309,3 +1309,67 @@ hangs them on the nearest leaf, and on a scan chain with ``scan_en``, so the
 floorplan, scan and clock checks hold for them. A reset for a spare flop is
 built from its group's gates. Every spare's name starts with ``spare_``, and
 ``make spare-list`` lists type, name and place for the hand-off.
+
+
+Port mends
+----------
+
+The ECO level, the 1.25 GHz grade and the low-power build carry four mends at
+the ports that releases 1.0 to 1.4 lack. They are the patch
+``eco/port_mends.patch``, which ``eco/series``, ``grade/series`` and
+``lp/series`` apply after the patches of 1.1, so the ECO level takes them in its
+ECO on the routed layout of 1.0, and the grade and the build are laid out again.
+*Interface of the OSEM engine*, sections Resets and Configuration reset alone,
+states the behaviour at the ports. The ECO stage takes a changed output port by
+keeping the port's net and its held buffer and moving the buffer's input to the
+new driver.
+
+Port flags during a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``mat_ready``, ``sl_in_ready``, ``sl_out_valid`` and ``cfg_ack`` are registers
+that a synchronized reset clears at its first edge, so in release 1.0 they are
+still high at that edge and a port takes a transfer that the reset then drops.
+Each port now drives its register ANDed with the output of its domain's reset
+synchronizer, so the port is low from the cycle before the reset acts. The gate
+takes the synchronizer's last stage, so the crossing keeps its two stages, and
+not the test multiplexer's output, so no path runs from a reset pin to an
+output port. In test mode the gates still follow the synchronizers. Each of the
+four output paths gains one cell. A register request that the engine samples
+in the cycle before the reset acts takes effect inside but is never
+acknowledged, so the master presents it again after the reset.
+
+Count scale with the beat
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input register and its spare carry the core's copy of count_scale beside
+each beat, taken in the cycle in which the beat is taken, and the sequencer
+loads the subset's scale from the beat that starts the subset. A CONTROL copy
+that reaches the core while the first beat waits in the input register, during
+a drain or for a credit, no longer changes the subset's scale. The beat grows
+from 209 to 212 bits.
+
+Transfers across a configuration reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer marks a load or unload that the link reset finds running and ends
+it without a done pulse, so the register file neither advances the command's
+finished level nor sends a done event. A command written after the reset keeps
+its level, and the sequencer starts it when the marked transfer has ended. A
+command that the core had taken but not started is dropped, because the link
+reset clears the core's request levels, and the sequencer starts no transfer
+while the link reset lasts, so that a request level that the reset has not yet
+cleared cannot start one.
+
+Format errors as events
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The status copy grows from 51 to 52 bits. Bit 51 says that the core counted an
+error since the last copy. The core keeps the event until the copy that carries
+it is acknowledged, and a link reset that comes first puts it back to be sent
+again, so only a core reset drops it. The register file takes no copy at an
+edge at which its synchronized reset acts, so no copy is acknowledged whose flag
+the reset clears in the same edge. It sets STATUS.format_error from bit 51 of a
+copy that says the core is ready, no longer from a change of ERROR_COUNT, which
+holds at 0xFFFF and is resent after a configuration reset. An error whose copy
+was taken just before a configuration reset can set the flag again after it.

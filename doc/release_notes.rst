@@ -69,6 +69,30 @@ requires core_abort. ``make check-reset-format`` runs the reset_core case of
 the testbench with such resets on release 1.0: 23 of its 38 trials end so
 (run reset_format_1, ``runs/reset_format_1.rst``). Release 1.1 corrects it.
 
+Errata (found after release 1.4). Four defects at the ports, present in
+releases 1.0 to 1.4 at every level, break rules of *Interface of the OSEM
+engine*:
+
+- ``mat_ready``, ``sl_in_ready``, ``sl_out_valid`` and ``cfg_ack`` are still
+  high at the first edge at which a reset acts, so a port takes a transfer that
+  the reset drops. After a two-cycle reset pulse that edge comes after the pin
+  has risen, so a register write acknowledged after the reset is lost, and a
+  stream beat with ``mat_subset_first`` taken there makes the engine drop the
+  whole subset.
+- The count scale is sampled when a subset's first beat leaves the input
+  register, not when it is taken, so a CONTROL write that reaches the core
+  while the beat waits out a drain sets the scale of that subset.
+- The completion of a load or unload that ran across a configuration reset
+  completes a command written after the reset: the new command's bit clears
+  and STATUS.done is set before its own transfer ends, or the new transfer
+  never runs.
+- STATUS.format_error is not set by an error once ERROR_COUNT holds at
+  0xFFFF, nor by errors that the core counts just after a configuration
+  reset.
+
+Release 1.0 stays as released. The ECO level, the 1.25 GHz grade and the
+low-power build carry the mends from the section Port mends on.
+
 Open at this release: the update latency meets its bound with no cycle to
 spare, one mutant of the sign-off draw survives (the probes of ``make
 check-latency`` catch it), the equivalence check lets registers power up
@@ -265,3 +289,34 @@ passes on the differing point that the report names; the gate activity
 check's window has no reset, so the visited maps' reset term is not
 exercised; the spare flops are not held from repair, and the spare check's
 fault run moves only a gate input. The README lists each with its reason.
+
+Port mends (after release 1.4)
+------------------------------
+
+The ECO level (``osem_engine-eco1``), the 1.25 GHz grade and the low-power
+build now carry four mends at the ports, the errata listed under release 1.0
+(*Plan of the OSEM engine*, section Port mends). Release 1.0 is unchanged and
+keeps them. No port or register is added, and the interface gains three
+bounds:
+
+- No port takes a transfer at an edge at which its domain's reset acts. Each
+  of ``mat_ready``, ``sl_in_ready``, ``sl_out_valid`` and ``cfg_ack`` is its
+  register ANDed with the output of its domain's reset synchronizer, so each of
+  these output paths has one more cell. *Interface of the OSEM engine*,
+  section Resets, counts the edges.
+- The count scale of a subset is the value of CONTROL at the core when the
+  subset's first beat is taken.
+- A load or unload that a configuration reset finds running completes
+  unreported, and a command written after the reset keeps its own completion.
+  A command that the core has not started when the reset comes is dropped.
+- Every format error sets STATUS.format_error, also at ERROR_COUNT 0xFFFF and
+  around a configuration reset.
+- The register port's bound table gives the time from the end of a
+  configuration reset until CONTROL's reset value reaches the core (50.22 ns
+  at 889 ps) and from the end of each reset until STATUS.core_ready returns
+  (48.44 ns and 64.44 ns at 889 ps).
+
+The ECO level is an ECO on the routed layout of 1.0 as before, now with the
+port mends in its patch, and the grade and the build were laid out again in
+the outline and pins of 1.0. Their sign-off runs are recorded in
+``runs/port_mends_1.rst``. No release run has been made of this state.
