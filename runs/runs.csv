@@ -45,3 +45,9 @@ lp_3,2026-12-24,1a7d7b9,final,44.1,0.0,4.9,0,0,15469,"low-power build with each 
 record_2,2026-12-24,fb77af1,final,,,,,,,"signoff --record on the layouts of release 1.3, one after the other: SIGNOFF PASS osem_engine (rows unchanged) and osem_engine-eco1 (hold 0.004813, power 93.5385, cell area and wire length moved; rows of signoff_5 were of an older ECO layout)"
 drc_lp_1,2026-12-24,8e11759,final,,,,,0,,"signoff --only drc --seed 2 to 5 on the low-power build's layout (DEF aec1e88f): every draw passes; with the default draw 273 of 486 windows checked"
 release_1_4,2026-12-24,8e11759,final,44.1,0.0,4.9,0,0,15469,"release run of four levels from a clean clone: SIGNOFF PASS osem_engine (29), osem_engine-eco1 (30), osem_engine_1250mhz (30), osem_engine_lp (30, logic power 26.633 mW); final DEFs byte-equal to release 1.3's and lp_3's; figures of the low-power build"
+port_mends_rtl,2026-12-25,a8eb0b7,rtl,,,,,,,"port mends and the bench's port checks: 12 runs pass on the mended ECO copy; eco-check-ports-unmended: all six checks fail on a copy without the mends; crossing bench passes on three seeds with the recovery times under the new bounds"
+port_mends_eco_1,2026-12-25,a8eb0b7,final,40.7,0.0,4.8,0,0,15914,"ECO of the port mends on the routed 1.0 database: 529 cells added, 135 removed, 0 moved, 1175 nets rerouted; signoff --record stopped by the kernel for memory beside two other sign-off runs, own checks and equivalence had passed"
+port_mends_eco_2,2026-12-25,0aeb8da,final,40.7,0.0,4.8,0,0,15914,"the same layout's signoff --record run alone: SIGNOFF PASS osem_engine-eco1 (29 passed), power 93.61 mW"
+port_mends_grade_1,2026-12-25,f13df09,final,,,,0,,,"grade with the port mends: sign-off electrical failed, mat_valid reaches logic without a buffer after the router's repair; run stopped"
+port_mends_lp_1,2026-12-25,a8eb0b7,final,43.2,0.0,5.1,0,0,15519,"low-power build with the port mends: signoff --record SIGNOFF PASS osem_engine_lp (29 passed), logic power 26.458 mW, total 77.16 mW, clk insertion 323.1 ps and skew 45.4 ps at SS; views 12 of 12, models within 0.58/0.64 ps"
+port_mends_grade_2,2026-12-25,0aeb8da,final,22.5,0.0,6.8,0,0,15920,"grade with the port mends and every port buffer held before global routing (12 new): signoff --record SIGNOFF PASS osem_engine_1250mhz (29 passed), power 103.94 mW at 798 ps, clk insertion 292.0 ps and skew 35.4 ps at SS"

@@ -7,20 +7,22 @@ port loads and unloads the image, and a register port on a 250 MHz configuration
 The core clock is 1.125 GHz, and a speed grade of 1.25 GHz (`osem_engine_1250mhz`) is the same
 engine laid out again in the same outline with the same pins. The low-power build (`osem_engine_lp`)
 is release 1.1 with clock gates on the register groups that load at most once a voxel and with
-spare cells in its base, also in the outline and pins of 1.0. The image lives in four 256x64 SRAM
-banks and the ratios in four 64x256 copies.
+spare cells in its base, also in the outline and pins of 1.0. Since release 1.4 the ECO level, the
+grade and the build also carry four mends at the ports (*Plan of the OSEM engine*, section Port
+mends), which release 1.0 lacks and lists as errata. The image lives in four 256x64 SRAM banks and
+the ratios in four 64x256 copies.
 
-<img src="doc/osem_engine_layout.png" alt="Routed layout of release 1.0" width="420"> <img src="doc/osem_engine_eco1_layout.png" alt="Release 1.1 ECO cells marked" width="420">
+<img src="doc/osem_engine_layout.png" alt="Routed layout of release 1.0" width="420"> <img src="doc/osem_engine_eco1_layout.png" alt="ECO level with the port mends, ECO cells marked" width="420">
 
 The left picture shows the routed layout of release 1.0 (run signoff_4, the same layout as
 signoff_5): the four ratio copies along the north edge, the four image banks along the south edge,
-and the logic in the band between them. The right picture shows the layout of release 1.1 with its
-fill and wires left out and the cells of the ECO marked in green, most of them by the register file
-at the west end of the north edge. `doc/osem_engine_placed.png` shows release 1.0 after placement.
+and the logic in the band between them. The right picture shows the layout of the ECO level with
+the port mends (run port_mends_eco_2) with its fill and wires left out and the cells of the ECO
+marked in green, most of them by the register file at the west end of the north edge. `doc/osem_engine_placed.png` shows release 1.0 after placement.
 `doc/osem_engine_1250mhz_layout.png` and `doc/osem_engine_1250mhz_placed.png` show the 1.25 GHz grade
-routed and placed (run grade_1, the layout of the release run of 1.3), with the macros where 1.0 has them.
+routed and placed (run port_mends_grade_2, with the port mends), with the macros where 1.0 has them.
 `doc/osem_engine_lp_layout.png` and `doc/osem_engine_lp_placed.png` show the low-power build routed and
-placed (run lp_3, the layout of the release run of 1.4).
+placed (run port_mends_lp_1, with the port mends).
 
 ## Releases
 
@@ -39,7 +41,8 @@ sign-off configuration is `signoff/osem_engine_eco1.toml` (`osem_engine-eco1`), 
 the locked limits unchanged and holds the layout's ports, pins, pin order and outline to 1.0's.
 The 1.25 GHz grade builds from the sources of 1.1 with the patches of `grade/series` (the design
 description at the grade's period and the unload beat count of the slice port) in `build/grade`,
-with the settings of `flow/config_1250mhz.mk`, which include those of 1.0 and set the core period.
+with the settings of `flow/config_1250mhz.mk`, which include those of 1.0, set the core period and
+hold every port's buffer before global routing (`flow/port_buffers.tcl`).
 Its sign-off configuration is `signoff/osem_engine_1250mhz.toml`, which includes its own locked
 limits and holds the layout's ports, pins, pin order and outline to 1.0's. The low-power build
 builds from the sources of 1.1 with the patches of `lp/series` (the design description and 128
@@ -51,20 +54,16 @@ locked limits, which add a goal of at most 30.0 mW of logic power.
 ## Targets and measured results
 
 The release run of 1.4 (`runs/release_1_4.rst`), one `make signoff SIGNOFF_ARGS=--release
-VIEWS_RELEASE=1 SIGNOFF_JOBS=8` of a clean clone of commit 8e11759 beside the lock folder, gives
-**SIGNOFF PASS** for all four configurations: release 1.0 (`osem_engine`, 29 checks, lock and
-record included), release 1.1 (`osem_engine-eco1`, 30 checks, lock, frozen, goals and record
-included), the 1.25 GHz grade (`osem_engine_1250mhz`, 30 checks) and the low-power build
-(`osem_engine_lp`, 30 checks, lock, frozen, goals with the logic power and record included),
-and the four view sets read back 12 of 12. The figures below come from that run of commit
-8e11759. Its final DEFs of 1.0, 1.1 and the grade are byte for byte those of the release run of
-1.3 (`runs/release_1_3.rst`, commit 045f1bf), which were those of the release run of 1.2 and of run
-grade_1, and the build's is that of its sign-off run lp_3 (`runs/lp_1.rst`). The figures of 1.0 and
-1.1 equal those of the release run of 1.1 (`runs/release_1_1.rst`, commit 3679d4a, and its repeat
-release_1_1b) except for the views; release 1.0's equal those of signoff_4, signoff_5 and the
-release run of 1.0, and the ECO's those of signoff_6 (`runs/eco1_1.rst`).
+VIEWS_RELEASE=1 SIGNOFF_JOBS=8` of a clean clone of commit 8e11759 beside the lock folder, gave
+**SIGNOFF PASS** for all four configurations, and release 1.0's column comes from that run. Its
+final DEF was rebuilt byte for byte for the port mends' runs. The other three columns are the
+levels with the port mends, each signed off by its own `make ...-signoff SIGNOFF_ARGS=--record`
+run (`runs/port_mends_1.rst`): the ECO level (`osem_engine-eco1`), the 1.25 GHz grade
+(`osem_engine_1250mhz`) and the low-power build (`osem_engine_lp`), each with **SIGNOFF PASS** (29
+checks passed, lock, frozen and goals included, and for the build its logic power). No release run
+has been made of these three.
 
-| Target | Limit | Release 1.0 | Release 1.1 (ECO) | 1.25 GHz grade | Low-power build (release 1.4) | Source |
+| Target | Limit | Release 1.0 | ECO level (port mends) | 1.25 GHz grade (port mends) | Low-power build (port mends) | Source |
 | --- | --- | --- | --- | --- | --- | --- |
 | entries per cycle, sustained workload | at least 4.0 | 4.000 | 4.000 | 4.000 | 4.000 | testbench run workload, sign-off `bench` |
 | drain cycles per subset | at most 59 | 39 | 39 | 39 | 39 | same run |
@@ -73,34 +72,32 @@ release run of 1.0, and the ECO's those of signoff_6 (`runs/eco1_1.rst`).
 | testbench runs | all pass | 12 of 12, on the RTL and both netlists | 12 of 12, on the patched RTL and both netlists | 12 of 12 at 0.798 ns, on its RTL and both netlists | 12 of 12, on its RTL and both netlists | sign-off `bench`, `gatesim` |
 | line and branch coverage of the RTL | at least 90% each | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` (the updater's quotient saturation excluded, with its reason) |
 | mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | sign-off `mutants` |
-| synthesized cells | at most 100,000 | 91,845 | 92,341 | 93,153 | 85,144 | sign-off `size` |
+| synthesized cells | at most 100,000 | 91,845 | 92,555 | 93,761 | 84,708 | sign-off `size` |
 | die area | at most 46,570 um2 | 46,569.5 um2 | 46,569.5 um2, outline held | 46,569.5 um2, outline of 1.0 held | 46,569.5 um2, outline of 1.0 held | sign-off `goals`, `frozen` |
 | ECO: cells added, removed, moved, nets rerouted | at most 2,600, 1,800, 0, 1,500 | | 384, 99, 0, 787 | not an ECO; ports, pins, order and outline held to 1.0 | not an ECO; ports, pins, order and outline held to 1.0 | sign-off `frozen`, `goals` |
-| setup slack at 889 ps (grade 800 ps), both modes, all corners, 5% OCV | at least 0 | +40.7 ps | +40.7 ps | +24.5 ps at 800 ps | +44.1 ps | sign-off `slack` |
-| hold slack | at least 0, and 1.1 not below 1.0 | +4.3 ps (`sl_in_data[20]`, fast) | +4.8 ps (`sl_in_data[20]`, fast) | +4.5 ps (fast) | +4.9 ps (fast) | sign-off `slack` |
-| insertion delay, skew at every flop and SRAM | 350 ps, 80 ps | 310.7 ps, 46.2 ps (clk, slow); 183.1 ps, 27.8 ps (clk, fast) | 310.7 ps, 55.1 ps (clk, slow); 183.1 ps, 32.2 ps (clk, fast) | 278.5 ps, 27.2 ps (clk, slow); 173.7 ps, 26.3 ps (clk, fast) | 341.2 ps, 60.0 ps (clk, slow); 196.1 ps, 28.2 ps (clk, fast), clock gates and SRAM pins included | `make check-clocks`, `make eco-checks`, `make lp-checks`, on the extracted final layouts |
-| clock slew at registers, typical corner | at most 60 ps | 57.7 ps | 57.7 ps | 39.1 ps | 24.3 ps | sign-off `clocks` |
-| port register skew, clk | at most 44.45 ps | 11.4 ps | 11.3 ps | 10.2 ps (limit 40 ps) | 12.1 ps | sign-off `clocks` |
-| SLVT share | at most 28% of cells | 1.12% of 105,114 | 1.10% of 105,399 | 3.09% of 106,156 | 1.12% of 101,106 | `make check-slvt` |
-| static IR drop | 2% per rail | 1.37% (worst rail) | 1.37% (worst rail) | 1.56% (worst rail) | 1.39% (worst rail) | sign-off `ir` |
-| power, workload | estimate | 93.4 mW (SRAM views typical only) | 93.5 mW (SRAM views typical only) | 104.1 mW at 798 ps (SRAM views typical only) | 77.4 mW (SRAM views typical only) | sign-off `power` |
+| setup slack at 889 ps (grade 800 ps), both modes, all corners, 5% OCV | at least 0 | +40.7 ps | +40.7 ps | +22.5 ps at 800 ps | +43.2 ps | sign-off `slack` |
+| hold slack | at least 0, and 1.1 not below 1.0 | +4.3 ps (`sl_in_data[20]`, fast) | +4.8 ps (fast) | +6.8 ps (fast) | +5.1 ps (fast) | sign-off `slack` |
+| insertion delay, skew at every flop and SRAM | 350 ps, 80 ps | 310.7 ps, 46.2 ps (clk, slow); 183.1 ps, 27.8 ps (clk, fast) | 310.8 ps, 55.1 ps (clk, slow); 183.1 ps, 33.0 ps (clk, fast) | 292.0 ps, 35.4 ps (clk, slow); 182.0 ps, 28.1 ps (clk, fast) | 323.1 ps, 45.4 ps (clk, slow); 193.8 ps, 28.2 ps (clk, fast), clock gates and SRAM pins included | `make check-clocks`, `make eco-checks`, `make lp-checks`, on the extracted final layouts |
+| clock slew at registers, typical corner | at most 60 ps | 57.7 ps | 57.7 ps | 41.3 ps | 25.4 ps | sign-off `clocks` |
+| port register skew, clk | at most 44.45 ps | 11.4 ps | 11.1 ps | 18.2 ps (limit 40 ps) | 22.1 ps | sign-off `clocks` |
+| SLVT share | at most 28% of cells | 1.12% of 105,114 | 1.20% of 105,508 | 2.06% of 106,107 | 1.19% of 101,758 | `make check-slvt` |
+| static IR drop | 2% per rail | 1.37% (worst rail) | 1.37% (worst rail) | 1.52% (worst rail) | 1.38% (worst rail) | sign-off `ir` |
+| power, workload | estimate | 93.4 mW (SRAM views typical only) | 93.6 mW (SRAM views typical only) | 103.9 mW at 798 ps (SRAM views typical only) | 77.2 mW (SRAM views typical only) | sign-off `power` |
 | DRC, LVS | clean | pass (LVS traces metal to cell pins; ASAP7 has no device extraction) | pass | pass | pass | sign-off `drc`, `lvs` |
-| scan shift through all 8 chains | no wrong bit | 0 wrong bits | 0 wrong bits, chain 0 of 2,624 and chain 7 of 119 flops | 0 wrong bits, chains of 2,596 to 2,597 flops and 119 | 0 wrong bits, chains of 2,613 or 2,614 flops with the spare flops, and 119 | `make check-scan` on the final netlists (`make lp-checks` for the build) |
+| scan shift through all 8 chains | no wrong bit | 0 wrong bits | 0 wrong bits, chains of 2,591 to 2,630 flops and 119 | 0 wrong bits, chains of 2,597 to 2,598 flops and 119 | 0 wrong bits, chains of 2,615 flops with the spare flops, and 119 | `make check-scan` on the final netlists (`make lp-checks` for the build) |
 | four-state control outputs after reset | none unknown | none unknown | none unknown | none unknown | none unknown | `make check-xprop`, `make eco-check-rtl`, `make lp-check-rtl` |
 | status crossing under late synchronizers | all reads in bound (6 `cfg_clk` plus 7 `clk` cycles) | | pass, 3 seeds; both faults seen | pass at 0.7995 ns, 3 seeds; both faults seen | pass, 3 seeds; both faults seen | `make eco-check-crossing`, `make grade-check-crossing`, `make lp-check-crossing`, and their fault runs |
 | equivalence, netlist to RTL | proven | placed netlist proven (exit 0), one changed gate found (exit 1) | ECO final netlist proven against the patched RTL, one changed ECO gate found | final netlist proven against its RTL and against the RTL of 1.1, one changed gate found | final netlist proven against its RTL, its RTL against 1.1's register by register with the gates as enables; faults found | `make equivalence`, `make equivalence-eco`, `make equivalence-lp`, `make equivalence-lp-rtl`, and their fault runs |
-| hand-off views | each read back; each Liberty model within 2 ps of the block at every port | all twelve read-backs pass; four models within 0.80 ps from an ideal source and 0.65 ps from the SDC's driving cell | all twelve pass; within 0.53 ps and 0.65 ps | all twelve pass; within 0.56 ps and 0.70 ps; abstract pins equal to 1.0's | all twelve pass; within 1.10 ps and 0.60 ps; abstract pins equal to 1.0's | `make views` with `VIEWS_OF` unset, `eco1`, `1250mhz` and `lp` |
+| hand-off views | each read back; each Liberty model within 2 ps of the block at every port | all twelve read-backs pass; four models within 0.80 ps from an ideal source and 0.65 ps from the SDC's driving cell | not read back: the view run of this commit had not ended when it was recorded | not read back: the view run of this commit had not ended when it was recorded | all twelve pass; within 0.58 ps and 0.64 ps; abstract pins not compared, because 1.0's views of this machine had not ended | `make views` with `VIEWS_OF` unset, `eco1`, `1250mhz` and `lp` |
 | logic power (power less macros), workload at 889 ps | at most 30.0 mW (low-power build) | | | | 26.63 mW (release 1.1: 43.21 mW) | sign-off `power`, `goals` |
 | spare cells | about 1% (low-power build) | | | | 900 (0.89%) in 60 groups, every point of the logic band within 22 um of one | `make check-spares` |
 | clock gate activity | no gate open without loads (low-power build) | | | | 128 gates pass, open 0.4 to 9.4% of the workload | `make check-gate-activity` |
 
 Sign-off's `record` check holds each run's main figures within 2% of `runs/signoff.csv`. The
-rows of `osem_engine` and `osem_engine-eco1` there were written again by `--record` runs on the
-layouts of release 1.3 (`runs/record_2.rst`), which left the rows of 1.0 unchanged and moved four
-of 1.1 (its hold slack from +2.8 ps of the older layout of run signoff_5 to +4.8 ps). The rows of
-`osem_engine_1250mhz` come from run grade_record, a `--record` run on the layout of grade_1, which
-the release runs of 1.3 and 1.4 rebuilt byte for byte, and those of `osem_engine_lp` from its sign-off
-run lp_3, whose layout the release run of 1.4 rebuilt byte for byte. Sign-off refuses `--record` together with `--release` ("CI and releases compare figures with
+rows of `osem_engine` were written again by a `--record` run on the layout of release 1.3
+(`runs/record_2.rst`), which left them unchanged. The rows of `osem_engine-eco1`,
+`osem_engine_1250mhz` and `osem_engine_lp` come from the `--record` runs of the levels with the
+port mends (`runs/port_mends_1.rst`). Sign-off refuses `--record` together with `--release` ("CI and releases compare figures with
 the record; write it in a run of your own"), so a release run compares with these rows and cannot
 write them.
 
@@ -157,6 +154,7 @@ the ECO of release 1.1 against release 1.0.
 | `make port-margins` | times every port of a view set under each mode's SDC view, one corner a session, and prints each port group's worst setup and hold margin over both corners (`VIEWS_OF=eco1` for release 1.1, `VIEWS_OF=1250mhz` for the grade) |
 | `make eco-checks` | the floorplan, SLVT, clock and scan checks on the ECO layout |
 | `make eco-check-rtl` | the four-state and latency checks on the patched copy, with the copy's testbench |
+| `make eco-check-ports-unmended` | the port checks of the 1.1 bench (ports at the edge at which a reset acts, the count scale of a waiting first beat, commands across a configuration reset, format errors at 0xFFFF and after a configuration reset) on a copy without `eco/port_mends.patch`, passing only where each check fails with its own message |
 | `make eco-check-crossing` | the register file and its crossings of the patched copy under synchronizers that may resolve a cycle late, with clipped bursts and both resets; `eco-check-crossing-faults` runs it on two faulty copies and passes when each fails |
 | `make equivalence-eco` | equivalence of the ECO's final database (or `ECO_EQ_DATABASE`) and the patched RTL; `make equivalence-eco-fault` changes one ECO gate and passes on a difference found |
 | `make grade-src`, `make grade-synth`, `make grade-place` | the copy of the sources with the patches of `grade/series` under `build/grade/src`, and its synthesis and placement at 800 ps under `build/grade/flow` |
@@ -240,6 +238,21 @@ onto them. The bench, coverage, mutation draws, four-state and latency checks an
 runs pass on both releases with them. The release run of 1.1 was repeated on a replaced machine
 with every figure equal (run release_1_1b, `runs/release_1_1.rst`).
 
+## Since release 1.4
+
+Four defects at the ports, found after release 1.4 and present at every level, are mended at the
+ECO level, the grade and the low-power build (`eco/port_mends.patch`, in all three series, and
+*Plan of the OSEM engine*, section Port mends). No port takes a transfer at the edge at which its
+reset acts, a subset's count scale is the one at the core when its first beat is taken, a transfer
+that runs across a configuration reset completes unreported without completing a later command,
+and every format error sets STATUS.format_error. The interface says from which edge the ports are
+closed and gives three bounds after a reset. The bench's checks of the four (`eco/port_tests.patch`)
+sit in four of its twelve runs and fail on a copy without the mends (`make
+eco-check-ports-unmended`). Release 1.0 stays as released and lists the four as errata. The ECO
+level is the ECO on the routed layout of 1.0 again, now with the mends in its patch, and the grade
+and the build were laid out again (`runs/port_mends_1.rst`). The layouts of releases 1.1 to 1.4
+without the mends are rebuilt by commit 8e11759, with its scripts.
+
 ## Open items
 
 - The update latency meets its bound of 20 cycles with no cycle to spare (ratios take at most 17
@@ -318,11 +331,12 @@ with every figure equal (run release_1_1b, `runs/release_1_1.rst`).
   other 153 windows were checked by no draw.
   LVS traces the GDS's metal to the cells' pins, with no device extraction for ASAP7. Power and IR
   drop are estimates, because the SRAM views are typical only.
-- The low-power build's `clk` insertion delay at the slow corner is 341.2 ps, 8.8 ps under the
-  limit of 350 ps, against 308.7 ps in its first routed layout with the same tree settings (run
-  lp_1, `runs/lp_1.rst`); the cause of the 32.5 ps was not traced. On the build's layout the DRC
-  deck's default draw and seeds 2 to 5 checked 273 of the 486 windows with no judged marker
-  (`runs/drc_lp_1.rst`); the other 213 were checked by no draw.
+- The low-power build's `clk` insertion delay at the slow corner was 341.2 ps in the layout of
+  release 1.4, against 308.7 ps in its first routed layout with the same tree settings (run lp_1,
+  `runs/lp_1.rst`); the cause was not traced. The layout with the port mends has 323.1 ps. On the
+  1.4 layout the DRC deck's default draw and seeds 2 to 5 checked 273 of the 486 windows with no
+  judged marker (`runs/drc_lp_1.rst`). On the three layouts with the port mends only the default
+  draw of each sign-off run ran.
 - In the low-power build the update queue's and ratio queue's entries load with no condition of
   their own behind their gate, so a gate held open changes their contents and the bench fails,
   while a held-open bank line, ratio line or visited map gate changes only the power. The gate
@@ -338,7 +352,30 @@ with every figure equal (run release_1_1b, `runs/release_1_1.rst`).
   check's fault run moves only a gate input; its chain, clock and spread items were not seen to
   fail on a bad layout.
 
+- The port checks of the bench sit at the ends of four existing runs, because the sign-off bench
+  takes at most 12 runs, so those runs are longer (registers, reset_core, reset_cfg and errors).
+- Two cases of the review of the port mends have no test (`doc/design_review.rst`, P1 and P2): a
+  COMMAND write sampled at edge 1 of a configuration reset, and an error whose status copy leaves
+  just before a configuration reset. The mends for both rest on the review's cycle-by-cycle
+  reading and on its directed simulation of the first form.
+- The three bounds after a reset are derived as sums of stages. The crossing bench measures them
+  from the release of the synchronized reset, with the pin synchronizer's cycles added by hand,
+  and prints the figures without holding them to the bounds.
+- The hand-off views of the levels with the port mends were not all read back: the build's read
+  back 12 of 12, while the ECO level's and the grade's, and the comparison of the grade's and the
+  build's abstract pins with 1.0's, had not ended when the run record was written.
+- Release 1.0's sign-off command was not run again on this commit. Its final DEF, rebuilt here,
+  is byte for byte that of the release run of 1.4, which gave SIGNOFF PASS; a run beside the
+  three levels' runs was stopped for memory.
+
 ## Noticed and left alone
 
 - The ratio queue (`osem_fifo`, 24 entries) is read at a 5-bit pointer, so a read past entry 23
   gives x in simulation. The pointer never gets there from reset.
+- A register write sampled at edge 2 of a configuration reset is never acknowledged, but it takes
+  effect in the register file for a cycle, and the CONTROL copy it launches leaves in the same
+  edge as the reset's hold, so the core can take it when its synchronizer resolves first. The
+  core then holds that count scale until CONTROL's reset value follows. Releases 1.0 to 1.4 take
+  such a write too, and acknowledge it.
+- Three sign-off runs side by side need more than the machine's 47 GB; one was stopped by the
+  kernel and run again alone (`runs/port_mends_1.rst`).
