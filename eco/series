@@ -5,3 +5,4 @@ tb.patch
 crossing.patch
 port_mends.patch
 port_tests.patch
+link_mend.patch
