@@ -316,9 +316,9 @@ A request is presented with ``cfg_req`` high and held, with ``cfg_we``,
 at the first ``cfg_clk`` edge at which ``cfg_req`` is high outside reset, so
 ``cfg_ack`` is high for one ``cfg_clk`` cycle, the next, and ``cfg_rdata`` holds
 the read data in that cycle (0 for writes). For the register port, reset lasts
-from edge 2 of a configuration reset to the second edge after ``cfg_rst_n``
-rises (section Resets). A request
-still or again high in the cycle after ``cfg_ack`` is a new request. A write
+from edge 3 of a configuration reset to the second edge after ``cfg_rst_n``
+rises. A request first sampled at edge 2 is not acknowledged (section Resets). A
+request still or again high in the cycle after ``cfg_ack`` is a new request. A write
 takes effect in the cycle of ``cfg_ack``. Addresses are word addresses. Unused
 addresses read 0 and ignore writes. Bits not listed read 0 and ignore writes.
 
@@ -512,7 +512,10 @@ edge 2 takes effect in the register file, which the reset then clears, but the
 copy of CONTROL or the command that it sent can still reach the core. That
 CONTROL value then holds at the core until CONTROL's reset value follows, and
 that command is dropped unless the core has started its transfer, which then
-completes unreported (section Configuration reset alone). A register request
+completes unreported (section Configuration reset alone). A request first
+sampled at edge 2 takes effect in the register file until the reset acts at edge
+3, so ``stat_busy`` and ``stat_irq`` can show it for that cycle, and its CONTROL
+copy can reach the core as for a write acknowledged at edge 2. A register request
 without an acknowledge by edge 2 is sampled again from the third edge after the
 pin rises, and acknowledged then.
 

@@ -372,10 +372,5 @@ without the mends are rebuilt by commit 8e11759, with its scripts.
 
 - The ratio queue (`osem_fifo`, 24 entries) is read at a 5-bit pointer, so a read past entry 23
   gives x in simulation. The pointer never gets there from reset.
-- A register write sampled at edge 2 of a configuration reset is never acknowledged, but it takes
-  effect in the register file for a cycle, and the CONTROL copy it launches leaves in the same
-  edge as the reset's hold, so the core can take it when its synchronizer resolves first. The
-  core then holds that count scale until CONTROL's reset value follows. Releases 1.0 to 1.4 take
-  such a write too, and acknowledge it.
 - Three sign-off runs side by side need more than the machine's 47 GB; one was stopped by the
   kernel and run again alone (`runs/port_mends_1.rst`).
