@@ -484,5 +484,7 @@ multiplexer's output; the gates now take the synchronizers' outputs.
        acknowledged in the next cycle, but a request first high at edge 2 is
        sampled inside and never acknowledged.
      - low
-     - The register port says that for it reset lasts from edge 2.
+     - The register port says that for it reset lasts from edge 3 and that a
+       request first sampled at edge 2 is not acknowledged. Section Resets
+       says that such a request acts in the register file until edge 3.
      - document only
