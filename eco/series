@@ -6,3 +6,4 @@ crossing.patch
 port_mends.patch
 port_tests.patch
 link_mend.patch
+link_tests.patch

@@ -180,7 +180,9 @@ eco-signoff: eco
 # which passes only where each check fails with its own message: ports open at
 # the edge at which a reset acts, the count scale of a waiting first beat, a
 # command completed by a transfer across a configuration reset, and a format
-# error at ERROR_COUNT 0xFFFF and just after a configuration reset.
+# error at ERROR_COUNT 0xFFFF and just after a configuration reset. The link
+# mend and its tests are left out with them, because both apply only on top
+# of the port mends.
 UNMENDED_WORK = build/eco/unmended
 UNMENDED_SRC = $(UNMENDED_WORK)/src
 
@@ -188,7 +190,7 @@ UNMENDED_SRC = $(UNMENDED_WORK)/src
 eco-check-ports-unmended: TESTBENCH = $(UNMENDED_SRC)/tb
 eco-check-ports-unmended:
 	rm -rf $(UNMENDED_WORK) && mkdir -p $(UNMENDED_WORK)
-	grep -v -x 'port_mends.patch' eco/series | sed 's|^|$(CURDIR)/eco/|' > $(UNMENDED_WORK)/series
+	grep -v -x -e 'port_mends.patch' -e 'link_mend.patch' -e 'link_tests.patch' eco/series | sed 's|^|$(CURDIR)/eco/|' > $(UNMENDED_WORK)/series
 	python3 eco/copy.py $(UNMENDED_WORK)/series $(UNMENDED_SRC)
 	@status=0; for check in \
 	  'registers 8:port open at the third clk edge' \
