@@ -341,7 +341,8 @@ include tools/equivalence.mk
 #    placed netlist and a difference found in a copy with one gate changed,
 #    and the sign-off command's early run on the placed layout
 #  - the patched copy of release 1.1: lock, design and testbench checks, the
-#    own RTL checks and the crossing bench with its faults
+#    own RTL checks, the crossing bench at both cfg_clk periods with its
+#    faults, and the checks of the port and link mends on copies without them
 #  - the 1.25 GHz grade: lock, design and testbench checks and the early run
 #    on its own placed layout
 #  - the low-power build: the same as the grade, with the clock gate activity
@@ -366,7 +367,8 @@ test-base:
 test-eco:
 	$(MAKE) --no-print-directory -j 1 eco-src
 	signoff run signoff/osem_engine_eco1.toml --only lock,design,bench --out build/signoff/ci_eco -j $(THREADS)
-	$(MAKE) --no-print-directory -j 1 eco-check-rtl eco-check-crossing eco-check-crossing-faults eco-check-ports-unmended
+	$(MAKE) --no-print-directory -j 1 eco-check-rtl eco-check-crossing eco-check-crossing-faults eco-check-ports-unmended \
+	  eco-check-link-unmended eco-check-crossing-fast-cfg
 
 test-grade:
 	$(MAKE) --no-print-directory -j 1 grade-src

@@ -96,7 +96,8 @@ eco-views: $(ECO_DEF)
 # under clipped bursts and both resets alone, one run a seed.
 # CROSSING_SRC names another copy of the sources, CROSSING_RTL another copy of
 # the RTL, CROSSING_WORK its logs, and CROSSING_ARGS the bench's clk period
-# and late window when they differ from the 889 ps of release 1.1.
+# and late window when they differ from the 889 ps of release 1.1, and its
+# cfg_clk period when it differs from 4 ns.
 CROSSING_SRC ?= $(ECO_SRC)
 CROSSING_RTL ?= $(CROSSING_SRC)/rtl
 CROSSING_WORK ?= build/eco/crossing/eco1
@@ -147,8 +148,9 @@ crossing-faults:
 # both checks on the copy of the 1.25 GHz grade, with the late window of its
 # 800 ps bound on the crossings. clk runs at 0.7995 ns, because at 0.8 ns a
 # cfg_clk of 4 ns is exactly 5 cycles and its phase never moves.
+GRADE_CROSSING_ARGS = +period_ns=0.7995 +late_window_ps=800
 GRADE_CROSSING = CROSSING_SRC=$(GRADE_SRC) CROSSING_WORK=build/grade/crossing/1250mhz \
-  CROSSING_FAULT_WORK=build/grade/crossing CROSSING_ARGS='+period_ns=0.7995 +late_window_ps=800'
+  CROSSING_FAULT_WORK=build/grade/crossing CROSSING_ARGS='$(GRADE_CROSSING_ARGS)'
 
 .PHONY: grade-check-crossing grade-check-crossing-faults
 grade-check-crossing: grade-src
@@ -156,6 +158,18 @@ grade-check-crossing: grade-src
 
 grade-check-crossing-faults: grade-src
 	@$(MAKE) --no-print-directory crossing-faults $(GRADE_CROSSING)
+
+# the crossing check again with cfg_clk at 0.7 ns, faster than clk, which the
+# interface allows
+CROSSING_FAST_CFG = +cfg_period_ns=0.7
+
+.PHONY: eco-check-crossing-fast-cfg grade-check-crossing-fast-cfg
+eco-check-crossing-fast-cfg: eco-src
+	@$(MAKE) --no-print-directory crossing-check CROSSING_ARGS='$(CROSSING_FAST_CFG)' CROSSING_WORK=build/eco/crossing/eco1_fast_cfg
+
+grade-check-crossing-fast-cfg: grade-src
+	@$(MAKE) --no-print-directory crossing-check $(GRADE_CROSSING) CROSSING_ARGS='$(GRADE_CROSSING_ARGS) $(CROSSING_FAST_CFG)' \
+	  CROSSING_WORK=build/grade/crossing/1250mhz_fast_cfg
 
 # the own RTL checks on the patched copy, with the copy's testbench, cases and
 # bench runs
@@ -171,7 +185,7 @@ eco-check-rtl: eco-src
 # views
 .PHONY: eco-signoff
 eco-signoff: eco
-	$(MAKE) --no-print-directory eco-checks eco-check-rtl eco-check-crossing eco-check-crossing-faults
+	$(MAKE) --no-print-directory eco-checks eco-check-rtl eco-check-crossing eco-check-crossing-fast-cfg eco-check-crossing-faults
 	$(MAKE) --no-print-directory equivalence-eco equivalence-eco-fault
 	signoff run signoff/osem_engine_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory eco-views
@@ -208,3 +222,36 @@ eco-check-ports-unmended:
 	  if grep -q -F "$$message" $$log; then echo "$$test: fails as it must: $$(grep -m 1 -F "$$message" $$log | cut -c1-160)"; \
 	  else echo "$$test: no failure with '$$message'"; status=1; fi; \
 	done; [ $$status -eq 0 ] || { echo "port checks: a check passed on the copy without the mends"; exit 1; }
+
+# The format error checks of the link mend on a copy without it, which passes
+# only where each fails with its own message: errors taken around a
+# configuration reset in reset_cfg, and errors counted at the start of a
+# configuration reset in the crossing bench, every seed at the default cfg_clk
+# and at 0.7 ns.
+LINK_UNMENDED_WORK = build/eco/link_unmended
+LINK_UNMENDED_SRC = $(LINK_UNMENDED_WORK)/src
+LINK_UNMENDED_MESSAGE = format error counted around a configuration reset was lost
+LINK_UNMENDED_KIND = format_error, configuration reset
+
+.PHONY: eco-check-link-unmended
+eco-check-link-unmended: TESTBENCH = $(LINK_UNMENDED_SRC)/tb
+eco-check-link-unmended:
+	rm -rf $(LINK_UNMENDED_WORK) && mkdir -p $(LINK_UNMENDED_WORK)
+	grep -v -x 'link_mend.patch' eco/series | sed 's|^|$(CURDIR)/eco/|' > $(LINK_UNMENDED_WORK)/series
+	python3 eco/copy.py $(LINK_UNMENDED_WORK)/series $(LINK_UNMENDED_SRC)
+	-timeout $(SIM_TIMEOUT) $(call simulate,osem_engine_tb,$$(cat $(LINK_UNMENDED_SRC)/rtl/files.f) $(MACRO_MODELS) \
+	  $(LINK_UNMENDED_SRC)/tb/models/ICGx2_ASAP7_75t_L.sv $(LINK_UNMENDED_SRC)/tb/osem_engine_tb.sv,+cases=$(LINK_UNMENDED_SRC)/tests/cases +test=reset_cfg,7) \
+	  > $(LINK_UNMENDED_WORK)/reset_cfg.log 2>&1
+	-$(MAKE) --no-print-directory crossing-check CROSSING_SRC=$(LINK_UNMENDED_SRC) CROSSING_WORK=$(LINK_UNMENDED_WORK)/crossing \
+	  > $(LINK_UNMENDED_WORK)/crossing.log 2>&1
+	-$(MAKE) --no-print-directory crossing-check CROSSING_SRC=$(LINK_UNMENDED_SRC) CROSSING_WORK=$(LINK_UNMENDED_WORK)/crossing_fast_cfg \
+	  CROSSING_ARGS='$(CROSSING_FAST_CFG)' > $(LINK_UNMENDED_WORK)/crossing_fast_cfg.log 2>&1
+	@status=0; log=$(LINK_UNMENDED_WORK)/reset_cfg.log; \
+	if grep -q -F "$(LINK_UNMENDED_MESSAGE)" $$log; then \
+	  echo "reset_cfg: fails as it must, $$(grep -c '^BENCH FAIL.*$(LINK_UNMENDED_MESSAGE)' $$log) trials: $$(grep -m 1 '^BENCH FAIL.*$(LINK_UNMENDED_MESSAGE)' $$log | cut -c1-220)"; \
+	else echo "reset_cfg: no failure with '$(LINK_UNMENDED_MESSAGE)'"; status=1; fi; \
+	for run in crossing crossing_fast_cfg; do for seed in $(CROSSING_SEEDS); do \
+	  line=$$(grep -h "^crossing: failures of kind $(LINK_UNMENDED_KIND):" $(LINK_UNMENDED_WORK)/$$run/seed_$$seed.log 2>/dev/null); \
+	  if [ -n "$$line" ]; then echo "$$run seed $$seed: fails as it must: $$line"; \
+	  else echo "$$run seed $$seed: no failure of kind $(LINK_UNMENDED_KIND)"; status=1; fi; \
+	done; done; [ $$status -eq 0 ] || { echo "link checks: a check passed on the copy without the link mend"; exit 1; }

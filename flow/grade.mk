@@ -49,7 +49,7 @@ grade-lef-pins:
 	python3 flow/lef_pins.py build/views/lef/$(DESIGN).lef build/views_1250mhz/lef/$(DESIGN).lef
 
 grade-signoff: grade
-	$(MAKE) --no-print-directory grade-checks grade-check-rtl grade-check-crossing grade-check-crossing-faults
+	$(MAKE) --no-print-directory grade-checks grade-check-rtl grade-check-crossing grade-check-crossing-fast-cfg grade-check-crossing-faults
 	$(MAKE) --no-print-directory equivalence-grade equivalence-grade-fault
 	signoff run signoff/osem_engine_1250mhz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory -j $(VIEW_JOBS) views VIEWS_OF=1250mhz

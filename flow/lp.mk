@@ -48,6 +48,10 @@ lp-check-crossing: lp-src
 lp-check-crossing-faults: lp-src
 	@$(MAKE) --no-print-directory crossing-faults $(LP_CROSSING)
 
+.PHONY: lp-check-crossing-fast-cfg
+lp-check-crossing-fast-cfg: lp-src
+	@$(MAKE) --no-print-directory crossing-check $(LP_CROSSING) CROSSING_ARGS='$(CROSSING_FAST_CFG)' CROSSING_WORK=build/lp/crossing/lp_fast_cfg
+
 # the own checks on the build's final layout
 .PHONY: lp-checks lp-lef-pins lp-signoff
 lp-checks: lp
@@ -61,7 +65,7 @@ lp-lef-pins:
 	python3 flow/lef_pins.py build/views/lef/$(DESIGN).lef build/views_lp/lef/$(DESIGN).lef
 
 lp-signoff: lp
-	$(MAKE) --no-print-directory lp-checks lp-check-rtl lp-check-crossing lp-check-crossing-faults
+	$(MAKE) --no-print-directory lp-checks lp-check-rtl lp-check-crossing lp-check-crossing-fast-cfg lp-check-crossing-faults
 	$(MAKE) --no-print-directory check-gate-activity check-gate-activity-fault
 	$(MAKE) --no-print-directory equivalence-lp-rtl equivalence-lp-rtl-fault equivalence-lp equivalence-lp-fault
 	signoff run signoff/osem_engine_lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
