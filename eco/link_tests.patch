@@ -1,5 +1,5 @@
 diff --git a/tb/crossing_tb.sv b/tb/crossing_tb.sv
-index fd925a9..e81a4d9 100644
+index fd925a9..280037f 100644
 --- a/tb/crossing_tb.sv
 +++ b/tb/crossing_tb.sv
 @@ -83,9 +83,11 @@ module crossing_tb;
@@ -14,16 +14,37 @@ index fd925a9..e81a4d9 100644
    int late_window_ps = setting("late_window_ps", 889);
    realtime mixed_time = 25000.0;
    realtime saturated_time = 10000.0;
-@@ -195,7 +197,7 @@ module crossing_tb;
+@@ -195,36 +197,44 @@ module crossing_tb;
  
    // clocks
    realtime next_cfg_rise = 0.0;
 -  realtime cfg_period = 4.0;
 +  realtime cfg_period = cfg_nominal;
++  longint clk_halves = 0;
++
++  function automatic longint whole_ps(realtime value);
++    return longint'(value * 1000.0);
++  endfunction
  
    // Edges are placed on whole picoseconds, so a period of 0.7995 ns runs as
    // periods of 799 and 800 ps in turn.
-@@ -213,18 +215,18 @@ module crossing_tb;
++  function automatic longint clk_edge_ps(longint half);
++    return half * longint'(clk_period * 10000.0) / 20;
++  endfunction
++
+   initial begin
+-    longint tenths;
+     longint now_ps;
+     longint edge_ps;
+-    tenths = longint'(clk_period * 10000.0);
+     now_ps = 0;
+     for (longint half = 1; ; half++) begin
+-      edge_ps = half * tenths / 20;
++      edge_ps = clk_edge_ps(half);
+       #((edge_ps - now_ps) / 1000.0);
++      clk_halves = half;
+       clk = ~clk;
+       now_ps = edge_ps;
      end
    end
  
@@ -47,7 +68,15 @@ index fd925a9..e81a4d9 100644
      end
    end
  
-@@ -251,9 +253,34 @@ module crossing_tb;
+@@ -232,6 +242,7 @@ module crossing_tb;
+   bit mirror = 1'b1;
+   bit high_rates = 1'b0;
+   int error_budget = 0;
++  logic [15:0] error_final = '0;
+   bit reset_armed = 1'b0;
+   bit power_up_done = 1'b0;
+   int core_resets = 0;
+@@ -251,9 +262,34 @@ module crossing_tb;
  
    logic [15:0] saturation_model = '0;
  
@@ -82,7 +111,15 @@ index fd925a9..e81a4d9 100644
    initial begin
      int running;
      int burst_left;
-@@ -368,6 +395,15 @@ module crossing_tb;
+@@ -310,6 +346,7 @@ module crossing_tb;
+             step = error_budget;
+           error_budget -= step;
+           next_error = 17'(error_count) + 17'(step) > 17'h0ffff ? 16'hffff : error_count + 16'(step);
++          error_final = next_error;
+         end
+       end
+       next_subset = rst ? 16'd0 : running >= CORE_START && $urandom % 1500 == 0 ? subset_count + 16'd1 : subset_count;
+@@ -368,6 +405,15 @@ module crossing_tb;
        end else if (reset_edge) begin
          burst_left = 0;
        end
@@ -98,7 +135,25 @@ index fd925a9..e81a4d9 100644
        ratio_clipped <= next_clipped;
  
        // Core resets start after a random wait (mode 0), in the cycle in which
-@@ -650,6 +686,107 @@ module crossing_tb;
+@@ -400,7 +446,7 @@ module crossing_tb;
+           reset_left = length;
+           core_resets++;
+           reset_started = $realtime;
+-          release_time = $realtime + length * clk_period;
++          release_time = clk_edge_ps(clk_halves + 2 * length) / 1000.0;
+           phase_bins[int'(($realtime - last_cfg_rise) / cfg_period * 8.0) % 8]++;
+           reset_armed = 1'b0;
+           reset_wait = -1;
+@@ -504,7 +550,7 @@ module crossing_tb;
+       access_oldest = cfg_edge_count > AGE_CFG_CYCLES ? cfg_edges[(cfg_edge_count - 1 - AGE_CFG_CYCLES) % 8] : 0.0;
+       access_oldest -= AGE_CLK_CYCLES * clk_period;
+       if (reset_end >= 0.0) begin
+-        if ($realtime > reset_end && $realtime - reset_end < cfg_period + 0.0005)
++        if (whole_ps($realtime) > whole_ps(reset_end) && whole_ps($realtime) - whole_ps(reset_end) <= whole_ps(cfg_period))
+           first_cycle_reads++;
+         reset_end = -1.0;
+       end
+@@ -650,6 +696,107 @@ module crossing_tb;
        read_pair();
    endtask
  
@@ -206,7 +261,48 @@ index fd925a9..e81a4d9 100644
    // core reset alone during clipped bursts
    task automatic core_reset_round();
      logic [31:0] data;
-@@ -740,8 +877,12 @@ module crossing_tb;
+@@ -662,7 +809,10 @@ module crossing_tb;
+     error_budget = 1 + $urandom % 300;
+     while (error_budget > 0)
+       read_any();
+-    errors = error_count;
++    // The count is taken from error_final, which the clk edge that spends the
++    // last of the budget sets at once. error_count is still one step old when
++    // this falling cfg_clk edge shares its time with that clk edge.
++    errors = error_final;
+     tries = 0;
+     do begin
+       read(ERROR_COUNT, data);
+@@ -677,13 +827,15 @@ module crossing_tb;
+     repeat ($urandom % 4)
+       read(SATURATION_COUNT, data);
+ 
+-    // reads go on until the reset starts and while it runs, and one is
+-    // sampled in the first cfg_clk cycle after it
++    // Reads go on until the reset starts and while it runs, and one is
++    // sampled in the first cfg_clk cycle after it. A cfg_clk edge at the
++    // release itself still sees the core in reset, so that read must wait for
++    // the edge after it.
+     reset_armed = 1'b1;
+     while (reset_armed)
+       read(SATURATION_COUNT, data);
+     forever begin
+-      if (next_cfg_rise > release_time)
++      if (whole_ps(next_cfg_rise) > whole_ps(release_time))
+         break;
+       if (release_time > $realtime + 6.1)
+         read(($urandom % 2) ? STATUS : SATURATION_COUNT, data);
+@@ -725,7 +877,8 @@ module crossing_tb;
+ 
+   initial begin
+     int late [string];
+-    int late_least;
++    int late_periods [string];
++    bit late_possible [string];
+     bit race_possible;
+     string text;
+     process::self().srandom(seed * 7 + 3);
+@@ -740,8 +893,12 @@ module crossing_tb;
  
      // mixed bursts, then configuration resets, then saturation
      traffic($realtime + mixed_time);
@@ -221,7 +317,36 @@ index fd925a9..e81a4d9 100644
      high_rates = 1'b1;
      while (saturated_at < 0 || $realtime < saturated_time_start + saturated_time)
        traffic($realtime + 1000.0);
-@@ -771,17 +912,23 @@ module crossing_tb;
+@@ -762,26 +919,46 @@ module crossing_tb;
+     late["cfg seen"] = dut.u_reset_join.u_cfg_seen_sync.late_count;
+     late["core hold"] = dut.u_reset_join.u_core_hold_sync.late_count;
+     late["core seen"] = dut.u_reset_join.u_core_seen_sync.late_count;
+-    late_least = 1 << 30;
+-    foreach (late[name])
+-      if (late[name] < late_least)
+-        late_least = late[name];
++
++    // Most synchronizer inputs change at edges of the other clock, whose phase
++    // drifts, or at clk edges that the core picks, so late resolution is
++    // always required of them. The config acknowledge and core seen change
++    // only a bounded number of clk periods after a cfg_clk edge, and are
++    // required only where those periods and the late window reach past the
++    // shortest cfg_clk period. The acknowledge changes in a take or a clear,
++    // at most 4 periods after the edge that toggled the request or raised cfg
++    // hold or cfg seen (to the first clk edge, a late cycle, the second flop,
++    // the acknowledge flop). Core seen rises at most 6 periods after cfg hold
++    // rises (the same first 3, then link reset, settled and seen) and falls
++    // sooner.
++    late_periods["config acknowledge"] = 4;
++    late_periods["core seen"] = 6;
++    foreach (late[name]) begin
++      late_possible[name] = !late_periods.exists(name)
++                            || late_periods[name] * clk_period + late_window_ps * 0.001 > cfg_nominal;
++      if (late_possible[name] && late[name] == 0)
++        fail("coverage", $sformatf("synchronizer %s never resolved late", name));
++    end
+ 
+     if (core_resets < 50 || core_resets != core_reset_total)
        fail("coverage", $sformatf("%0d core resets run", core_resets));
      // The cycle after the link turns idle starts at most four clk periods
      // after the acknowledge's cfg_clk edge. Unless those periods and the late
@@ -237,11 +362,11 @@ index fd925a9..e81a4d9 100644
        fail("coverage", $sformatf("saturation read %0d times", saturated_reads));
 -    if (first_cycle_reads != core_resets + cfg_reset_total)
 -      fail("coverage", $sformatf("%0d reads in the first cycle after a reset, %0d resets", first_cycle_reads, core_resets + cfg_reset_total));
+-    if (late_least == 0)
+-      fail("coverage", "a synchronizer never resolved late");
 +    if (first_cycle_reads != core_resets + cfg_reset_total + error_reset_total)
 +      fail("coverage", $sformatf("%0d reads in the first cycle after a reset, %0d resets", first_cycle_reads,
 +           core_resets + cfg_reset_total + error_reset_total));
-     if (late_least == 0)
-       fail("coverage", "a synchronizer never resolved late");
 +    // A copy sent with the request at 0 meets an acknowledge returned to 0,
 +    // so the rounds must send the error's copy at both levels.
 +    if (error_resets != error_reset_total || error_levels[0] < 3 || error_levels[1] < 3)
@@ -250,7 +375,7 @@ index fd925a9..e81a4d9 100644
      foreach (bursts_by_rate[i])
        if (bursts_by_rate[i] == 0)
          fail("coverage", $sformatf("no burst at %0d%%", RATES[i]));
-@@ -807,7 +954,11 @@ module crossing_tb;
+@@ -807,15 +984,23 @@ module crossing_tb;
        $display("crossing: core resets near a cfg_clk edge not required, 4 clk periods and the late window are %0.3f ns",
                 4.0 * clk_period + late_window_ps * 0.001);
      $display("crossing: configuration resets %0d, reads of 0 before core_ready %0d, reads in the first cycle after a reset %0d",
@@ -263,6 +388,19 @@ index fd925a9..e81a4d9 100644
      // The bench drives the synchronized resets, so the pin synchronizer's
      // three cycles are added to the times measured here.
      $display("crossing: worst from a configuration reset to count_scale 0 at the core %0.3f ns plus 3 cfg_clk",
+              worst_scale_return);
+     $display("crossing: worst from a configuration reset to core_ready %0.3f ns plus 3 cfg_clk", worst_ready_after_cfg);
+     $display("crossing: worst from a core reset to core_ready %0.3f ns plus 3 clk", worst_ready_after_core);
+-    foreach (late[name])
++    foreach (late[name]) begin
+       $display("crossing: synchronizer %s resolved late %0d times", name, late[name]);
++      if (!late_possible[name])
++        $display("crossing: synchronizer %s not required to resolve late, %0d clk periods and the late window are %0.3f ns, no more than the cfg_clk period of %0.3f ns",
++                 name, late_periods[name], late_periods[name] * clk_period + late_window_ps * 0.001, cfg_nominal);
++    end
+     foreach (failures_by_kind[kind])
+       $display("crossing: failures of kind %s: %0d", kind, failures_by_kind[kind]);
+ 
 diff --git a/tb/osem_engine_tb.sv b/tb/osem_engine_tb.sv
 index c2e85f3..0e2969f 100644
 --- a/tb/osem_engine_tb.sv

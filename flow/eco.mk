@@ -116,7 +116,7 @@ crossing-check:
 	@status=0; for seed in $(CROSSING_SEEDS); do \
 	  log=$(CROSSING_WORK)/seed_$$seed.log; \
 	  timeout $(SIM_TIMEOUT) $(call simulate,crossing_tb,$(CROSSING_FILES),$(CROSSING_ARGS),$$seed) > $$log 2>&1; run=$$?; \
-	  echo "seed $$seed:"; grep -e '^crossing: \(reads\|worst\|core resets\|configuration\|failures\|pass\)' $$log; \
+	  echo "seed $$seed:"; grep -e '^crossing: \(reads\|worst\|core resets\|configuration\|synchronizer .* not required\|failures\|pass\)' $$log; \
 	  [ $$run -eq 0 ] && grep -q '^crossing: pass' $$log || { grep -v '^crossing' $$log | tail -3; status=1; }; \
 	done; [ $$status -eq 0 ] || { echo "crossing check: failed, see $(CROSSING_WORK)"; exit 1; }
 

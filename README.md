@@ -311,8 +311,9 @@ without the mends are rebuilt by commit 8e11759, with its scripts.
   `cfg_clk` locked in phase. The testbench's own bounds of 34 `clk` cycles for the status age
   and for a command to reach the core were written for 889 ps. At 800 ps the interface allows
   37 and 36 cycles, so both checks are tighter than the interface there and pass. At the grade
-  the crossing bench does not require core resets near a `cfg_clk` edge, which its timing cannot
-  produce at 0.7995 ns with an 800 ps late window, and says so in its log.
+  the crossing bench does not require core resets near a `cfg_clk` edge, nor a late resolution
+  of the configuration crossing's acknowledge, which its timing cannot produce at 0.7995 ns with
+  an 800 ps late window, and says so in its log.
 - In the grade, mutants 99 and 101 of the sign-off draw survive as they do in release 1.1 (18 of
   20 in control logic).
 - The 33 new flops of `clk` all joined chain 0, which grew from 2,591 to 2,624 flops, so a full
