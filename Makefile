@@ -372,12 +372,14 @@ test-eco:
 
 test-grade:
 	$(MAKE) --no-print-directory -j 1 grade-src
+	$(MAKE) --no-print-directory -j 1 grade-check-crossing grade-check-crossing-fast-cfg
 	signoff run signoff/osem_engine_1250mhz.toml --only lock,design,bench --out build/signoff/ci_grade -j $(THREADS)
 	$(MAKE) --no-print-directory -j 1 grade-place
 	signoff run signoff/osem_engine_1250mhz.toml --early $(GRADE_FLOW)/place/$(DESIGN).def -j $(THREADS)
 
 test-lp:
 	$(MAKE) --no-print-directory -j 1 lp-src
+	$(MAKE) --no-print-directory -j 1 lp-check-crossing lp-check-crossing-fast-cfg
 	signoff run signoff/osem_engine_lp.toml --only lock,design,bench --out build/signoff/ci_lp -j $(THREADS)
 	$(MAKE) --no-print-directory -j 1 check-gate-activity check-gate-activity-fault
 	$(MAKE) --no-print-directory -j 1 lp-place
