@@ -8,7 +8,7 @@ LP_FLOW = $(LP_WORK)/flow
 LP_RESULTS = $(LP_FLOW)/results/$(PLATFORM)/$(DESIGN)/base
 LP_DEF = $(LP_FLOW)/final/$(DESIGN).def
 LP_VARS = RTL_LIST=$(LP_SRC)/rtl/files.f FLOW_WORK=$(LP_FLOW) LAYOUT_CONFIG=flow/config_lp.mk \
-  EXTRA_FLOORPLAN_SCRIPTS=flow/spare_cells.tcl \
+  EXTRA_FLOORPLAN_SCRIPTS="flow/spare_cells.tcl flow/port_buffers.tcl" \
   PLACED_PICTURE=doc/osem_engine_lp_placed.png LAYOUT_PICTURE=doc/osem_engine_lp_layout.png
 
 .PHONY: lp-src lp-synth lp-place lp-cts lp-route lp
