@@ -343,8 +343,8 @@ include tools/equivalence.mk
 #  - the patched copy of release 1.1: lock, design and testbench checks, the
 #    own RTL checks, the crossing bench at both cfg_clk periods with its
 #    faults, and the checks of the port and link mends on copies without them
-#  - the 1.25 GHz grade: lock, design and testbench checks and the early run
-#    on its own placed layout
+#  - the 1.25 GHz grade: lock, design and testbench checks, the crossing
+#    bench at both cfg_clk periods and the early run on its own placed layout
 #  - the low-power build: the same as the grade, with the clock gate activity
 #    check and the spare cell check on its placed layout, each with its fault
 TEST_JOBS = 5
