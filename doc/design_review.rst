@@ -466,9 +466,14 @@ multiplexer's output; the gates now take the synchronizers' outputs.
      - medium
      - The core keeps the event until the copy is acknowledged and sends it
        again after a link reset, and the register file takes no copy at an
-       edge at which its reset acts. Such an error can now set the flag twice.
-     - no test; the bench's reset_cfg case takes its error beats after the
-       reset
+       edge at which its reset acts. The receiving half keeps its acknowledge
+       until the core's link reset has begun, so the copy is not taken for
+       acknowledged when that half is reset first. Such an error can set the
+       flag twice.
+     - reset_cfg's error beats from 2 ns before the fall of ``cfg_rst_n`` to
+       12 ns after it, and the crossing bench's errors at the start of a
+       configuration reset (``make eco-check-link-unmended`` shows both fail
+       without the acknowledge rule)
    * - P3
      - The derivation of the row for core_ready after a configuration reset
        left out that the register file takes no copy until the cycle after

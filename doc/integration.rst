@@ -1169,6 +1169,9 @@ following differs:
   ``rst_n`` or ``cfg_rst_n`` to an output.
 - The interface gives three new bounds after a reset, for CONTROL's reset value
   at the core and for STATUS.core_ready after each reset.
+- A format error counted as a configuration reset starts sets
+  STATUS.format_error after the reset, at any ratio of the two clocks. The
+  change lies inside the register file's crossings and changes no constraint.
 - Each level has new views, because its netlist and layout changed.
 
 Open items

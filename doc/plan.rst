@@ -1315,9 +1315,10 @@ Port mends
 ----------
 
 The ECO level, the 1.25 GHz grade and the low-power build carry four mends at
-the ports that releases 1.0 to 1.4 lack. They are the patch
-``eco/port_mends.patch``, which ``eco/series``, ``grade/series`` and
-``lp/series`` apply after the patches of 1.1, so the ECO level takes them in its
+the ports that releases 1.0 to 1.4 lack. They are the patches
+``eco/port_mends.patch`` and ``eco/link_mend.patch`` (section Acknowledges
+across a link reset), which ``eco/series``, ``grade/series`` and ``lp/series``
+apply after the patches of 1.1, so the ECO level takes them in its
 ECO on the routed layout of 1.0, and the grade and the build are laid out again.
 *Interface of the OSEM engine*, sections Resets and Configuration reset alone,
 states the behaviour at the ports. The ECO stage takes a changed output port by
@@ -1373,3 +1374,19 @@ the reset clears in the same edge. It sets STATUS.format_error from bit 51 of a
 copy that says the core is ready, no longer from a change of ERROR_COUNT, which
 holds at 0xFFFF and is resent after a configuration reset. An error whose copy
 was taken just before a configuration reset can set the flag again after it.
+
+Acknowledges across a link reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receiving half of each crossing (``osem_handshake``) keeps its acknowledge
+toggle while it is held, and takes no copy then. It returns the toggle to 0 only
+while the other side shows its hold or its seen through a synchronizer, which
+each round of the reset join raises after that side's link reset has begun and
+keeps until this side has seen it. The sending half therefore never reads a
+receiving half's reset as the acknowledge of a copy it still holds, at any
+ratio of the two clocks. A copy that a reset finds in flight stays
+unacknowledged until the sending half's own link reset, which drops it, and an
+error event that it carried is sent again after that reset. In releases 1.0 to
+1.4 the receiving half cleared its toggle when its own side was held, so a copy
+that left the request at 0 looked acknowledged for a cycle before the sender's
+link reset arrived.

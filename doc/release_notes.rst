@@ -310,7 +310,9 @@ bounds:
   unreported, and a command written after the reset keeps its own completion.
   A command that the core has not started when the reset comes is dropped.
 - Every format error sets STATUS.format_error, also at ERROR_COUNT 0xFFFF and
-  around a configuration reset.
+  around a configuration reset. A crossing's receiving half keeps its
+  acknowledge until the sending side's link reset has begun, so an error
+  counted as a configuration reset starts is sent again after it.
 - The register port's bound table gives the time from the end of a
   configuration reset until CONTROL's reset value reaches the core (50.22 ns
   at 889 ps) and from the end of each reset until STATUS.core_ready returns
@@ -319,4 +321,4 @@ bounds:
 The ECO level is an ECO on the routed layout of 1.0 as before, now with the
 port mends in its patch, and the grade and the build were laid out again in
 the outline and pins of 1.0. Their sign-off runs are recorded in
-``runs/port_mends_1.rst``. No release run has been made of this state.
+``runs/link_mend_1.rst``. No release run has been made of this state.

@@ -51,3 +51,9 @@ port_mends_eco_2,2026-12-25,0aeb8da,final,40.7,0.0,4.8,0,0,15914,"the same layou
 port_mends_grade_1,2026-12-25,f13df09,final,,,,0,,,"grade with the port mends: sign-off electrical failed, mat_valid reaches logic without a buffer after the router's repair; run stopped"
 port_mends_lp_1,2026-12-25,a8eb0b7,final,43.2,0.0,5.1,0,0,15519,"low-power build with the port mends: signoff --record SIGNOFF PASS osem_engine_lp (29 passed), logic power 26.458 mW, total 77.16 mW, clk insertion 323.1 ps and skew 45.4 ps at SS; views 12 of 12, models within 0.58/0.64 ps"
 port_mends_grade_2,2026-12-25,0aeb8da,final,22.5,0.0,6.8,0,0,15920,"grade with the port mends and every port buffer held before global routing (12 new): signoff --record SIGNOFF PASS osem_engine_1250mhz (29 passed), power 103.94 mW at 798 ps, clk insertion 292.0 ps and skew 35.4 ps at SS"
+link_mend_rtl,2026-12-25,0917f8d,rtl,,,,,,,"link mend and its tests: 12 bench runs pass on the mended ECO copy, also with probes and latency bounds; eco-check-link-unmended: reset_cfg loses 4 of 10 trials and the crossing bench 5 to 11 errors a seed at cfg_clk 4 ns and 0.7 ns without the mend; crossing bench passes at both periods on every level"
+link_mend_eco_1,2026-12-25,e0cd05d,final,40.7,0.0,4.4,0,0,15916,"ECO of the port and link mends on the routed 1.0 database: 565 cells added, 158 removed, 0 moved, 1251 nets rerouted; signoff --record SIGNOFF PASS osem_engine-eco1 (29 passed), power 93.63 mW"
+link_mend_grade_1,2026-12-25,e0cd05d,final,31.3,0.0,0.7,0,0,15963,"grade with the link mend: sign-off clocks failed, 68.6 ps of clock slew at TT on 11 registers that share BUFx4 leaves with the clock pins of ratio copy 3 and bank 0"
+link_mend_lp_1,2026-12-25,e0cd05d,final,,,,0,,,"low-power build with the link mend: sign-off electrical failed, sl_out_ready reaches logic without a buffer after the router's repair; run stopped"
+link_mend_grade_2,2026-12-25,739ead3,final,40.8,0.0,5.6,0,0,15942,"grade with each SRAM clock pin on a driver of its own: first signoff run stopped by the kernel for memory beside three other jobs, second signoff --record SIGNOFF PASS osem_engine_1250mhz (29 passed), clock slew 24.1 ps at TT, power 104.48 mW at 798 ps, clk insertion 276.4 ps and skew 21.6 ps at SS"
+link_mend_lp_2,2026-12-25,7251071,final,42.1,0.0,5.0,0,0,15574,"low-power build with every port buffer held before global routing (28 new): signoff --record SIGNOFF PASS osem_engine_lp (29 passed), logic power 26.895 mW, total 77.52 mW, clk insertion 317.2 ps and skew 46.1 ps at SS"

@@ -12,17 +12,17 @@ grade and the build also carry four mends at the ports (*Plan of the OSEM engine
 mends), which release 1.0 lacks and lists as errata. The image lives in four 256x64 SRAM banks and
 the ratios in four 64x256 copies.
 
-<img src="doc/osem_engine_layout.png" alt="Routed layout of release 1.0" width="420"> <img src="doc/osem_engine_eco1_layout.png" alt="ECO level with the port mends, ECO cells marked" width="420">
+<img src="doc/osem_engine_layout.png" alt="Routed layout of release 1.0" width="420"> <img src="doc/osem_engine_eco1_layout.png" alt="ECO level with the port and link mends, ECO cells marked" width="420">
 
 The left picture shows the routed layout of release 1.0 (run signoff_4, the same layout as
 signoff_5): the four ratio copies along the north edge, the four image banks along the south edge,
 and the logic in the band between them. The right picture shows the layout of the ECO level with
-the port mends (run port_mends_eco_2) with its fill and wires left out and the cells of the ECO
+the port and link mends (run link_mend_eco_1) with its fill and wires left out and the cells of the ECO
 marked in green, most of them by the register file at the west end of the north edge. `doc/osem_engine_placed.png` shows release 1.0 after placement.
 `doc/osem_engine_1250mhz_layout.png` and `doc/osem_engine_1250mhz_placed.png` show the 1.25 GHz grade
-routed and placed (run port_mends_grade_2, with the port mends), with the macros where 1.0 has them.
+routed and placed (run link_mend_grade_2, with the mends), with the macros where 1.0 has them.
 `doc/osem_engine_lp_layout.png` and `doc/osem_engine_lp_placed.png` show the low-power build routed and
-placed (run port_mends_lp_1, with the port mends).
+placed (run link_mend_lp_2, with the mends).
 
 ## Releases
 
@@ -41,13 +41,14 @@ sign-off configuration is `signoff/osem_engine_eco1.toml` (`osem_engine-eco1`), 
 the locked limits unchanged and holds the layout's ports, pins, pin order and outline to 1.0's.
 The 1.25 GHz grade builds from the sources of 1.1 with the patches of `grade/series` (the design
 description at the grade's period and the unload beat count of the slice port) in `build/grade`,
-with the settings of `flow/config_1250mhz.mk`, which include those of 1.0, set the core period and
-hold every port's buffer before global routing (`flow/port_buffers.tcl`).
+with the settings of `flow/config_1250mhz.mk`, which include those of 1.0, set the core period,
+give each SRAM clock pin a clock driver of its own and hold every port's buffer before global
+routing (`flow/port_buffers.tcl`).
 Its sign-off configuration is `signoff/osem_engine_1250mhz.toml`, which includes its own locked
 limits and holds the layout's ports, pins, pin order and outline to 1.0's. The low-power build
 builds from the sources of 1.1 with the patches of `lp/series` (the design description and 128
-clock gates) in `build/lp`, with the settings of `flow/config_lp.mk` (those of 1.0, the spare cells
-and a clock driver for each SRAM), and signs off as `signoff/osem_engine_lp.toml` against its own
+clock gates) in `build/lp`, with the settings of `flow/config_lp.mk` (those of 1.0, the spare cells,
+a clock driver for each SRAM and the port buffers held before global routing), and signs off as `signoff/osem_engine_lp.toml` against its own
 locked limits, which add a goal of at most 30.0 mW of logic power.
 `doc/release_notes.rst` sums up the releases.
 
@@ -57,13 +58,14 @@ The release run of 1.4 (`runs/release_1_4.rst`), one `make signoff SIGNOFF_ARGS=
 VIEWS_RELEASE=1 SIGNOFF_JOBS=8` of a clean clone of commit 8e11759 beside the lock folder, gave
 **SIGNOFF PASS** for all four configurations, and release 1.0's column comes from that run. Its
 final DEF was rebuilt byte for byte for the port mends' runs. The other three columns are the
-levels with the port mends, each signed off by its own `make ...-signoff SIGNOFF_ARGS=--record`
-run (`runs/port_mends_1.rst`): the ECO level (`osem_engine-eco1`), the 1.25 GHz grade
+levels with the port mends and the link mend, each signed off by its own `signoff run ...
+--record` (`runs/link_mend_1.rst`): the ECO level (`osem_engine-eco1`), the 1.25 GHz grade
 (`osem_engine_1250mhz`) and the low-power build (`osem_engine_lp`), each with **SIGNOFF PASS** (29
-checks passed, lock, frozen and goals included, and for the build its logic power). No release run
-has been made of these three.
+checks passed, lock, frozen and goals included, and for the build its logic power). Their own
+checks (`make eco-checks`, `grade-checks`, `lp-checks`), crossing benches and equivalence runs
+ran separately on the same layouts. No release run has been made of these three.
 
-| Target | Limit | Release 1.0 | ECO level (port mends) | 1.25 GHz grade (port mends) | Low-power build (port mends) | Source |
+| Target | Limit | Release 1.0 | ECO level (mends) | 1.25 GHz grade (mends) | Low-power build (mends) | Source |
 | --- | --- | --- | --- | --- | --- | --- |
 | entries per cycle, sustained workload | at least 4.0 | 4.000 | 4.000 | 4.000 | 4.000 | testbench run workload, sign-off `bench` |
 | drain cycles per subset | at most 59 | 39 | 39 | 39 | 39 | same run |
@@ -71,33 +73,33 @@ has been made of these three.
 | update latency, full-rate phases | at most 20 cycles | 20 | 20 | 20 | 20 | same |
 | testbench runs | all pass | 12 of 12, on the RTL and both netlists | 12 of 12, on the patched RTL and both netlists | 12 of 12 at 0.798 ns, on its RTL and both netlists | 12 of 12, on its RTL and both netlists | sign-off `bench`, `gatesim` |
 | line and branch coverage of the RTL | at least 90% each | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` (the updater's quotient saturation excluded, with its reason) |
-| mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | sign-off `mutants` |
-| synthesized cells | at most 100,000 | 91,845 | 92,555 | 93,761 | 84,708 | sign-off `size` |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
+| synthesized cells | at most 100,000 | 91,845 | 91,431 | 93,126 | 86,252 | sign-off `size` |
 | die area | at most 46,570 um2 | 46,569.5 um2 | 46,569.5 um2, outline held | 46,569.5 um2, outline of 1.0 held | 46,569.5 um2, outline of 1.0 held | sign-off `goals`, `frozen` |
-| ECO: cells added, removed, moved, nets rerouted | at most 2,600, 1,800, 0, 1,500 | | 384, 99, 0, 787 | not an ECO; ports, pins, order and outline held to 1.0 | not an ECO; ports, pins, order and outline held to 1.0 | sign-off `frozen`, `goals` |
-| setup slack at 889 ps (grade 800 ps), both modes, all corners, 5% OCV | at least 0 | +40.7 ps | +40.7 ps | +22.5 ps at 800 ps | +43.2 ps | sign-off `slack` |
-| hold slack | at least 0, and 1.1 not below 1.0 | +4.3 ps (`sl_in_data[20]`, fast) | +4.8 ps (fast) | +6.8 ps (fast) | +5.1 ps (fast) | sign-off `slack` |
-| insertion delay, skew at every flop and SRAM | 350 ps, 80 ps | 310.7 ps, 46.2 ps (clk, slow); 183.1 ps, 27.8 ps (clk, fast) | 310.8 ps, 55.1 ps (clk, slow); 183.1 ps, 33.0 ps (clk, fast) | 292.0 ps, 35.4 ps (clk, slow); 182.0 ps, 28.1 ps (clk, fast) | 323.1 ps, 45.4 ps (clk, slow); 193.8 ps, 28.2 ps (clk, fast), clock gates and SRAM pins included | `make check-clocks`, `make eco-checks`, `make lp-checks`, on the extracted final layouts |
-| clock slew at registers, typical corner | at most 60 ps | 57.7 ps | 57.7 ps | 41.3 ps | 25.4 ps | sign-off `clocks` |
-| port register skew, clk | at most 44.45 ps | 11.4 ps | 11.1 ps | 18.2 ps (limit 40 ps) | 22.1 ps | sign-off `clocks` |
-| SLVT share | at most 28% of cells | 1.12% of 105,114 | 1.20% of 105,508 | 2.06% of 106,107 | 1.19% of 101,758 | `make check-slvt` |
-| static IR drop | 2% per rail | 1.37% (worst rail) | 1.37% (worst rail) | 1.52% (worst rail) | 1.38% (worst rail) | sign-off `ir` |
-| power, workload | estimate | 93.4 mW (SRAM views typical only) | 93.6 mW (SRAM views typical only) | 103.9 mW at 798 ps (SRAM views typical only) | 77.2 mW (SRAM views typical only) | sign-off `power` |
+| ECO: cells added, removed, moved, nets rerouted | at most 2,600, 1,800, 0, 1,500 | | 565, 158, 0, 1,251 | not an ECO; ports, pins, order and outline held to 1.0 | not an ECO; ports, pins, order and outline held to 1.0 | sign-off `frozen`, `goals` |
+| setup slack at 889 ps (grade 800 ps), both modes, all corners, 5% OCV | at least 0 | +40.7 ps | +40.7 ps | +40.8 ps at 800 ps | +42.1 ps | sign-off `slack` |
+| hold slack | at least 0, and 1.1 not below 1.0 | +4.3 ps (`sl_in_data[20]`, fast) | +4.4 ps (fast) | +5.6 ps (fast) | +5.0 ps (fast) | sign-off `slack` |
+| insertion delay, skew at every flop and SRAM | 350 ps, 80 ps | 310.7 ps, 46.2 ps (clk, slow); 183.1 ps, 27.8 ps (clk, fast) | 311.2 ps, 56.1 ps (clk, slow); 183.4 ps, 33.8 ps (clk, fast) | 276.4 ps, 21.6 ps (clk, slow); 167.2 ps, 14.9 ps (clk, fast) | 317.2 ps, 46.1 ps (clk, slow); 192.2 ps, 31.3 ps (clk, fast), clock gates and SRAM pins included | `make check-clocks`, `make eco-checks`, `make lp-checks`, on the extracted final layouts |
+| clock slew at registers, typical corner | at most 60 ps | 57.7 ps | 57.7 ps | 24.1 ps | 25.2 ps | sign-off `clocks` |
+| port register skew, clk | at most 44.45 ps | 11.4 ps | 11.2 ps | 6.2 ps (limit 40 ps) | 14.3 ps | sign-off `clocks` |
+| SLVT share | at most 28% of cells | 1.12% of 105,114 | 1.19% of 105,521 | 3.68% of 105,482 | 1.37% of 102,356 | `make check-slvt` |
+| static IR drop | 2% per rail | 1.37% (worst rail) | 1.37% (worst rail) | 1.51% (worst rail) | 1.37% (worst rail) | sign-off `ir` |
+| power, workload | estimate | 93.4 mW (SRAM views typical only) | 93.6 mW (SRAM views typical only) | 104.5 mW at 798 ps (SRAM views typical only) | 77.5 mW (SRAM views typical only) | sign-off `power` |
 | DRC, LVS | clean | pass (LVS traces metal to cell pins; ASAP7 has no device extraction) | pass | pass | pass | sign-off `drc`, `lvs` |
-| scan shift through all 8 chains | no wrong bit | 0 wrong bits | 0 wrong bits, chains of 2,591 to 2,630 flops and 119 | 0 wrong bits, chains of 2,597 to 2,598 flops and 119 | 0 wrong bits, chains of 2,615 flops with the spare flops, and 119 | `make check-scan` on the final netlists (`make lp-checks` for the build) |
+| scan shift through all 8 chains | no wrong bit | 0 wrong bits | 0 wrong bits, chains of 2,591 to 2,631 flops and 120 | 0 wrong bits, chains of 2,597 to 2,598 flops and 119 | 0 wrong bits, chains of 2,615 to 2,616 flops with the spare flops, and 119 | `make check-scan` on the final netlists (`make lp-checks` for the build) |
 | four-state control outputs after reset | none unknown | none unknown | none unknown | none unknown | none unknown | `make check-xprop`, `make eco-check-rtl`, `make lp-check-rtl` |
-| status crossing under late synchronizers | all reads in bound (6 `cfg_clk` plus 7 `clk` cycles) | | pass, 3 seeds; both faults seen | pass at 0.7995 ns, 3 seeds; both faults seen | pass, 3 seeds; both faults seen | `make eco-check-crossing`, `make grade-check-crossing`, `make lp-check-crossing`, and their fault runs |
-| equivalence, netlist to RTL | proven | placed netlist proven (exit 0), one changed gate found (exit 1) | ECO final netlist proven against the patched RTL, one changed ECO gate found | final netlist proven against its RTL and against the RTL of 1.1, one changed gate found | final netlist proven against its RTL, its RTL against 1.1's register by register with the gates as enables; faults found | `make equivalence`, `make equivalence-eco`, `make equivalence-lp`, `make equivalence-lp-rtl`, and their fault runs |
+| status crossing under late synchronizers | all reads in bound (6 `cfg_clk` plus 7 `clk` cycles) | | pass at `cfg_clk` 4 ns and 0.7 ns, 3 seeds each; both faults seen | pass at 0.7995 ns with `cfg_clk` 4 ns and 0.7 ns, 3 seeds each; both faults seen | pass at `cfg_clk` 4 ns and 0.7 ns, 3 seeds each; both faults seen | `make eco-check-crossing`, `make grade-check-crossing`, `make lp-check-crossing`, and their fault runs |
+| equivalence, netlist to RTL | proven | placed netlist proven (exit 0), one changed gate found (exit 1) | ECO final netlist proven against the patched RTL, one changed ECO gate found | final netlist proven against its RTL, one changed gate found | final netlist proven against its RTL, its RTL against 1.1's register by register with the gates as enables; faults found | `make equivalence`, `make equivalence-eco`, `make equivalence-lp`, `make equivalence-lp-rtl`, and their fault runs |
 | hand-off views | each read back; each Liberty model within 2 ps of the block at every port | all twelve read-backs pass; four models within 0.80 ps from an ideal source and 0.65 ps from the SDC's driving cell | not read back: the view run of this commit had not ended when it was recorded | not read back: the view run of this commit had not ended when it was recorded | all twelve pass; within 0.58 ps and 0.64 ps; abstract pins not compared, because 1.0's views of this machine had not ended | `make views` with `VIEWS_OF` unset, `eco1`, `1250mhz` and `lp` |
-| logic power (power less macros), workload at 889 ps | at most 30.0 mW (low-power build) | | | | 26.63 mW (release 1.1: 43.21 mW) | sign-off `power`, `goals` |
-| spare cells | about 1% (low-power build) | | | | 900 (0.89%) in 60 groups, every point of the logic band within 22 um of one | `make check-spares` |
+| logic power (power less macros), workload at 889 ps | at most 30.0 mW (low-power build) | | | | 26.90 mW (release 1.1: 43.21 mW) | sign-off `power`, `goals` |
+| spare cells | about 1% (low-power build) | | | | 915 (0.89%) in 61 groups, every point of the logic band within 22 um of one | `make check-spares` |
 | clock gate activity | no gate open without loads (low-power build) | | | | 128 gates pass, open 0.4 to 9.4% of the workload | `make check-gate-activity` |
 
 Sign-off's `record` check holds each run's main figures within 2% of `runs/signoff.csv`. The
 rows of `osem_engine` were written again by a `--record` run on the layout of release 1.3
 (`runs/record_2.rst`), which left them unchanged. The rows of `osem_engine-eco1`,
 `osem_engine_1250mhz` and `osem_engine_lp` come from the `--record` runs of the levels with the
-port mends (`runs/port_mends_1.rst`). Sign-off refuses `--record` together with `--release` ("CI and releases compare figures with
+link mend (`runs/link_mend_1.rst`). Sign-off refuses `--record` together with `--release` ("CI and releases compare figures with
 the record; write it in a run of your own"), so a release run compares with these rows and cannot
 write them.
 
@@ -132,7 +134,7 @@ the ECO of release 1.1 against release 1.0.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | what CI runs: the model's self-test, then five parts side by side on four threads each, each printed whole when it ends: `signoff run --only lock,design,bench,coverage,mutants`; the flow through placement with its checks, the equivalence check and its run with one gate changed, the own SLVT, scan, four-state and latency checks and `signoff run --early` on the placed DEF; the patched copy of release 1.1 with `signoff run --only lock,design,bench` and its four-state, latency and crossing checks; for the 1.25 GHz grade `signoff run --only lock,design,bench` and `signoff run --early` on its placed DEF; and for the low-power build the same, with the gate activity check, the spare cell check on its placed DEF and their fault runs |
+| `make test` | what CI runs: the model's self-test, then five parts side by side on four threads each, each printed whole when it ends: `signoff run --only lock,design,bench,coverage,mutants`; the flow through placement with its checks, the equivalence check and its run with one gate changed, the own SLVT, scan, four-state and latency checks and `signoff run --early` on the placed DEF; the patched copy of release 1.1 with `signoff run --only lock,design,bench`, its four-state, latency and crossing checks (the crossing bench at both `cfg_clk` periods) and the port and link checks on copies without their mends; for the 1.25 GHz grade `signoff run --only lock,design,bench`, its crossing bench at both `cfg_clk` periods and `signoff run --early` on its placed DEF; and for the low-power build the same, with the gate activity check, the spare cell check on its placed DEF and their fault runs |
 | `make signoff` | release 1.0: the flow from RTL to GDS, the own checks on the final layout, the whole sign-off run and the hand-off views; then release 1.1: the ECO, its own checks, equivalence, its sign-off run and its views; then the 1.25 GHz grade by `make grade-signoff` and the low-power build by `make lp-signoff` (`SIGNOFF_ARGS` is added to the four sign-off commands, for example `--record` or `--release`; the four run one after the other: `make -j 2 signoff` stopped in the stock flow's floorplan from a clean checkout, and has not run since the fix) |
 | `make views` | the hand-off views under `build/views/` (GDS, LEF, Liberty of each mode at the slow and fast corners, netlists, SPEF, SDC of each mode, the model, the sign-off report), each read back once, the models within 2 ps of the block at every port, and `views-readback-fault`, which passes when the read-back fails on a model with one arc moved by 3 ps; `VIEWS_OF=eco1` builds those of release 1.1 under `build/views_eco1/`, `VIEWS_OF=1250mhz` and `VIEWS_OF=lp` those of the grade and of the low-power build; `VIEWS_RELEASE=1` requires the report of a passing release run |
 | `make model-paths` | the worst paths from one input of each group under the func SDC view at each corner, beside the func model's arcs (`runs/models_1.rst`) |
@@ -154,15 +156,16 @@ the ECO of release 1.1 against release 1.0.
 | `make port-margins` | times every port of a view set under each mode's SDC view, one corner a session, and prints each port group's worst setup and hold margin over both corners (`VIEWS_OF=eco1` for release 1.1, `VIEWS_OF=1250mhz` for the grade) |
 | `make eco-checks` | the floorplan, SLVT, clock and scan checks on the ECO layout |
 | `make eco-check-rtl` | the four-state and latency checks on the patched copy, with the copy's testbench |
-| `make eco-check-ports-unmended` | the port checks of the 1.1 bench (ports at the edge at which a reset acts, the count scale of a waiting first beat, commands across a configuration reset, format errors at 0xFFFF and after a configuration reset) on a copy without `eco/port_mends.patch`, passing only where each check fails with its own message |
-| `make eco-check-crossing` | the register file and its crossings of the patched copy under synchronizers that may resolve a cycle late, with clipped bursts and both resets; `eco-check-crossing-faults` runs it on two faulty copies and passes when each fails |
+| `make eco-check-ports-unmended` | the port checks of the 1.1 bench (ports at the edge at which a reset acts, the count scale of a waiting first beat, commands across a configuration reset, format errors at 0xFFFF and after a configuration reset) on a copy without `eco/port_mends.patch` and the link patches that apply on top of it, passing only where each check fails with its own message |
+| `make eco-check-link-unmended` | the format error checks around a configuration reset (reset_cfg seed 7, and the crossing bench at both `cfg_clk` periods on three seeds) on a copy without `eco/link_mend.patch`, passing only where each fails with its own message |
+| `make eco-check-crossing` | the register file and its crossings of the patched copy under synchronizers that may resolve a cycle late, with clipped bursts, both resets and format errors counted at the start of a configuration reset; `eco-check-crossing-fast-cfg` runs it with `cfg_clk` at 0.7 ns, and `eco-check-crossing-faults` on two faulty copies, passing when each fails |
 | `make equivalence-eco` | equivalence of the ECO's final database (or `ECO_EQ_DATABASE`) and the patched RTL; `make equivalence-eco-fault` changes one ECO gate and passes on a difference found |
 | `make grade-src`, `make grade-synth`, `make grade-place` | the copy of the sources with the patches of `grade/series` under `build/grade/src`, and its synthesis and placement at 800 ps under `build/grade/flow` |
 | `make grade` | the 1.25 GHz grade to GDS, with `doc/osem_engine_1250mhz_layout.png` |
 | `make grade-signoff` | the grade's layout, `grade-checks`, `grade-check-rtl`, the crossings at its period, equivalence, its sign-off run, its views (`make views VIEWS_OF=1250mhz`, under `build/views_1250mhz/`) and `grade-lef-pins` |
 | `make grade-checks` | the floorplan, SLVT, clock and scan checks on the grade's final layout |
 | `make grade-check-rtl` | the four-state check and the latency probes of every bench run on the grade's copy, at the period of its design description (0.798 ns) |
-| `make grade-check-crossing` | the crossing bench on the grade's copy at 0.7995 ns with an 800 ps late window; `grade-check-crossing-faults` runs its two faulty copies |
+| `make grade-check-crossing` | the crossing bench on the grade's copy at 0.7995 ns with an 800 ps late window; `grade-check-crossing-fast-cfg` runs it with `cfg_clk` at 0.7 ns, `grade-check-crossing-faults` its two faulty copies |
 | `make equivalence-grade` | equivalence of the grade's final database and its RTL; `make equivalence-grade-fault` changes one gate and passes on a difference found |
 | `make grade-lef-pins` | holds the pins of the grade's abstract to those of release 1.0 (`flow/lef_pins.py`) |
 | `make lp-src`, `make lp-synth`, `make lp-place` | the copy of the sources with the patches of `lp/series` under `build/lp/src`, and its synthesis and placement (spare cells included) under `build/lp/flow` |
@@ -170,7 +173,7 @@ the ECO of release 1.1 against release 1.0.
 | `make lp-signoff` | the build's layout, `lp-checks`, `lp-check-rtl`, its crossings, the gate activity check, its equivalence runs, its sign-off run, its views (`make views VIEWS_OF=lp`, under `build/views_lp/`) and `lp-lef-pins` |
 | `make lp-lef-pins` | holds the pins of the build's abstract to those of release 1.0 |
 | `make lp-check-rtl` | the four-state check and the latency probes of every bench run on the low-power build's copy (`build/lp/src`) |
-| `make lp-check-crossing` | the crossing bench on the low-power build's copy at 889 ps; `lp-check-crossing-faults` runs its two faulty copies |
+| `make lp-check-crossing` | the crossing bench on the low-power build's copy at 889 ps; `lp-check-crossing-fast-cfg` runs it with `cfg_clk` at 0.7 ns, `lp-check-crossing-faults` its two faulty copies |
 | `make equivalence-lp-rtl` | the low-power build's RTL against that of release 1.1, register by register, with each clock gate taken as an enable; `make equivalence-lp-rtl-fault` takes the reset term out of the visited map gate's enable and passes on a difference found |
 | `make equivalence-lp` | equivalence of the low-power build's final database (`LP_EQ_DATABASE=synth`: its synthesized netlist) and its RTL; `make equivalence-lp-fault` changes one gate and passes on a difference found |
 | `make lp-checks` | the low-power build to GDS, then the floorplan, SLVT, clock and scan checks on its final layout, `check-spares`, `check-spares-fault` and `spare-list` |
@@ -192,10 +195,11 @@ their own scripts and on the lines of `flow/config.mk` that set their variables,
 lists them in `CTS_SETTINGS`, `ROUTE_SETTINGS` and `FINAL_SETTINGS`. Every other line counts for
 the floorplan, and so does `flow/global_route.tcl`, because the floorplan step reads the router's
 layer settings into the database. The grade's stages under `build/grade/flow` are keyed the same
-way, on the lines of `flow/config.mk` and `flow/config_1250mhz.mk`, and its synthesis also on the
-core period (`CORE_PERIOD_PS`), which the constraints read. The low-power build's stages under
+way, on the lines of `flow/config.mk` and `flow/config_1250mhz.mk`, its synthesis also on the
+core period (`CORE_PERIOD_PS`), which the constraints read, and its floorplan also on
+`flow/port_buffers.tcl`. The low-power build's stages under
 `build/lp/flow` are keyed on `flow/config.mk` and `flow/config_lp.mk`, and its floorplan also on
-`flow/spare_cells.tcl`. A changed key removes the results of
+`flow/spare_cells.tcl` and `flow/port_buffers.tcl`. A changed key removes the results of
 its stage and of every later stage, while a new checkout or a touched file reruns nothing.
 
 The sign-off command `signoff` (installed on the machine) is the project's sign-off; only its
@@ -245,13 +249,20 @@ ECO level, the grade and the low-power build (`eco/port_mends.patch`, in all thr
 *Plan of the OSEM engine*, section Port mends). No port takes a transfer at the edge at which its
 reset acts, a subset's count scale is the one at the core when its first beat is taken, a transfer
 that runs across a configuration reset completes unreported without completing a later command,
-and every format error sets STATUS.format_error. The interface says from which edge the ports are
+and every format error sets STATUS.format_error. Each crossing's receiving half keeps its
+acknowledge while it is held and clears it only once the other side's link reset has begun
+(`eco/link_mend.patch`), so an error counted at the start of a configuration reset is no longer
+lost when its status copy left the request at 0. The interface says from which edge the ports are
 closed and gives three bounds after a reset. The bench's checks of the four (`eco/port_tests.patch`)
 sit in four of its twelve runs and fail on a copy without the mends (`make
-eco-check-ports-unmended`). Release 1.0 stays as released and lists the four as errata. The ECO
+eco-check-ports-unmended`). The checks of the link mend (`eco/link_tests.patch`), ten error beats
+around a configuration reset at the end of reset_cfg and errors at the start of a configuration
+reset in the crossing bench at both `cfg_clk` periods, fail on a copy without it (`make
+eco-check-link-unmended`). Release 1.0 stays as released and lists the four as errata. The ECO
 level is the ECO on the routed layout of 1.0 again, now with the mends in its patch, and the grade
-and the build were laid out again (`runs/port_mends_1.rst`). The layouts of releases 1.1 to 1.4
-without the mends are rebuilt by commit 8e11759, with its scripts.
+and the build were laid out again with the link mend (`runs/link_mend_1.rst`). The layouts of
+releases 1.1 to 1.4 without the mends are rebuilt by commit 8e11759, and those with the port mends
+alone by commit 23e98a9, each with its scripts.
 
 ## Open items
 
@@ -275,7 +286,9 @@ without the mends are rebuilt by commit 8e11759, with its scripts.
   design takes it too. The crossing bench passes the mutant on six seeds, and its core resets keep
   the error count stable, so no copy with a format error meets a reset there. A probe check of
   `make check-latency` (no crossing takes a copy while its destination side is held in a link
-  reset) fails on the mutant in 3 of the 12 runs (`runs/mutants_2.rst`).
+  reset) fails on the mutant in 3 of the 12 runs (`runs/mutants_2.rst`). The draw follows the
+  RTL, and the draws of the three levels with the mends do not hold this mutant. Their only
+  survivor is the lane pick above (19 of 20, `runs/link_mend_1.rst`).
 - A second draw of the mutation check (`--seed 2`) left five survivors in release 1.0. The short
   case now catches three of them at the ports (a bit of the updater's reciprocal, a bit of a bank
   port's line register, and a line released with updates pending). The other two change nothing
@@ -314,8 +327,8 @@ without the mends are rebuilt by commit 8e11759, with its scripts.
   the crossing bench does not require core resets near a `cfg_clk` edge, nor a late resolution
   of the configuration crossing's acknowledge, which its timing cannot produce at 0.7995 ns with
   an 800 ps late window, and says so in its log.
-- In the grade, mutants 99 and 101 of the sign-off draw survive as they do in release 1.1 (18 of
-  20 in control logic).
+- In the grade of release 1.3, mutants 99 and 101 of the sign-off draw survive as they do in
+  release 1.1 (18 of 20 in control logic).
 - The 33 new flops of `clk` all joined chain 0, which grew from 2,591 to 2,624 flops, so a full
   scan load takes 32 more shift cycles than in 1.0.
 - The clock trunk of the plan was built and measured (`runs/cts_trunk_1.rst`) and is switched
@@ -334,10 +347,10 @@ without the mends are rebuilt by commit 8e11759, with its scripts.
   drop are estimates, because the SRAM views are typical only.
 - The low-power build's `clk` insertion delay at the slow corner was 341.2 ps in the layout of
   release 1.4, against 308.7 ps in its first routed layout with the same tree settings (run lp_1,
-  `runs/lp_1.rst`); the cause was not traced. The layout with the port mends has 323.1 ps. On the
+  `runs/lp_1.rst`); the cause was not traced. The layout with the mends has 317.2 ps. On the
   1.4 layout the DRC deck's default draw and seeds 2 to 5 checked 273 of the 486 windows with no
-  judged marker (`runs/drc_lp_1.rst`). On the three layouts with the port mends only the default
-  draw of each sign-off run ran.
+  judged marker (`runs/drc_lp_1.rst`). On the three layouts with the mends only the default draw
+  of each sign-off run ran.
 - In the low-power build the update queue's and ratio queue's entries load with no condition of
   their own behind their gate, so a gate held open changes their contents and the bench fails,
   while a held-open bank line, ratio line or visited map gate changes only the power. The gate
@@ -355,9 +368,8 @@ without the mends are rebuilt by commit 8e11759, with its scripts.
 
 - The port checks of the bench sit at the ends of four existing runs, because the sign-off bench
   takes at most 12 runs, so those runs are longer (registers, reset_core, reset_cfg and errors).
-- Two cases of the review of the port mends have no test (`doc/design_review.rst`, P1 and P2): a
-  COMMAND write sampled at edge 1 of a configuration reset, and an error whose status copy leaves
-  just before a configuration reset. The mends for both rest on the review's cycle-by-cycle
+- Case P1 of the review of the port mends has no test (`doc/design_review.rst`): a COMMAND write
+  sampled at edge 1 of a configuration reset. Its mend rests on the review's cycle-by-cycle
   reading and on its directed simulation of the first form.
 - The three bounds after a reset are derived as sums of stages. The crossing bench measures them
   from the release of the synchronized reset, with the pin synchronizer's cycles added by hand,
