@@ -1172,7 +1172,11 @@ following differs:
 - A format error counted as a configuration reset starts sets
   STATUS.format_error after the reset, at any ratio of the two clocks. The
   change lies inside the register file's crossings and changes no constraint.
-- Each level has new views, because its netlist and layout changed.
+- Each level has new views, because its netlist and layout changed. The
+  low-power build's shift model at the slow corner gives ``rst_n`` 2.86 ps
+  more setup slack than the block, above the 2 ps of the other arcs, so a top
+  that times ``rst_n`` in the shift mode that closely should use the netlist
+  and SPEF views for it.
 
 Open items
 ----------

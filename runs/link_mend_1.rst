@@ -245,4 +245,29 @@ grade's sign-off run). It includes ``make eco-check-link-unmended``, the
 crossing bench of every level at both ``cfg_clk`` periods, and
 ``make eco-check-ports-unmended``.
 
-VIEWS_PLACEHOLDER
+Hand-off views
+--------------
+
+``make views`` with ``VIEWS_OF`` set to ``eco1``, ``1250mhz`` and ``lp`` built
+the views of the three layouts. Those of the ECO level and of the grade read
+back 12 of 12, with the models within 0.84 and 0.61 ps of the block from an
+ideal source and within 0.65 and 0.77 ps from the SDC's driving cell. The
+build's read back 11 of 12. Its shift model at the slow corner misses one
+arc:
+
+.. code-block:: text
+
+   liberty shift_slow reset in setup: largest difference +2.86 ps at rst_n (block 7645.36, model 7648.22)
+   readback liberty_shift_slow: FAIL, slack at every port within +2/-2 ps of the routed block's, 1 problems
+
+The model is 2.86 ps optimistic for ``rst_n`` in the shift mode, where the
+path has about 7.6 ns of slack. Its fit was not changed, and the miss stands
+as an open item. The abstract pins of the grade and of the build equal those
+of release 1.0 (``make grade-lef-pins``, ``make lp-lef-pins``), and the
+read-back's fault run fails on the moved arc as it must.
+
+Not run
+-------
+
+A release run of the three levels, DRC draws beyond the default one on the
+new layouts, and ``make port-margins`` on their views.

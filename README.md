@@ -90,7 +90,7 @@ ran separately on the same layouts. No release run has been made of these three.
 | four-state control outputs after reset | none unknown | none unknown | none unknown | none unknown | none unknown | `make check-xprop`, `make eco-check-rtl`, `make lp-check-rtl` |
 | status crossing under late synchronizers | all reads in bound (6 `cfg_clk` plus 7 `clk` cycles) | | pass at `cfg_clk` 4 ns and 0.7 ns, 3 seeds each; both faults seen | pass at 0.7995 ns with `cfg_clk` 4 ns and 0.7 ns, 3 seeds each; both faults seen | pass at `cfg_clk` 4 ns and 0.7 ns, 3 seeds each; both faults seen | `make eco-check-crossing`, `make grade-check-crossing`, `make lp-check-crossing`, and their fault runs |
 | equivalence, netlist to RTL | proven | placed netlist proven (exit 0), one changed gate found (exit 1) | ECO final netlist proven against the patched RTL, one changed ECO gate found | final netlist proven against its RTL, one changed gate found | final netlist proven against its RTL, its RTL against 1.1's register by register with the gates as enables; faults found | `make equivalence`, `make equivalence-eco`, `make equivalence-lp`, `make equivalence-lp-rtl`, and their fault runs |
-| hand-off views | each read back; each Liberty model within 2 ps of the block at every port | all twelve read-backs pass; four models within 0.80 ps from an ideal source and 0.65 ps from the SDC's driving cell | not read back: the view run of this commit had not ended when it was recorded | not read back: the view run of this commit had not ended when it was recorded | all twelve pass; within 0.58 ps and 0.64 ps; abstract pins not compared, because 1.0's views of this machine had not ended | `make views` with `VIEWS_OF` unset, `eco1`, `1250mhz` and `lp` |
+| hand-off views | each read back; each Liberty model within 2 ps of the block at every port | all twelve read-backs pass; four models within 0.80 ps from an ideal source and 0.65 ps from the SDC's driving cell | all twelve read-backs pass; four models within 0.84 ps from an ideal source and 0.65 ps from the SDC's driving cell | all twelve pass; within 0.61 ps and 0.77 ps; abstract pins equal to 1.0's | 11 of 12 pass: the shift model at the slow corner gives `rst_n` 2.86 ps more setup slack than the block from an ideal source (limit 2 ps); the others within 1.10 ps and 0.64 ps; abstract pins equal to 1.0's | `make views` with `VIEWS_OF` unset, `eco1`, `1250mhz` and `lp` |
 | logic power (power less macros), workload at 889 ps | at most 30.0 mW (low-power build) | | | | 26.90 mW (release 1.1: 43.21 mW) | sign-off `power`, `goals` |
 | spare cells | about 1% (low-power build) | | | | 915 (0.89%) in 61 groups, every point of the logic band within 22 um of one | `make check-spares` |
 | clock gate activity | no gate open without loads (low-power build) | | | | 128 gates pass, open 0.4 to 9.4% of the workload | `make check-gate-activity` |
@@ -374,9 +374,11 @@ alone by commit 23e98a9, each with its scripts.
 - The three bounds after a reset are derived as sums of stages. The crossing bench measures them
   from the release of the synchronized reset, with the pin synchronizer's cycles added by hand,
   and prints the figures without holding them to the bounds.
-- The hand-off views of the levels with the port mends were not all read back: the build's read
-  back 12 of 12, while the ECO level's and the grade's, and the comparison of the grade's and the
-  build's abstract pins with 1.0's, had not ended when the run record was written.
+- The low-power build's views read back 11 of 12. Its shift model at the slow corner gives
+  `rst_n` 2.86 ps more setup slack than the routed block, from an ideal source, against the 2 ps
+  that the read-back allows (`runs/link_mend_1.rst`). The model's fit was not changed. The views
+  of the ECO level and of the grade read back 12 of 12, and the grade's and the build's abstract
+  pins equal 1.0's.
 - Release 1.0's sign-off command was not run again on this commit. Its final DEF, rebuilt here,
   is byte for byte that of the release run of 1.4, which gave SIGNOFF PASS; a run beside the
   three levels' runs was stopped for memory.
