@@ -251,8 +251,8 @@ reset acts, a subset's count scale is the one at the core when its first beat is
 that runs across a configuration reset completes unreported without completing a later command,
 and every format error sets STATUS.format_error. Each crossing's receiving half keeps its
 acknowledge while it is held and clears it only once the other side's link reset has begun
-(`eco/link_mend.patch`), so an error counted at the start of a configuration reset is no longer
-lost when its status copy left the request at 0. The interface says from which edge the ports are
+(`eco/link_mend.patch`), so an error counted at the start of a configuration reset sets
+STATUS.format_error after it at any ratio of the clocks. The interface says from which edge the ports are
 closed and gives three bounds after a reset. The bench's checks of the four (`eco/port_tests.patch`)
 sit in four of its twelve runs and fail on a copy without the mends (`make
 eco-check-ports-unmended`). The checks of the link mend (`eco/link_tests.patch`), ten error beats
