@@ -387,5 +387,12 @@ alone by commit 23e98a9, each with its scripts.
 
 - The ratio queue (`osem_fifo`, 24 entries) is read at a 5-bit pointer, so a read past entry 23
   gives x in simulation. The pointer never gets there from reset.
-- Three sign-off runs side by side need more than the machine's 47 GB; one was stopped by the
-  kernel and run again alone (`runs/port_mends_1.rst`).
+- Three sign-off runs side by side need more than the machine's 47 GB, and so do two beside view
+  builds; the kernel stopped one run each time, which ran again (`runs/port_mends_1.rst`,
+  `runs/link_mend_1.rst`).
+- The ECO stage is keyed on the whole of `flow/eco.mk`, so a new target there redoes the ECO. Its
+  final DEF came out byte for byte the same.
+- A view read-back that fails leaves the file of an earlier run in `build/views_*/readback/`, so
+  only the make status and the log tell the result.
+- The grade's setup slack at 800 ps rose from +22.5 to +40.8 ps in its layout with the SRAM clock
+  drivers, which has 14 ps less clock skew. The paths were not compared further.
