@@ -266,6 +266,14 @@ as an open item. The abstract pins of the grade and of the build equal those
 of release 1.0 (``make grade-lef-pins``, ``make lp-lef-pins``), and the
 read-back's fault run fails on the moved arc as it must.
 
+Release 1.0
+-----------
+
+Release 1.0 is unchanged. Its final DEF, rebuilt on this machine, is byte for
+byte that of the release run of 1.4 (SHA-256 0bcfc00c...), and ``signoff run
+signoff/osem_engine.toml`` gave **SIGNOFF PASS** on it (29 passed, record 20 of
+20 figures within bounds, run link_mend_base_1).
+
 Not run
 -------
 

@@ -57,7 +57,8 @@ locked limits, which add a goal of at most 30.0 mW of logic power.
 The release run of 1.4 (`runs/release_1_4.rst`), one `make signoff SIGNOFF_ARGS=--release
 VIEWS_RELEASE=1 SIGNOFF_JOBS=8` of a clean clone of commit 8e11759 beside the lock folder, gave
 **SIGNOFF PASS** for all four configurations, and release 1.0's column comes from that run. Its
-final DEF was rebuilt byte for byte for the port mends' runs. The other three columns are the
+final DEF was rebuilt byte for byte for the port mends' runs, and the sign-off command gave
+**SIGNOFF PASS** on it again (29 passed, its record figures within bounds, run link_mend_base_1). The other three columns are the
 levels with the port mends and the link mend, each signed off by its own `signoff run ...
 --record` (`runs/link_mend_1.rst`): the ECO level (`osem_engine-eco1`), the 1.25 GHz grade
 (`osem_engine_1250mhz`) and the low-power build (`osem_engine_lp`), each with **SIGNOFF PASS** (29
@@ -379,9 +380,6 @@ alone by commit 23e98a9, each with its scripts.
   that the read-back allows (`runs/link_mend_1.rst`). The model's fit was not changed. The views
   of the ECO level and of the grade read back 12 of 12, and the grade's and the build's abstract
   pins equal 1.0's.
-- Release 1.0's sign-off command was not run again on this commit. Its final DEF, rebuilt here,
-  is byte for byte that of the release run of 1.4, which gave SIGNOFF PASS; a run beside the
-  three levels' runs was stopped for memory.
 
 ## Noticed and left alone
 
