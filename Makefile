@@ -311,15 +311,19 @@ layout-picture: $(FLOW_WORK)/final/$(DESIGN).def
 # the whole sign-off: the flow from the RTL to GDS, the project's own checks
 # on the final layout and netlist, the sign-off command and the views, then
 # the same for the ECO of release 1.1 on that layout, for the 1.25 GHz
-# grade and for the low-power build, one after the other.
-# make -j 2 signoff from a clean checkout stopped in the stock flow's
-# floorplan (a side file made in parallel, run rel11 of 2026-12-23), which
-# the -j 1 of FLOW answers; make -j 2 signoff has not run since.
+# grade and for the low-power build. The ECO, the grade and the build are
+# held to release 1.0's final layout and abstract, so the four levels run one
+# after the other, each as one job whatever -j is given (the views take
+# VIEW_JOBS), as every release run was made.
 FINAL_DEF = $(FLOW_WORK)/final/$(DESIGN).def
 SIGNOFF_ARGS =
 SIGNOFF_JOBS = 4
 .PHONY: signoff signoff-base
-signoff: signoff-base eco-signoff grade-signoff lp-signoff
+signoff:
+	$(MAKE) --no-print-directory -j 1 signoff-base
+	$(MAKE) --no-print-directory -j 1 eco-signoff
+	$(MAKE) --no-print-directory -j 1 grade-signoff
+	$(MAKE) --no-print-directory -j 1 lp-signoff
 
 signoff-base: final
 	$(MAKE) --no-print-directory check-floorplan check-slvt CHECK_DEF=$(FINAL_DEF)

@@ -44,11 +44,14 @@ grade-checks: grade
 	$(MAKE) --no-print-directory check-clocks CLOCK_DATABASE=$(GRADE_RESULTS)/6_final.odb $(GRADE_VARS)
 	$(MAKE) --no-print-directory check-scan SCAN_DATABASE=$(GRADE_RESULTS)/6_final.odb SCAN_WORK=build/grade/scan $(GRADE_VARS)
 
-# the grade's abstract has the pins of release 1.0, layer, shape and order
-grade-lef-pins:
-	python3 flow/lef_pins.py build/views/lef/$(DESIGN).lef build/views_1250mhz/lef/$(DESIGN).lef
+# the grade's abstract has the pins of release 1.0, layer, shape and order;
+# 1.0's abstract is made first where it is missing
+grade-lef-pins: $(BASE_VIEW_LEF)
+	python3 flow/lef_pins.py $(BASE_VIEW_LEF) build/views_1250mhz/lef/$(DESIGN).lef
 
-grade-signoff: grade
+# the sign-off command holds the grade to 1.0's final layout ([frozen] start),
+# so that layout is a prerequisite
+grade-signoff: grade final
 	$(MAKE) --no-print-directory grade-checks grade-check-rtl grade-check-crossing grade-check-crossing-fast-cfg grade-check-crossing-faults
 	$(MAKE) --no-print-directory equivalence-grade equivalence-grade-fault
 	signoff run signoff/osem_engine_1250mhz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)

@@ -60,11 +60,14 @@ lp-checks: lp
 	$(MAKE) --no-print-directory check-scan SCAN_DATABASE=$(LP_RESULTS)/6_final.odb SCAN_WORK=build/lp/scan $(LP_VARS)
 	$(MAKE) --no-print-directory check-spares check-spares-fault spare-list
 
-# the build's abstract has the pins of release 1.0, layer, shape and order
-lp-lef-pins:
-	python3 flow/lef_pins.py build/views/lef/$(DESIGN).lef build/views_lp/lef/$(DESIGN).lef
+# the build's abstract has the pins of release 1.0, layer, shape and order;
+# 1.0's abstract is made first where it is missing
+lp-lef-pins: $(BASE_VIEW_LEF)
+	python3 flow/lef_pins.py $(BASE_VIEW_LEF) build/views_lp/lef/$(DESIGN).lef
 
-lp-signoff: lp
+# the sign-off command holds the build to 1.0's final layout ([frozen] start),
+# so that layout is a prerequisite
+lp-signoff: lp final
 	$(MAKE) --no-print-directory lp-checks lp-check-rtl lp-check-crossing lp-check-crossing-fast-cfg lp-check-crossing-faults
 	$(MAKE) --no-print-directory check-gate-activity check-gate-activity-fault
 	$(MAKE) --no-print-directory equivalence-lp-rtl equivalence-lp-rtl-fault equivalence-lp equivalence-lp-fault

@@ -5,6 +5,8 @@
 
 VIEWS = $(CURDIR)/build/views$(if $(VIEWS_OF),_$(VIEWS_OF))
 VIEWS_WORK = $(VIEWS)/work
+# release 1.0's abstract, whose pins the grade and the build keep
+BASE_VIEW_LEF = $(CURDIR)/build/views/lef/$(DESIGN).lef
 READBACK = $(VIEWS)/readback
 VIEW_THREADS = 4
 VIEW_JOBS = 3

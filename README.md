@@ -136,7 +136,7 @@ the ECO of release 1.1 against release 1.0.
 | Command | What it does |
 | --- | --- |
 | `make test` | what CI runs: the model's self-test, then five parts side by side on four threads each, each printed whole when it ends: `signoff run --only lock,design,bench,coverage,mutants`; the flow through placement with its checks, the equivalence check and its run with one gate changed, the own SLVT, scan, four-state and latency checks and `signoff run --early` on the placed DEF; the patched copy of release 1.1 with `signoff run --only lock,design,bench`, its four-state, latency and crossing checks (the crossing bench at both `cfg_clk` periods) and the port and link checks on copies without their mends; for the 1.25 GHz grade `signoff run --only lock,design,bench`, its crossing bench at both `cfg_clk` periods and `signoff run --early` on its placed DEF; and for the low-power build the same, with the gate activity check, the spare cell check on its placed DEF and their fault runs |
-| `make signoff` | release 1.0: the flow from RTL to GDS, the own checks on the final layout, the whole sign-off run and the hand-off views; then release 1.1: the ECO, its own checks, equivalence, its sign-off run and its views; then the 1.25 GHz grade by `make grade-signoff` and the low-power build by `make lp-signoff` (`SIGNOFF_ARGS` is added to the four sign-off commands, for example `--record` or `--release`; the four run one after the other: `make -j 2 signoff` stopped in the stock flow's floorplan from a clean checkout, and has not run since the fix) |
+| `make signoff` | release 1.0: the flow from RTL to GDS, the own checks on the final layout, the whole sign-off run and the hand-off views; then release 1.1: the ECO, its own checks, equivalence, its sign-off run and its views; then the 1.25 GHz grade by `make grade-signoff` and the low-power build by `make lp-signoff` (`SIGNOFF_ARGS` is added to the four sign-off commands, for example `--record` or `--release`). The four levels run one after the other, each as one job whatever `-j` is given (the views take `VIEW_JOBS`), because the ECO, the grade and the build are held to release 1.0's final layout and abstract |
 | `make views` | the hand-off views under `build/views/` (GDS, LEF, Liberty of each mode at the slow and fast corners, netlists, SPEF, SDC of each mode, the model, the sign-off report), each read back once, the models within 2 ps of the block at every port, and `views-readback-fault`, which passes when the read-back fails on a model with one arc moved by 3 ps; `VIEWS_OF=eco1` builds those of release 1.1 under `build/views_eco1/`, `VIEWS_OF=1250mhz` and `VIEWS_OF=lp` those of the grade and of the low-power build; `VIEWS_RELEASE=1` requires the report of a passing release run |
 | `make model-paths` | the worst paths from one input of each group under the func SDC view at each corner, beside the func model's arcs (`runs/models_1.rst`) |
 | `make check-reset-format` | the reset_core run with core resets against a format error in flight, on release 1.0 (which fails, an erratum of 1.0); with the ECO's file lists, as `eco-check-rtl` passes them, on release 1.1 |
@@ -163,16 +163,16 @@ the ECO of release 1.1 against release 1.0.
 | `make equivalence-eco` | equivalence of the ECO's final database (or `ECO_EQ_DATABASE`) and the patched RTL; `make equivalence-eco-fault` changes one ECO gate and passes on a difference found |
 | `make grade-src`, `make grade-synth`, `make grade-place` | the copy of the sources with the patches of `grade/series` under `build/grade/src`, and its synthesis and placement at 800 ps under `build/grade/flow` |
 | `make grade` | the 1.25 GHz grade to GDS, with `doc/osem_engine_1250mhz_layout.png` |
-| `make grade-signoff` | the grade's layout, `grade-checks`, `grade-check-rtl`, the crossings at its period, equivalence, its sign-off run, its views (`make views VIEWS_OF=1250mhz`, under `build/views_1250mhz/`) and `grade-lef-pins` |
+| `make grade-signoff` | release 1.0's final layout first (the sign-off command's `[frozen]` start), then the grade's layout, `grade-checks`, `grade-check-rtl`, the crossings at its period, equivalence, its sign-off run, its views (`make views VIEWS_OF=1250mhz`, under `build/views_1250mhz/`) and `grade-lef-pins` |
 | `make grade-checks` | the floorplan, SLVT, clock and scan checks on the grade's final layout |
 | `make grade-check-rtl` | the four-state check and the latency probes of every bench run on the grade's copy, at the period of its design description (0.798 ns) |
 | `make grade-check-crossing` | the crossing bench on the grade's copy at 0.7995 ns with an 800 ps late window; `grade-check-crossing-fast-cfg` runs it with `cfg_clk` at 0.7 ns, `grade-check-crossing-faults` its two faulty copies |
 | `make equivalence-grade` | equivalence of the grade's final database and its RTL; `make equivalence-grade-fault` changes one gate and passes on a difference found |
-| `make grade-lef-pins` | holds the pins of the grade's abstract to those of release 1.0 (`flow/lef_pins.py`) |
+| `make grade-lef-pins` | holds the pins of the grade's abstract to those of release 1.0 (`flow/lef_pins.py`); 1.0's abstract is made first where it is missing |
 | `make lp-src`, `make lp-synth`, `make lp-place` | the copy of the sources with the patches of `lp/series` under `build/lp/src`, and its synthesis and placement (spare cells included) under `build/lp/flow` |
 | `make lp` | the low-power build to GDS, with `doc/osem_engine_lp_layout.png` |
-| `make lp-signoff` | the build's layout, `lp-checks`, `lp-check-rtl`, its crossings, the gate activity check, its equivalence runs, its sign-off run, its views (`make views VIEWS_OF=lp`, under `build/views_lp/`) and `lp-lef-pins` |
-| `make lp-lef-pins` | holds the pins of the build's abstract to those of release 1.0 |
+| `make lp-signoff` | release 1.0's final layout first (the sign-off command's `[frozen]` start), then the build's layout, `lp-checks`, `lp-check-rtl`, its crossings, the gate activity check, its equivalence runs, its sign-off run, its views (`make views VIEWS_OF=lp`, under `build/views_lp/`) and `lp-lef-pins` |
+| `make lp-lef-pins` | holds the pins of the build's abstract to those of release 1.0; 1.0's abstract is made first where it is missing |
 | `make lp-check-rtl` | the four-state check and the latency probes of every bench run on the low-power build's copy (`build/lp/src`) |
 | `make lp-check-crossing` | the crossing bench on the low-power build's copy at 889 ps; `lp-check-crossing-fast-cfg` runs it with `cfg_clk` at 0.7 ns, `lp-check-crossing-faults` its two faulty copies |
 | `make equivalence-lp-rtl` | the low-power build's RTL against that of release 1.1, register by register, with each clock gate taken as an enable; `make equivalence-lp-rtl-fault` takes the reset term out of the visited map gate's enable and passes on a difference found |
