@@ -322,3 +322,10 @@ The ECO level is an ECO on the routed layout of 1.0 as before, now with the
 port mends in its patch, and the grade and the build were laid out again in
 the outline and pins of 1.0. Their sign-off runs are recorded in
 ``runs/link_mend_1.rst``. No release run has been made of this state.
+
+``make signoff`` runs its four levels one after the other, each as one job
+whatever ``-j`` it is given, and ``make grade-signoff`` and ``make
+lp-signoff`` lay out release 1.0 first, whose final DEF their sign-off holds
+them to. A clean clone of commit 9324687 signed off the four levels so
+(``runs/clean_signoff_1.rst``), and make ended in the low-power build's
+views, which read back 11 of 12 (the README's open items).

@@ -58,3 +58,4 @@ link_mend_lp_1,2026-12-25,e0cd05d,final,,,,0,,,"low-power build with the link me
 link_mend_grade_2,2026-12-25,739ead3,final,40.8,0.0,5.6,0,0,15942,"grade with each SRAM clock pin on a driver of its own: first signoff run stopped by the kernel for memory beside three other jobs, second signoff --record SIGNOFF PASS osem_engine_1250mhz (29 passed), clock slew 24.1 ps at TT, power 104.48 mW at 798 ps, clk insertion 276.4 ps and skew 21.6 ps at SS"
 link_mend_lp_2,2026-12-25,7251071,final,42.1,0.0,5.0,0,0,15574,"low-power build with every port buffer held before global routing (28 new): signoff --record SIGNOFF PASS osem_engine_lp (29 passed), logic power 26.895 mW, total 77.52 mW, clk insertion 317.2 ps and skew 46.1 ps at SS"
 link_mend_base_1,2026-12-25,aa6e9b2,final,40.7,0.0,4.3,0,0,15861,"release 1.0 unchanged, final DEF byte for byte that of release 1.4: signoff run SIGNOFF PASS osem_engine (29 passed), record 20 of 20 within bounds"
+clean_signoff_1,2026-12-26,9324687,final,40.7,0.0,4.3,0,0,15861,"make -j 2 signoff of a clean clone (figures of 1.0): SIGNOFF PASS osem_engine (29), osem_engine-eco1 (30), osem_engine_1250mhz (30), osem_engine_lp (30, logic power 26.895 mW), frozen passed for all three held levels; make exit 2 at the build's views, shift_slow rst_n setup 2.86 ps from the block (limit 2 ps), 11 of 12 read back; final DEFs of 1.0 and the ECO level byte-equal to link_mend runs, every recorded figure equal"

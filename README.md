@@ -64,7 +64,11 @@ levels with the port mends and the link mend, each signed off by its own `signof
 (`osem_engine_1250mhz`) and the low-power build (`osem_engine_lp`), each with **SIGNOFF PASS** (29
 checks passed, lock, frozen and goals included, and for the build its logic power). Their own
 checks (`make eco-checks`, `grade-checks`, `lp-checks`), crossing benches and equivalence runs
-ran separately on the same layouts. No release run has been made of these three.
+ran separately on the same layouts. No release run has been made of these three. A clean clone
+of commit 9324687 ran `make -j 2 signoff SIGNOFF_JOBS=8` (`runs/clean_signoff_1.rst`): the four
+sign-off runs gave **SIGNOFF PASS**, the frozen checks of the three held levels among them, with
+every figure that `runs/signoff.csv` records, and make ended with an error in the low-power
+build's views, the open item below.
 
 | Target | Limit | Release 1.0 | ECO level (mends) | 1.25 GHz grade (mends) | Low-power build (mends) | Source |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -265,6 +269,10 @@ and the build were laid out again with the link mend (`runs/link_mend_1.rst`). T
 releases 1.1 to 1.4 without the mends are rebuilt by commit 8e11759, and those with the port mends
 alone by commit 23e98a9, each with its scripts.
 
+`make signoff` runs its four levels one after the other, each as one job whatever `-j` it is
+given, and `make grade-signoff` and `make lp-signoff` lay out release 1.0 first, because their
+sign-off holds them to its final DEF (`runs/clean_signoff_1.rst`).
+
 ## Open items
 
 - The update latency meets its bound of 20 cycles with no cycle to spare (ratios take at most 17
@@ -377,9 +385,11 @@ alone by commit 23e98a9, each with its scripts.
   and prints the figures without holding them to the bounds.
 - The low-power build's views read back 11 of 12. Its shift model at the slow corner gives
   `rst_n` 2.86 ps more setup slack than the routed block, from an ideal source, against the 2 ps
-  that the read-back allows (`runs/link_mend_1.rst`). The model's fit was not changed. The views
-  of the ECO level and of the grade read back 12 of 12, and the grade's and the build's abstract
-  pins equal 1.0's.
+  that the read-back allows (`runs/link_mend_1.rst`, and the same figures in
+  `runs/clean_signoff_1.rst`). The model's fit was not changed. So `make signoff` and `make
+  lp-signoff` end with an error in the build's views, after its sign-off run, and `make
+  lp-lef-pins` runs only by hand. The views of the ECO level and of the grade read back 12 of 12,
+  and the grade's and the build's abstract pins equal 1.0's.
 
 ## Noticed and left alone
 
