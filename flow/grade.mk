@@ -45,7 +45,7 @@ grade-checks: grade
 	$(MAKE) --no-print-directory check-scan SCAN_DATABASE=$(GRADE_RESULTS)/6_final.odb SCAN_WORK=build/grade/scan $(GRADE_VARS)
 
 # the grade's abstract has the pins of release 1.0, layer, shape and order;
-# 1.0's abstract is made first where it is missing
+# 1.0's abstract is made first from 1.0's final layout where it is missing
 grade-lef-pins: $(BASE_VIEW_LEF)
 	python3 flow/lef_pins.py $(BASE_VIEW_LEF) build/views_1250mhz/lef/$(DESIGN).lef
 

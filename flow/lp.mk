@@ -61,7 +61,7 @@ lp-checks: lp
 	$(MAKE) --no-print-directory check-spares check-spares-fault spare-list
 
 # the build's abstract has the pins of release 1.0, layer, shape and order;
-# 1.0's abstract is made first where it is missing
+# 1.0's abstract is made first from 1.0's final layout where it is missing
 lp-lef-pins: $(BASE_VIEW_LEF)
 	python3 flow/lef_pins.py $(BASE_VIEW_LEF) build/views_lp/lef/$(DESIGN).lef
 

@@ -172,11 +172,11 @@ the ECO of release 1.1 against release 1.0.
 | `make grade-check-rtl` | the four-state check and the latency probes of every bench run on the grade's copy, at the period of its design description (0.798 ns) |
 | `make grade-check-crossing` | the crossing bench on the grade's copy at 0.7995 ns with an 800 ps late window; `grade-check-crossing-fast-cfg` runs it with `cfg_clk` at 0.7 ns, `grade-check-crossing-faults` its two faulty copies |
 | `make equivalence-grade` | equivalence of the grade's final database and its RTL; `make equivalence-grade-fault` changes one gate and passes on a difference found |
-| `make grade-lef-pins` | holds the pins of the grade's abstract to those of release 1.0 (`flow/lef_pins.py`); 1.0's abstract is made first where it is missing |
+| `make grade-lef-pins` | holds the pins of the grade's abstract to those of release 1.0 (`flow/lef_pins.py`); 1.0's abstract is made first from 1.0's final layout where it is missing |
 | `make lp-src`, `make lp-synth`, `make lp-place` | the copy of the sources with the patches of `lp/series` under `build/lp/src`, and its synthesis and placement (spare cells included) under `build/lp/flow` |
 | `make lp` | the low-power build to GDS, with `doc/osem_engine_lp_layout.png` |
 | `make lp-signoff` | release 1.0's final layout first (the sign-off command's `[frozen]` start), then the build's layout, `lp-checks`, `lp-check-rtl`, its crossings, the gate activity check, its equivalence runs, its sign-off run, its views (`make views VIEWS_OF=lp`, under `build/views_lp/`) and `lp-lef-pins` |
-| `make lp-lef-pins` | holds the pins of the build's abstract to those of release 1.0; 1.0's abstract is made first where it is missing |
+| `make lp-lef-pins` | holds the pins of the build's abstract to those of release 1.0; 1.0's abstract is made first from 1.0's final layout where it is missing |
 | `make lp-check-rtl` | the four-state check and the latency probes of every bench run on the low-power build's copy (`build/lp/src`) |
 | `make lp-check-crossing` | the crossing bench on the low-power build's copy at 889 ps; `lp-check-crossing-fast-cfg` runs it with `cfg_clk` at 0.7 ns, `lp-check-crossing-faults` its two faulty copies |
 | `make equivalence-lp-rtl` | the low-power build's RTL against that of release 1.1, register by register, with each clock gate taken as an enable; `make equivalence-lp-rtl-fault` takes the reset term out of the visited map gate's enable and passes on a difference found |
