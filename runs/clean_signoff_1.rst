@@ -96,3 +96,31 @@ and the build's layouts give the figures of their --record runs in
      - 91,431
      - 93,126
      - 86,252
+
+The grade and the build on their own
+------------------------------------
+
+Two more clean clones, of commit 49833de (whose changes after 9324687 are
+comments and documents), ran one level each from an empty build folder, side
+by side on 2026-12-26 from 10:30:
+
+.. code-block:: text
+
+   make -j 2 grade-signoff SIGNOFF_JOBS=8     10:30 to 11:18, exit 0
+   make lp-signoff SIGNOFF_JOBS=8             10:30 to 11:21, exit 2
+
+Each laid out release 1.0 as a prerequisite (with -j 2 beside the grade's
+own flow), and each sign-off run passed its frozen check on it:
+
+.. code-block:: text
+
+   SIGNOFF PASS osem_engine_1250mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   lef pins: pass, 442 pins equal in name, order, direction, use and shapes    (grade-lef-pins)
+   SIGNOFF PASS osem_engine_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``grade-lef-pins`` wrote 1.0's abstract from 1.0's final layout, which
+neither clone had before. The build's run stopped in its views on the same
+read-back miss (rst_n setup: block 7645.36 ps, model 7648.22 ps), and ``make
+lp-lef-pins`` in that clone then wrote 1.0's abstract and passed (442 pins
+equal). The final DEFs of 1.0, the grade and the build in these clones have
+the SHA-256 of the table above.

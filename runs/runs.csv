@@ -59,3 +59,5 @@ link_mend_grade_2,2026-12-25,739ead3,final,40.8,0.0,5.6,0,0,15942,"grade with ea
 link_mend_lp_2,2026-12-25,7251071,final,42.1,0.0,5.0,0,0,15574,"low-power build with every port buffer held before global routing (28 new): signoff --record SIGNOFF PASS osem_engine_lp (29 passed), logic power 26.895 mW, total 77.52 mW, clk insertion 317.2 ps and skew 46.1 ps at SS"
 link_mend_base_1,2026-12-25,aa6e9b2,final,40.7,0.0,4.3,0,0,15861,"release 1.0 unchanged, final DEF byte for byte that of release 1.4: signoff run SIGNOFF PASS osem_engine (29 passed), record 20 of 20 within bounds"
 clean_signoff_1,2026-12-26,9324687,final,40.7,0.0,4.3,0,0,15861,"make -j 2 signoff of a clean clone (figures of 1.0): SIGNOFF PASS osem_engine (29), osem_engine-eco1 (30), osem_engine_1250mhz (30), osem_engine_lp (30, logic power 26.895 mW), frozen passed for all three held levels; make exit 2 at the build's views, shift_slow rst_n setup 2.86 ps from the block (limit 2 ps), 11 of 12 read back; final DEFs of 1.0 and the ECO level byte-equal to link_mend runs, every recorded figure equal"
+clean_signoff_2,2026-12-26,49833de,final,40.8,0.0,5.6,0,0,15942,"make -j 2 grade-signoff of a clean clone: 1.0 laid out first beside the grade's flow, SIGNOFF PASS osem_engine_1250mhz (30, frozen passed), lef pins pass with 1.0's abstract made by grade-lef-pins; final DEFs of 1.0 and the grade equal clean_signoff_1's"
+clean_signoff_3,2026-12-26,49833de,final,42.1,0.0,5.0,0,0,15574,"make lp-signoff of a clean clone: 1.0 laid out first, SIGNOFF PASS osem_engine_lp (30, frozen passed, logic power 26.895 mW); make exit 2 at the build's views on the listed shift_slow rst_n miss (2.86 ps, limit 2 ps); make lp-lef-pins then pass; final DEFs equal clean_signoff_1's"

@@ -68,7 +68,8 @@ ran separately on the same layouts. No release run has been made of these three.
 of commit 9324687 ran `make -j 2 signoff SIGNOFF_JOBS=8` (`runs/clean_signoff_1.rst`): the four
 sign-off runs gave **SIGNOFF PASS**, the frozen checks of the three held levels among them, with
 every figure that `runs/signoff.csv` records, and make ended with an error in the low-power
-build's views, the open item below.
+build's views, the open item below. Clean clones running `make -j 2 grade-signoff` and `make
+lp-signoff` alone laid out release 1.0 first and passed their frozen checks on it (same record).
 
 | Target | Limit | Release 1.0 | ECO level (mends) | 1.25 GHz grade (mends) | Low-power build (mends) | Source |
 | --- | --- | --- | --- | --- | --- | --- |
