@@ -110,19 +110,29 @@ $(VIEWS_WORK)/model_%.sdc $(VIEWS_WORK)/loads_%.sdc $(VIEWS_WORK)/drivers_%.sdc 
 	grep '^set_load' $(VIEWS_WORK)/model_$*_written.sdc > $(VIEWS_WORK)/loads_$*.sdc
 	grep '^set_driving_cell' $(VIEWS_WORK)/model_$*_written.sdc | sed -E 's/ -library [^ ]+//' > $(VIEWS_WORK)/drivers_$*.sdc
 
+# Sign-off's slews at the outputs of gates with an input held by the mode's
+# case analysis, at each mode and corner, which the model's writer is given
+$(VIEWS_WORK)/held_slews_%.txt: $(VIEWS)/verilog/$(DESIGN).v $(VIEWS)/spef/$(DESIGN)_$$(call port_corner,$$*).spef \
+    $(VIEWS_WORK)/model_$$(call port_mode,$$*).sdc flow/held_slews.tcl flow/netlist_view.tcl $(VIEW_LIB_COPIES)
+	$(view_env) VIEW_LIBS="$(call corner_libs_of,$(call port_corner,$*))" READBACK_NETLIST=$(VIEWS)/verilog/$(DESIGN).v \
+	  VIEW_SPEF=$(VIEWS)/spef/$(DESIGN)_$(call port_corner,$*).spef VIEW_MODEL_SDC=$(VIEWS_WORK)/model_$(call port_mode,$*).sdc \
+	  HELD_SLEWS=$@ $(CHECKER) flow/held_slews.tcl > $(VIEWS_WORK)/held_slews_$*.log 2>&1 || { tail -5 $(VIEWS_WORK)/held_slews_$*.log; exit 1; }
+	grep '^held slews' $(VIEWS_WORK)/held_slews_$*.log
+
 # One session for each mode and corner: with both corners loaded, the fast
 # model would take the slow clock-to-output. model_finish.py puts the derates
 # into the clock-to-output arcs and drops the checks of inputs that the mode
 # bounds only by set_max_delay; model_pins.py fits the input pins' capacitance
 # to the block driven by the SDC's driving cell, in two rounds.
 $(VIEWS)/lib/$(DESIGN)_%.lib: $(VIEW_DATABASE) $(VIEWS_WORK)/model_$$(call port_mode,$$*).sdc $(FLOW_WORK)/final/$(DESIGN)_$$(call port_corner,$$*).spef \
-    $(VIEWS_WORK)/ports_driven_%.txt $(VIEWS)/lef/$(DESIGN).lef $(VIEWS_WORK)/$(DESIGN)_wrapper.v \
+    $(VIEWS_WORK)/ports_driven_%.txt $(VIEWS_WORK)/held_slews_%.txt $(VIEWS)/lef/$(DESIGN).lef $(VIEWS_WORK)/$(DESIGN)_wrapper.v \
     flow/views_timing.tcl flow/model_finish.py flow/model_pins.py flow/readback_ports.tcl $(VIEW_LIB_COPIES)
 	mkdir -p $(dir $@)
 	$(view_env) VIEW_DATABASE=$(VIEW_DATABASE) VIEW_LIBS="$(call corner_libs_of,$(call port_corner,$*))" \
 	  VIEW_SPEF=$(FLOW_WORK)/final/$(DESIGN)_$(call port_corner,$*).spef VIEW_MODEL_SDC=$(VIEWS_WORK)/model_$(call port_mode,$*).sdc \
-	  VIEW_LIBRARY=$(DESIGN)_$* VIEW_LIBERTY=$(VIEWS_WORK)/$(DESIGN)_$*_written.lib \
+	  VIEW_LIBRARY=$(DESIGN)_$* VIEW_LIBERTY=$(VIEWS_WORK)/$(DESIGN)_$*_written.lib VIEW_HELD_SLEWS=$(VIEWS_WORK)/held_slews_$*.txt \
 	  $(VIEW_WRITER) flow/views_timing.tcl > $(VIEWS_WORK)/lib_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/lib_$*.log; exit 1; }
+	grep '^held slews' $(VIEWS_WORK)/lib_$*.log
 	python3 flow/model_finish.py $(VIEWS_WORK)/model_$(call port_mode,$*).sdc $(VIEWS_WORK)/$(DESIGN)_$*_written.lib $(VIEWS_WORK)/fit_$*_0.lib
 	python3 flow/model_pins.py scale 0.6 $(VIEWS_WORK)/fit_$*_0.lib $(VIEWS_WORK)/fit_$*_1.lib
 	$(call liberty_readback,$(VIEWS_WORK)/fit_$*_0.lib,$*,$(VIEWS_WORK)/ports_fit_$*_0.txt,1)
@@ -284,6 +294,7 @@ $(READBACK)/signoff.txt: $(VIEWS)/signoff/report.json
   $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/model_$(mode).sdc $(VIEWS_WORK)/loads_$(mode).sdc) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/drivers_$(mode).sdc) \
   $(foreach model,$(VIEW_MODELS),$(VIEWS_WORK)/ports_block_$(model).txt $(VIEWS_WORK)/ports_driven_$(model).txt) \
+  $(foreach model,$(VIEW_MODELS),$(VIEWS_WORK)/held_slews_$(model).txt) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/sdc_project_$(mode).log)
 
 # margin at each port under each mode's SDC view, the netlist view and one
@@ -308,7 +319,7 @@ MODEL_PATH_PORTS = mat_ray_bin[6] sl_in_valid cfg_req
 .PHONY: model-paths
 model-paths: $(VIEWS)/verilog/$(DESIGN).v $(VIEWS)/sdc/$(DESIGN)_func.sdc \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/spef/$(DESIGN)_$(corner).spef $(VIEWS)/lib/$(DESIGN)_func_$(corner).lib) \
-    flow/model_paths.tcl flow/model_arc.py $(VIEW_LIB_COPIES)
+    flow/model_paths.tcl flow/netlist_view.tcl flow/model_arc.py $(VIEW_LIB_COPIES)
 	for corner in $(VIEW_CORNERS); do \
 	  if [ $$corner = slow ]; then libs="$(VIEW_SLOW_LIBS)"; else libs="$(VIEW_FAST_LIBS)"; fi; \
 	  $(view_env) VIEW_LIBS="$$libs" READBACK_NETLIST=$(VIEWS)/verilog/$(DESIGN).v VIEW_SPEF=$(VIEWS)/spef/$(DESIGN)_$$corner.spef \
