@@ -673,6 +673,23 @@ fF at the slow corner. With another driver the shielding differs, and a top
 that drives the slice port with a much stronger or weaker cell should time
 those inputs with the netlist and SPEF views.
 
+Held inputs
+~~~~~~~~~~~
+
+Each mode holds ``scan_en`` and ``test_mode`` by case analysis, and a few
+gates join a held net to live logic (two to four outputs in each mode and
+level, for example a NAND2 on the ``rst_n`` path of the low-power build in
+the shift mode). Sign-off's timer sets the slew at such a gate's output by
+every arc of the gate, the held input's included, with the held net's slew
+as its cells drive it. The model's writer takes the live inputs alone. So
+``flow/held_slews.tcl`` takes sign-off's slews at these outputs from the
+netlist and SPEF views under the model's constraints, and
+``flow/views_timing.tcl`` gives them to the writer where its own differ by
+more than 0.05 ps. An output that drives a port would be left out, because
+its slew depends on the top's load; none does. Without these slews the
+low-power build's shift model at the slow corner was 2.86 ps optimistic at
+``rst_n`` (``runs/models_2.rst``).
+
 Accuracy
 ~~~~~~~~
 
@@ -685,7 +702,10 @@ negative figure is pessimistic). From an ideal source every port is within
 0.8 ps. The models of release 1.1 in the release run of 1.2 are within
 0.65 ps at every port from the driving cell (``sl_out_data[6]``, setup, slow)
 and within 0.53 ps from an ideal source, and their resets and scan inputs
-within 0.02 ps in the shift mode.
+within 0.02 ps in the shift mode. With the held inputs' slews (run models_2)
+the models of the four current levels are within 0.61 ps from an ideal
+source and 0.77 ps from the driving cell at every port, and the resets
+within 0.19 ps in the shift mode.
 
 .. list-table:: Largest difference of a model from the block, setup / hold (ps)
    :header-rows: 1
@@ -1172,11 +1192,9 @@ following differs:
 - A format error counted as a configuration reset starts sets
   STATUS.format_error after the reset, at any ratio of the two clocks. The
   change lies inside the register file's crossings and changes no constraint.
-- Each level has new views, because its netlist and layout changed. The
-  low-power build's shift model at the slow corner gives ``rst_n`` 2.86 ps
-  more setup slack than the block, above the 2 ps of the other arcs, so a top
-  that times ``rst_n`` in the shift mode that closely should use the netlist
-  and SPEF views for it.
+- Each level has new views, because its netlist and layout changed. Each
+  model is within 0.8 ps of its block at every port (section Timing models,
+  Held inputs).
 
 Open items
 ----------

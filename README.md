@@ -96,7 +96,7 @@ lp-signoff` alone laid out release 1.0 first and passed their frozen checks on i
 | four-state control outputs after reset | none unknown | none unknown | none unknown | none unknown | none unknown | `make check-xprop`, `make eco-check-rtl`, `make lp-check-rtl` |
 | status crossing under late synchronizers | all reads in bound (6 `cfg_clk` plus 7 `clk` cycles) | | pass at `cfg_clk` 4 ns and 0.7 ns, 3 seeds each; both faults seen | pass at 0.7995 ns with `cfg_clk` 4 ns and 0.7 ns, 3 seeds each; both faults seen | pass at `cfg_clk` 4 ns and 0.7 ns, 3 seeds each; both faults seen | `make eco-check-crossing`, `make grade-check-crossing`, `make lp-check-crossing`, and their fault runs |
 | equivalence, netlist to RTL | proven | placed netlist proven (exit 0), one changed gate found (exit 1) | ECO final netlist proven against the patched RTL, one changed ECO gate found | final netlist proven against its RTL, one changed gate found | final netlist proven against its RTL, its RTL against 1.1's register by register with the gates as enables; faults found | `make equivalence`, `make equivalence-eco`, `make equivalence-lp`, `make equivalence-lp-rtl`, and their fault runs |
-| hand-off views | each read back; each Liberty model within 2 ps of the block at every port | all twelve read-backs pass; four models within 0.80 ps from an ideal source and 0.65 ps from the SDC's driving cell | all twelve read-backs pass; four models within 0.84 ps from an ideal source and 0.65 ps from the SDC's driving cell | all twelve pass; within 0.61 ps and 0.77 ps; abstract pins equal to 1.0's | 11 of 12 pass: the shift model at the slow corner gives `rst_n` 2.86 ps more setup slack than the block from an ideal source (limit 2 ps); the others within 1.10 ps and 0.64 ps; abstract pins equal to 1.0's | `make views` with `VIEWS_OF` unset, `eco1`, `1250mhz` and `lp` |
+| hand-off views | each read back; each Liberty model within 2 ps of the block at every port | all twelve read-backs pass; four models within 0.53 ps from an ideal source and 0.65 ps from the SDC's driving cell (run models_2) | all twelve read-backs pass; four models within 0.52 ps from an ideal source and 0.65 ps from the SDC's driving cell | all twelve pass; within 0.61 ps and 0.77 ps; abstract pins equal to 1.0's | all twelve pass; within 0.61 ps and 0.71 ps, `rst_n` in the shift mode at the slow corner within 0.11 ps; abstract pins equal to 1.0's | `make views` with `VIEWS_OF` unset, `eco1`, `1250mhz` and `lp` |
 | logic power (power less macros), workload at 889 ps | at most 30.0 mW (low-power build) | | | | 26.90 mW (release 1.1: 43.21 mW) | sign-off `power`, `goals` |
 | spare cells | about 1% (low-power build) | | | | 915 (0.89%) in 61 groups, every point of the logic band within 22 um of one | `make check-spares` |
 | clock gate activity | no gate open without loads (low-power build) | | | | 128 gates pass, open 0.4 to 9.4% of the workload | `make check-gate-activity` |
@@ -274,6 +274,12 @@ alone by commit 23e98a9, each with its scripts.
 given, and `make grade-signoff` and `make lp-signoff` lay out release 1.0 first, because their
 sign-off holds them to its final DEF (`runs/clean_signoff_1.rst`).
 
+The model's writer is given sign-off's slews at the outputs of gates with an input held by a
+mode's case analysis (`scan_en`, `test_mode`), because sign-off's timer counts the held input's
+arc into such a slew and the writer does not (`runs/models_2.rst`). That difference made the
+low-power build's shift model at the slow corner 2.86 ps optimistic at `rst_n`; every view set
+now reads back 12 of 12.
+
 ## Open items
 
 - The update latency meets its bound of 20 cycles with no cycle to spare (ratios take at most 17
@@ -384,13 +390,6 @@ sign-off holds them to its final DEF (`runs/clean_signoff_1.rst`).
 - The three bounds after a reset are derived as sums of stages. The crossing bench measures them
   from the release of the synchronized reset, with the pin synchronizer's cycles added by hand,
   and prints the figures without holding them to the bounds.
-- The low-power build's views read back 11 of 12. Its shift model at the slow corner gives
-  `rst_n` 2.86 ps more setup slack than the routed block, from an ideal source, against the 2 ps
-  that the read-back allows (`runs/link_mend_1.rst`, and the same figures in
-  `runs/clean_signoff_1.rst`). The model's fit was not changed. So `make signoff` and `make
-  lp-signoff` end with an error in the build's views, after its sign-off run, and `make
-  lp-lef-pins` runs only by hand. The views of the ECO level and of the grade read back 12 of 12,
-  and the grade's and the build's abstract pins equal 1.0's.
 
 ## Noticed and left alone
 
