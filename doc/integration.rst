@@ -686,9 +686,7 @@ as its cells drive it. The model's writer takes the live inputs alone. So
 netlist and SPEF views under the model's constraints, and
 ``flow/views_timing.tcl`` gives them to the writer where its own differ by
 more than 0.05 ps. An output that drives a port would be left out, because
-its slew depends on the top's load; none does. Without these slews the
-low-power build's shift model at the slow corner was 2.86 ps optimistic at
-``rst_n`` (``runs/models_2.rst``).
+its slew depends on the top's load; none does (``runs/models_2.rst``).
 
 Accuracy
 ~~~~~~~~

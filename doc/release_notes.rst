@@ -326,6 +326,7 @@ the outline and pins of 1.0. Their sign-off runs are recorded in
 ``make signoff`` runs its four levels one after the other, each as one job
 whatever ``-j`` it is given, and ``make grade-signoff`` and ``make
 lp-signoff`` lay out release 1.0 first, whose final DEF their sign-off holds
-them to. A clean clone of commit 9324687 signed off the four levels so
-(``runs/clean_signoff_1.rst``), and make ended in the low-power build's
-views, which read back 11 of 12 (the README's open items).
+them to. The model's writer is given sign-off's slews at the outputs of
+gates with an input held by case analysis (``runs/models_2.rst``). A clean clone of commit d0cb31b then ran ``make
+signoff`` to its end: SIGNOFF PASS at all four levels, every view set read
+back 12 of 12 and both pin checks passed (``runs/clean_signoff_4.rst``).

@@ -84,7 +84,9 @@ then gives sign-off's with ``set_assigned_transition`` where the two differ
 by more than 0.05 ps. It reads all of them before it sets the first: a first
 try that read and set in turn at 18,566 outputs of gates with any held input,
 the flops' and clock gates' among them, took 20 minutes, because the writer
-times the design again after each setting. Only combinational arcs are taken,
+times the design again after each setting. Given a table with one pin renamed, and one with an unparsed line, the
+writer's session stopped with exit status 1 and wrote no model, as it must.
+Only combinational arcs are taken,
 since a flop's or clock gate's held scan enable has no arc to its output; on
 those outputs the two timers differ by at most 0.8 ps at a flop and 1.6 ps at
 a clock gate's early slew, which the models already carry within the bar.

@@ -62,3 +62,4 @@ clean_signoff_1,2026-12-26,9324687,final,40.7,0.0,4.3,0,0,15861,"make -j 2 signo
 clean_signoff_2,2026-12-26,49833de,final,40.8,0.0,5.6,0,0,15942,"make -j 2 grade-signoff of a clean clone: 1.0 laid out first beside the grade's flow, SIGNOFF PASS osem_engine_1250mhz (30, frozen passed), lef pins pass with 1.0's abstract made by grade-lef-pins; final DEFs of 1.0 and the grade equal clean_signoff_1's"
 clean_signoff_3,2026-12-26,49833de,final,42.1,0.0,5.0,0,0,15574,"make lp-signoff of a clean clone: 1.0 laid out first, SIGNOFF PASS osem_engine_lp (30, frozen passed, logic power 26.895 mW); make exit 2 at the build's views on the listed shift_slow rst_n miss (2.86 ps, limit 2 ps); make lp-lef-pins then pass; final DEFs equal clean_signoff_1's"
 models_2,2026-12-26,0cbb8da,views,,,,,,,"make views at all four levels on the layouts of 17929f2 (final DEFs equal clean_signoff_1): the writer given sign-off's slews at outputs of gates with a held input; 12 of 12 read back at each level; models within 0.53/0.52/0.61/0.61 ps of the block from an ideal source and 0.65/0.65/0.77/0.71 ps from the driving cell (1.0, ECO, grade, build); lp shift_slow rst_n -0.11 ps (was +2.86)"
+clean_signoff_4,2026-12-26,d0cb31b,final,40.7,0.0,4.3,0,0,15861,"make -j 2 signoff of a clean clone (figures of 1.0), exit 0 in 170 min: SIGNOFF PASS osem_engine (29), osem_engine-eco1 (30), osem_engine_1250mhz (30), osem_engine_lp (30); all four view sets 12 of 12 with the held inputs' slews, models byte-equal to models_2; grade-lef-pins and lp-lef-pins pass; final DEFs and every runs/signoff.csv figure equal clean_signoff_1"

@@ -65,11 +65,12 @@ levels with the port mends and the link mend, each signed off by its own `signof
 checks passed, lock, frozen and goals included, and for the build its logic power). Their own
 checks (`make eco-checks`, `grade-checks`, `lp-checks`), crossing benches and equivalence runs
 ran separately on the same layouts. No release run has been made of these three. A clean clone
-of commit 9324687 ran `make -j 2 signoff SIGNOFF_JOBS=8` (`runs/clean_signoff_1.rst`): the four
-sign-off runs gave **SIGNOFF PASS**, the frozen checks of the three held levels among them, with
-every figure that `runs/signoff.csv` records, and make ended with an error in the low-power
-build's views, the open item below. Clean clones running `make -j 2 grade-signoff` and `make
-lp-signoff` alone laid out release 1.0 first and passed their frozen checks on it (same record).
+of commit d0cb31b ran `make -j 2 signoff SIGNOFF_JOBS=8` to exit status 0
+(`runs/clean_signoff_4.rst`): the four sign-off runs gave **SIGNOFF PASS**, the frozen checks of
+the three held levels among them, with every figure that `runs/signoff.csv` records, every view
+set read back 12 of 12, and the grade's and the build's pin checks passed. Clean clones running
+`make -j 2 grade-signoff` and `make lp-signoff` alone laid out release 1.0 first and passed their
+frozen checks on it (`runs/clean_signoff_1.rst`).
 
 | Target | Limit | Release 1.0 | ECO level (mends) | 1.25 GHz grade (mends) | Low-power build (mends) | Source |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -276,9 +277,7 @@ sign-off holds them to its final DEF (`runs/clean_signoff_1.rst`).
 
 The model's writer is given sign-off's slews at the outputs of gates with an input held by a
 mode's case analysis (`scan_en`, `test_mode`), because sign-off's timer counts the held input's
-arc into such a slew and the writer does not (`runs/models_2.rst`). That difference made the
-low-power build's shift model at the slow corner 2.86 ps optimistic at `rst_n`; every view set
-now reads back 12 of 12.
+arc into such a slew and the writer does not (`runs/models_2.rst`).
 
 ## Open items
 
